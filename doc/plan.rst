@@ -1,0 +1,506 @@
+Roman-pot trigger block: specification
+======================================
+
+``pot_trigger`` is the whole trigger path of a near-beam pixel chip in IHP
+SG13G2. It takes hit words from six planes of 3D pixel sensors, merges
+adjacent pixels into clusters, finds straight tracklets across the six planes
+with a bank of ``LANES`` search lanes, grants tracklets so that no cluster
+serves two of them, fits every granted tracklet to a line, and flags showers
+from hit and cluster multiplicity. Tracks and shower flags leave on one 64-bit
+valid/ready port towards the serializer. Thresholds and fit coefficients load
+over AXI4-Lite.
+
+The block is one flat sign-off level. ``LANES`` is 16 (accepted range 6 to
+20). The core clock ``clk`` runs at 150 MHz (6.666 ns), the AXI clock
+``axi_clk`` at 75 MHz, divided from ``clk`` outside the block.
+
+Ports and registers are listed in :doc:`interface`. This document gives the
+behaviour, the pipeline, the clocking and the floorplan, and derives the main
+sizes.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   hitP  -> hit_ingress -> hit_buffer -> clusterizer -> cluster_store     (P = 0..5)
+                 |                                          |
+                 +-- counts --> shower_unit -- flag words --+--> trigger_output -> trig
+                                                            |
+   event_control -> seed_unit -> pass -> search_lane x LANES -> track_arbiter -> line_fitter
+                                  ^                                               |
+                    cluster_broadcast (planes 1..4)                       track and closing words
+
+Word formats
+------------
+
+Hit and end-of-event words
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every plane port carries 32-bit words. A word whose column field holds the
+end-of-event code ``0xFF`` closes an event; every other word is a hit.
+
+=============  ======  ===================================================
+field          bits    meaning
+=============  ======  ===================================================
+column         31:24   pixel column, 0 to 254
+row            23:16   pixel row, 0 to 255
+ToT            15:12   time over threshold
+bunch ID       11:0    bunch crossing of the hit, 0 to orbit length - 1
+=============  ======  ===================================================
+
+=============  ======  ===================================================
+field          bits    meaning
+=============  ======  ===================================================
+code           31:24   ``0xFF``
+orbit          23:12   orbit count, modulo 4096
+bunch ID       11:0    bunch crossing of the event
+=============  ======  ===================================================
+
+The periphery sends the hits of one event on one plane in column order, and
+within a column in row order. Every port sends an end-of-event word for every
+event, empty planes included. The pair (orbit, bunch ID) is the event key. The
+bunch ID inside a hit word is stored with the hit and is not otherwise used.
+
+A hit whose ToT is below ``CONTROL.tot_min`` is dropped at the port. It is
+counted nowhere and never reaches a clusterizer.
+
+After ``rst_n`` is released, each port discards words up to and including
+its first end-of-event word, because the first event seen may have been cut
+by the reset.
+
+Cluster word
+~~~~~~~~~~~~
+
+=============  ======  ===================================================
+field          bits    meaning
+=============  ======  ===================================================
+spare          31:30   0
+size           29:26   pixels in the cluster, saturating at 15
+ToT sum        25:18   sum of the pixels' ToT, saturating at 255
+y              17:9    row min + row max (half-pitch units)
+x              8:0     column min + column max (half-pitch units)
+=============  ======  ===================================================
+
+Output words
+~~~~~~~~~~~~
+
+Bits 63:62 give the kind: ``01`` track, ``10`` shower flag, ``11`` closing.
+
+Track word:
+
+=============  ======  ===================================================
+field          bits    meaning
+=============  ======  ===================================================
+kind           63:62   ``01``
+pattern        61:56   planes with a hit, bit p for plane p
+bunch ID       55:44   event bunch ID
+slope x        43:33   signed, saturated
+intercept x    32:22   signed, saturated
+slope y        21:11   signed, saturated
+intercept y    10:0    signed, saturated
+=============  ======  ===================================================
+
+Flag word, one for every event:
+
+=============  ======  ===================================================
+field          bits    meaning
+=============  ======  ===================================================
+kind           63:62   ``10``
+orbit          61:50   event orbit
+bunch ID       49:38   event bunch ID
+flags          37:34   window clusters, window hits, event clusters,
+                       event hits (bit 37 down to 34)
+damaged        33      the event was not complete on every plane
+hit sum        32:16   hits of the event over six planes, saturating
+cluster sum    15:0    clusters of the event over six planes, saturating
+=============  ======  ===================================================
+
+Closing word, one for every event, after the event's last track word:
+
+=============  ======  ===================================================
+field          bits    meaning
+=============  ======  ===================================================
+kind           63:62   ``11``
+orbit          61:50   event orbit
+bunch ID       49:38   event bunch ID
+damaged        37      as in the flag word
+present        36:31   planes that took part, bit p for plane p
+tracks         30:23   track words of the event, saturating at 255
+seeds          22:15   seeds of the event, saturating at 255
+unsearched     14:0    clusters beyond the 32nd on any plane, saturating
+=============  ======  ===================================================
+
+Flag words take priority at the output. Flag words leave in event order, and
+track and closing words leave in event order, but a flag word can pass track
+words of an earlier event.
+
+Clustering
+----------
+
+A clusterizer holds one open cluster (column min and max, row min and max,
+size, ToT sum). A hit at (c, r) joins it when
+
+   c <= column max + 1,  r + 1 >= row min  and  r <= row max + 1.
+
+Otherwise the open cluster is closed and the hit opens a new one. The
+end-of-event word closes the open cluster. A cluster is written to the
+current store half at the index of its order of closing, 0 first. Clusters
+beyond 128 in one event are counted and not stored.
+
+Because only one cluster is open, two clusters whose columns interleave in
+readout order are split into more clusters. The reference model applies the
+same rule, so the split is part of the specification.
+
+Each ``hit_ingress`` runs a counting copy of this rule on the hits that it
+accepts. Its hit and cluster counts for an event are final at most three
+cycles after the end-of-event word is accepted, whatever backlog lies in the
+hit buffer and the stores. The counts saturate at 65,535 per plane and
+event.
+
+Event matching
+--------------
+
+Events are matched across planes by key. ``event_control`` keeps, for every
+plane, the closed store halves in arrival order, and the shower unit keeps the
+same order in its count queues. When every plane has at least one closed
+event (or count entry), the earliest key among the six heads is chosen. Key
+``a`` is earlier than ``b`` when the orbit difference ``(b.orbit - a.orbit)``
+modulo 4096 lies in 1 to 2047, or when the orbits are equal and
+``a.bunch < b.bunch``.
+
+Planes whose head carries the chosen key take part in the event and their
+heads are consumed. The other planes take no part and keep their heads. An
+event in which any plane takes no part is damaged. A port that drops an
+end-of-event word therefore costs one damaged event (the one it missed), and
+the planes are back in step at the next key.
+
+Store halves
+------------
+
+Every cluster store has two halves of 128 words. A clusterizer writes one
+event into a free half and then waits for the other half to be free. A half
+is released as soon as its event's last read is done:
+
+- planes 0 and 5: when the seed unit has loaded them;
+- planes 1 to 4: after the broadcast of the event's last pass, or at once
+  for an event without seeds.
+
+The lanes and the arbiter keep copies of all that they need, so a half is
+never held through arbitration.
+
+Seeding
+-------
+
+The seed unit takes events from ``event_control`` in order. It loads the
+first 32 clusters of planes 0 and 5 (by store index), both at once, through
+the read ports of their stores. Seeds are then formed in this order:
+
+.. code-block:: text
+
+   for i in 0 .. n0-1:                   (plane 0, store order)
+     for j in 0 .. n5-1:                 (plane 5, store order)
+       if |x5[j] - x0[i]| <= seed_x and |y5[j] - y0[i]| <= seed_y:
+         emit seed (i, j)
+
+where n0 and n5 are the plane's cluster counts limited to 32, and
+``seed_x``, ``seed_y`` come from ``SEED_WINDOW``. This is the x order of the
+plan, since clusters close in column order.
+
+Seeds fill passes of ``LANES``. A pass holds the next ``LANES`` seeds of the
+event, or fewer for its last pass, and marks whether it is the event's last.
+An event without a seed sends an empty last pass (the end-of-event token),
+which loads no lane, releases the event's halves of planes 1 to 4, clears the
+used-cluster bitmap in the arbiter, and makes the fitter emit the closing
+word.
+
+Search
+------
+
+A pass loads every lane in one cycle. Lane ``l`` holds seed
+``(i0, x0, y0, i5, x5, y5)``. For each middle plane p = 1..4 it predicts
+
+.. code-block:: text
+
+   px[p] = x0 + floor(((x5 - x0) * w[p]) / 256)
+   py[p] = y0 + floor(((y5 - y0) * w[p]) / 256)
+
+with the weights ``w[p]`` from ``WEIGHTS`` (defaults 51, 102, 154, 205 for
+planes at equal spacing). The products are signed.
+
+``cluster_broadcast`` then reads the first 32 clusters of each middle plane,
+one per plane per cycle, in store order, and sends each to every lane. A lane
+takes cluster k of plane p when
+
+.. code-block:: text
+
+   |x - px[p]| <= window_x[p]  and  |y - py[p]| <= window_y[p]
+   d = |x - px[p]| + |y - py[p]|  is below the best d kept for plane p
+
+so the first of equal distances wins. At the end of the pass a lane's
+tracklet has a hit bit, a cluster index and a position for each middle plane,
+``hits`` = number of middle planes hit, and
+
+.. code-block:: text
+
+   total     = sum of d over the planes hit
+   closeness = 7 - min(7, total / 8)            (integer division)
+   quality   = hits * 8 + closeness             (6 bits)
+
+The tracklet is valid when ``hits >= CONTROL.min_hits``. Lanes without a seed
+in the pass are not valid.
+
+Arbitration
+-----------
+
+Arbitration is pass by pass. When a pass ends and the arbiter has finished the
+previous pass, it takes every lane's tracklet. Two tracklets conflict when
+they share a cluster: the same plane 0 index, the same plane 5 index, or, in a
+middle plane where both have a hit, the same index. Tracklet j beats i when
+its quality is higher.
+
+A tracklet is eligible when it is valid and none of its clusters is marked in
+the used-cluster bitmap of its event (32 bits for each plane). The arbiter
+then grants one tracklet a cycle while the fitter has room:
+
+.. code-block:: text
+
+   top[i]   = elig[i] and no elig[j] beats i
+   grant    = lowest-numbered i with top[i]        (base revision)
+   elig     = elig without grant and without every lane in conflict with it
+   used     = used plus the granted tracklet's clusters
+
+until no tracklet is eligible. The bitmap is cleared when the event's last
+pass is done. Clusters granted in an earlier pass of an event are therefore
+unavailable to its later passes, even to a better tracklet. The grant order
+depends on ``LANES``, and the grant traces of record are made at
+``LANES`` = 16.
+
+In the second stepping the tie rule changes. Among the ``top`` lanes the grant
+goes to the first at or after the lane following the last grant, in rising
+lane order with wrap-around. The pointer is reset at the first pass of every
+event to mean no last grant, so the event's first grant is searched from lane
+0, exactly as in the base revision.
+
+The loop holds no timing exception. It keeps only ``elig`` as state: the
+conflict matrix, the order matrix and the initial eligibility are registered
+when the pass is taken. One grant per cycle is about 15 gate levels on
+16-bit vectors. ``trig_ready`` never enters the loop, because the fitter
+grants credit from the free space of the output queue.
+
+Line fit
+--------
+
+Each granted tracklet has a hit pattern ``P`` (bits 0 and 5 always set, bit p
+set for each middle plane hit) and positions ``x[p]``, ``y[p]`` (0 for a plane
+without a hit). The coefficient set at address ``P`` holds 24 signed 8-bit
+coefficients ``ax[0..5]``, ``bx[0..5]``, ``ay[0..5]``, ``by[0..5]``, and
+
+.. code-block:: text
+
+   slope_x     = sat11( (sum ax[p] * x[p]) >>> 4 )
+   intercept_x = sat11( (sum bx[p] * x[p]) >>> 4 )
+   slope_y     = sat11( (sum ay[p] * y[p]) >>> 4 )
+   intercept_y = sat11( (sum by[p] * y[p]) >>> 4 )
+
+where ``>>>`` is an arithmetic shift and ``sat11`` clamps to -1024..1023.
+Coefficient ``c[n]``, n = 0..23 in the order above, lies in SRAM ``n / 8`` at
+byte ``n % 8`` of word ``P``. Track words of one event leave in grant order,
+and the closing word follows the last of them.
+
+Shower veto
+-----------
+
+Each event gives a hit sum and a cluster sum over the six planes (planes that
+took no part count 0). Four flags are raised:
+
+- event hits: hit sum >= ``EVENT_HITS``;
+- event clusters: cluster sum >= ``EVENT_CLUSTERS``;
+- window hits: window hit sum >= ``WINDOW_HITS``;
+- window clusters: window cluster sum >= ``WINDOW_CLUSTERS``.
+
+A threshold of 0 disables its flag.
+
+The window sums cover the events of the last ``W`` crossings (``W`` from
+``SHOWER_WINDOW``, 1 to 256, with 0 read as 256), the current event included.
+They are kept as follows. A running hit total and a running cluster total, each
+64 bits, count every event since reset. A crossing number ``C`` (8 bits)
+advances by the gap between an event and the one before it:
+
+.. code-block:: text
+
+   dorbit = (orbit - last_orbit) mod 4096
+   dorbit = 0       : gap = bunch - last_bunch   (gap < 0 is read as 256)
+   dorbit = 1       : gap = orbit_length - last_bunch + bunch
+   dorbit >= 2      : gap = 256 or more
+
+With ``L`` the orbit length from ``SHOWER_WINDOW`` (default 3564, at least
+256), an event one orbit after another has the right gap however the bunch IDs
+compare, and an event two or more orbits later clears the history. The first
+event after reset starts with an empty history.
+
+For a gap below 256, ``C`` becomes ``(C + gap) mod 256`` and the occupancy bits
+of the slots passed over, ``C+1`` to the new ``C``, are cleared. For a gap of
+256 or more every occupancy bit is cleared. Each event then writes the running
+totals from before the event into slot ``C`` of the two history SRAMs (hits in
+one, clusters in the other) and sets its occupancy bit. The window starts at
+slot ``C - W + 1``; its oldest occupied slot ``s`` is found by a first-one
+search of the occupancy register from there, and
+
+.. code-block:: text
+
+   window sum = running total after the event - stored total of slot s
+
+(for ``s = C`` the stored total is the one being written). The orbit count
+wraps at 4096 orbits (about 0.36 s): a pot that sees no event for exactly a
+multiple of 4096 orbits, within less than the window, would keep stale history.
+
+Each event needs one read and one write of each single-port history SRAM, so
+the shower unit takes an event every two cycles. To keep to that rate each
+port holds ``hitP_ready`` low for the cycle after it accepts an end-of-event
+word.
+
+The flag word of an event leaves at most 12 cycles after the last
+end-of-event word of that event is accepted, whenever ``trig_ready`` is high.
+
+Configuration in mid-event
+--------------------------
+
+A unit reads each setting at a fixed point. ``tot_min`` is applied to each
+word as it is accepted. The seed windows are read when the seed unit starts an
+event. Weights, middle-plane windows and ``min_hits`` are read when a pass
+loads. Shower thresholds, window length and orbit length are read when the
+shower unit takes an event. A write that lands between two such points takes
+effect at the next one. Coefficient writes are covered in :doc:`interface`.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  =========  =========  ============================================
+clock      source       func       shift      notes
+=========  ===========  =========  =========  ============================================
+clk        port ``clk``    6.666 ns   40 ns   every SRAM and all logic but the AXI engine
+axi_clk    port            13.332 ns  40 ns   AXI engine; rising edges on every other ``clk``
+                                              rising edge at the pins
+=========  ===========  =========  =========  ============================================
+
+The two clocks are related, so paths between them are timed as synchronous
+paths. The AXI engine (about 200 flops) and the core exchange a four-phase
+request and acknowledge, which works for any phase of the two clocks.
+
+``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer on their own
+clock, for both edges: the reset reaches the flops one to two cycles after the
+pin falls and leaves them one to two cycles after it rises. Every reset of the
+block is therefore timed, and a reset that falls in mid-traffic cannot change
+a register feeding the other domain or an SRAM pin at an arbitrary time. Both
+clocks must run while a reset is asserted. In ``shift`` mode ``test_mode``
+bypasses both synchronizers.
+
+Reset of one domain alone:
+
+- ``rst_n`` alone clears the whole core: ports, buffers, stores, event state,
+  lanes, arbiter, fitter, shower history, counters and configuration. While it
+  is asserted every ``hitP_ready`` and ``trig_valid`` is low, and the AXI engine
+  holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low. An AXI access already
+  accepted ends with ``SLVERR``. After release the ports discard up to their
+  first end-of-event word.
+- ``axi_rst_n`` alone clears the AXI engine. A request that the core has
+  already taken completes in the core, and its answer is discarded. The engine
+  accepts no new access until the core has dropped that answer.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 25 MHz,
+``scan_en`` and ``test_mode`` are 1, the reset synchronizers are bypassed and
+every clock gate is open through its test enable. Every flop is on one of 16
+chains, kept apart by clock: 15 chains on ``clk`` and one on ``axi_clk``.
+
+Pipeline and cycle targets
+--------------------------
+
+Every SRAM read costs two cycles: the address register loads at one edge, the
+macro samples it at the next, and its data is captured at the third edge in a
+register at the macro's pin edge with no logic between. A pass runs:
+
+===========  =========================================================
+cycle        step
+===========  =========================================================
+0            lanes load; broadcast address 0 in the address registers
+1            SRAM reads cluster 0
+2            cluster 0 in the capture registers at the SRAM edge
+3            cluster 0 in the broadcast registers at the lane centre
+4            lanes compare cluster 0
+35           lanes compare cluster 31
+36           arbiter takes the pass with its matrices and eligibility
+36 to 51     16 grants, one a cycle, each registered with its SRAM address
+52 to 58     fitter (SRAM, capture, products, sums) and output register
+===========  =========================================================
+
+The bench measures three figures:
+
+- ``pass_cycles``: from the cycle a pass loads the lanes to the cycle the
+  arbiter takes it, for a pass with 32 clusters on every middle plane (goal 38);
+- ``event_cycles``: from the cycle the first pass of the reference event (16
+  seeds, 32 clusters on each plane) loads the lanes to the cycle its last track
+  word leaves on ``trig`` (goal 58);
+- ``shower_cycles``: the longest time from the last end-of-event word of an
+  event to its flag word leaving on ``trig``, over the workload (goal 12).
+
+Sizes and margins
+-----------------
+
+SRAM read margin. The 2P 256x32 macro gives read data 5.26 to 5.50 ns after
+its clock at the slow corner, 5.5 to 5.8 ns with the 5% derate. The capture
+register needs about 0.2 ns of setup and the clock uncertainty is 0.2 ns, so
+the margin is 6.666 - 0.2 - 0.2 - 5.8 = about 0.45 ns, and only if the macro's
+clock arrives no later than the capture register's. Nothing can stand between
+the macro and the capture register.
+
+SRAM hold. Address, data and mask pins need up to 1.09 ns of hold at the slow
+corner and 0.40 ns at the fast one. Each such pin is driven from a register
+and gets about two delay cells, some 2,000 cells in all. Unused mask pins are
+tied.
+
+Outline. Utilization counts standard cells and macros over the core. The 17
+macros take 1.493 mm2 (12 x 2P 256x32, 3 x 1P 64x64, 2 x 1P 256x64). With the
+scan-inserted cell area ``A``, the core is ``(A + 1.493) / 0.62`` at an aspect
+of about 1.6:1, and the die adds a 20 um margin on each side. The outline is
+fixed from the first synthesis in the floorplan script; the measured figures
+stand in the run records.
+
+Clock insertion. The farthest sink lies about 3.5 mm of Manhattan distance from
+the ``clk`` pin. A Metal4 trunk runs from the south-centre pin through the gap
+between planes 2 and 3 to the centre of the die, and a balanced tree spreads
+from there within the fanout limit of 8. At roughly 0.5 ns per millimetre of
+buffered trunk and 0.25 ns per tree level over five levels, the slow-corner
+insertion is about 1.8 + 1.2 = 3.0 ns, at the cap. The tree is therefore built
+with a buffered trunk rather than the builder's default clustering, and the
+insertion is measured at the first clock tree run.
+
+Cell count. The plan estimates 95,000 synthesized cells at 16 lanes, about
+15,000 of them flops, and 110,000 placed instances after buffering and the
+tree. The lane count was set from the first synthesis; the run records hold
+the counts by unit.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1, wider than tall.
+
+- South band: six plane slices in port order, west to east. Each slice holds
+  its hit buffer and its cluster store turned on their side, pin edges facing a
+  channel in the middle of the slice that holds the ingress unit, the
+  clusterizer and the SRAM capture registers. Neighbouring slices abut back to
+  back, except for a gap between planes 2 and 3 that carries the clock trunk.
+- Middle band: the seed unit and the broadcast registers at the centre, the
+  lanes around them in two rows, and the arbiter at the centre of the lanes,
+  with spare room around it for the second stepping.
+- North band: the three coefficient SRAMs along the north edge, pins facing
+  south over the fitter. The output stage sits under the trigger pins.
+- East side: the AXI pins, the configuration registers, the shower unit and its
+  two history SRAMs.
+
+Signals route on Metal1 to Metal5. The block grid has Metal1 rails, horizontal
+Metal5 straps and vertical TopMetal1 straps, which carry the supply pins.
+TopMetal2 is left to the chip. The turned 2P macros have their Metal4 supply
+bars running east to west, parallel to Metal5, so vertical TopMetal1 straps
+over them reach the bars through via stacks. Static IR drop stays within 3% on
+each rail at the typical corner.

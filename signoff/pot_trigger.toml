@@ -1,0 +1,56 @@
+include = "signoff/pot_trigger.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/pot_trigger/synth.v"
+def = "build/pot_trigger/final.def"
+gds = "build/pot_trigger/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pot_trigger.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pot_trigger.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties the chain outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asynchronous, synchronized on clk for both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "AXI reset pin, asynchronous, synchronized on axi_clk for both edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
+
+[power]
+mode = "func"
+workload = "test=workload"
