@@ -26,18 +26,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
-    {"port": "axi_clk", "period_ns": 13.332, "target_ns": 13.332}
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 13.332,
+      "target_ns": 13.332
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pot_trigger_tb",
-    "files": ["model/pot_model.sv", "tb/pot_trigger_tb.sv"],
+    "files": [
+      "model/pot_model.sv",
+      "tb/pot_trigger_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=grants",
+      "+test=multipass",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=backpressure",
+      "+test=axi_load",
+      "+test=showers",
+      "+test=damaged",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pot_model.sv",
@@ -47,7 +79,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pot_trigger.sdc"]},
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pot_trigger.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

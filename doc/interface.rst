@@ -51,8 +51,9 @@ Port behaviour
 --------------
 
 ``hitP_ready`` is low while the core is in reset, in the cycle after the port
-accepts an end-of-event word, and while the port's buffer or count queue is
-full. It may fall at any time and the periphery must hold its word until it is
+accepts an end-of-event word that closes an event, and while the port's buffer
+or count queue is full. Words discarded after a reset, the first end-of-event
+word included, cost no extra cycle. It may fall at any time and the periphery must hold its word until it is
 taken. Words after ``rst_n`` rises are discarded up to and including the first
 end-of-event word.
 
@@ -67,7 +68,7 @@ served in the order they are accepted. ``AWREADY``, ``WREADY`` and ``ARREADY``
 are low while either reset is asserted and while an earlier access is open. A
 write to a read-only or unmapped address, or a read from an unmapped address,
 ends with ``SLVERR`` and changes nothing. ``WSTRB`` selects the bytes written in
-every register and coefficient word.
+every register and coefficient word. Address bits 1:0 are ignored.
 
 Registers
 ---------
@@ -97,7 +98,9 @@ address     register              type  reset        fields
 0x800-FFF   COEFFICIENTS          RW    undefined    pattern P, word w at 0x800 + 32 P + 4 w
 ==========  ====================  ====  ===========  ===========================================
 
-Counters wrap at 2^32 and are cleared only by ``rst_n``. An orbit length below
+Counters wrap at 2^32 and are cleared only by ``rst_n``. The event thresholds
+compare the full six-plane sums, not the saturated fields of the flag word,
+and ``UNSEARCHED_COUNT`` adds each event's full count. An orbit length below
 256 is read as 256. ``min_hits`` above 4 makes no tracklet valid.
 
 Coefficient words
@@ -131,8 +134,11 @@ the same cycle
 Configuration write in mid-event                  Takes effect at the unit's next reading point
                                                   (:doc:`plan`, configuration in mid-event).
 AXI access during ``rst_n`` alone                 Not accepted: the ready outputs are low. An
-                                                  access accepted before the reset ends with
-                                                  ``SLVERR``. The register is not written.
+                                                  access still open when the core reset takes
+                                                  effect (two to three ``clk`` cycles after
+                                                  ``rst_n`` falls) ends with ``SLVERR`` and the
+                                                  register is not written. One answered before
+                                                  that point completes normally.
 AXI access in the first cycle after ``rst_n``     Accepted normally once ``AWREADY``/``ARREADY``
 ends                                              rise, and answered with the reset values.
 AXI access during ``axi_rst_n`` alone             Not accepted. A write already taken by the

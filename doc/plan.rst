@@ -10,8 +10,9 @@ from hit and cluster multiplicity. Tracks and shower flags leave on one 64-bit
 valid/ready port towards the serializer. Thresholds and fit coefficients load
 over AXI4-Lite.
 
-The block is one flat sign-off level. ``LANES`` is 16 (accepted range 6 to
-20). The core clock ``clk`` runs at 150 MHz (6.666 ns), the AXI clock
+The block is one flat sign-off level. ``LANES`` is 6 (accepted range 6 to
+20), set from the first synthesis so that the placed design comes nearest the
+planned 110,000 instances (see Sizes and margins). The core clock ``clk`` runs at 150 MHz (6.666 ns), the AXI clock
 ``axi_clk`` at 75 MHz, divided from ``clk`` outside the block.
 
 Ports and registers are listed in :doc:`interface`. This document gives the
@@ -171,7 +172,9 @@ modulo 4096 lies in 1 to 2047, or when the orbits are equal and
 
 Planes whose head carries the chosen key take part in the event and their
 heads are consumed. The other planes take no part and keep their heads. An
-event in which any plane takes no part is damaged. A port that drops an
+event in which any plane takes no part is damaged. Keys exactly 2048 orbits
+apart have no order. If no head is earlier than all the others, plane 0's
+key is taken. A port that drops an
 end-of-event word therefore costs one damaged event (the one it missed), and
 the planes are back in step at the next key.
 
@@ -209,6 +212,8 @@ plan, since clusters close in column order.
 
 Seeds fill passes of ``LANES``. A pass holds the next ``LANES`` seeds of the
 event, or fewer for its last pass, and marks whether it is the event's last.
+A full pass is handed on as not last only once another seed is known to
+follow, so the last pass is empty only for an event without seeds.
 An event without a seed sends an empty last pass (the end-of-event token),
 which loads no lane, releases the event's halves of planes 1 to 4, clears the
 used-cluster bitmap in the arbiter, and makes the fitter emit the closing
@@ -343,7 +348,10 @@ For a gap below 256, ``C`` becomes ``(C + gap) mod 256`` and the occupancy bits
 of the slots passed over, ``C+1`` to the new ``C``, are cleared. For a gap of
 256 or more every occupancy bit is cleared. Each event then writes the running
 totals from before the event into slot ``C`` of the two history SRAMs (hits in
-one, clusters in the other) and sets its occupancy bit. The window starts at
+one, clusters in the other) and sets its occupancy bit. An event at the same
+crossing as the one before it (gap 0) keeps the slot's older total, so both
+events stay in later window sums. A one-orbit gap that comes out negative
+(a bunch ID at or above the orbit length) clears the history. The window starts at
 slot ``C - W + 1``; its oldest occupied slot ``s`` is found by a first-one
 search of the occupancy register from there, and
 
@@ -430,19 +438,28 @@ cycle        step
 4            lanes compare cluster 0
 35           lanes compare cluster 31
 36           arbiter takes the pass with its matrices and eligibility
-36 to 51     16 grants, one a cycle, each registered with its SRAM address
-52 to 58     fitter (SRAM, capture, products, sums) and output register
+37 to 52     16 grants, one a cycle, each registered with its SRAM address
+53 to 58     fitter (SRAM, capture, products, sums) and output stage
+59           last track word on ``trig``
 ===========  =========================================================
 
-The bench measures three figures:
+The bench sees only the ports, so it measures three figures from port timing:
 
-- ``pass_cycles``: from the cycle a pass loads the lanes to the cycle the
-  arbiter takes it, for a pass with 32 clusters on every middle plane (goal 38);
-- ``event_cycles``: from the cycle the first pass of the reference event (16
-  seeds, 32 clusters on each plane) loads the lanes to the cycle its last track
-  word leaves on ``trig`` (goal 58);
+- ``pass_cycles``: the largest spacing between the first track words of
+  consecutive passes of an event with four or more passes and 32 clusters on
+  every middle plane. This is the load-to-load period of the lanes, one cycle
+  more than the load-to-take time of the table above (goal 38).
+- ``event_cycles``: in an idle block, from the reference event's last
+  end-of-event word (16 seeds, 32 clusters on each plane) to its last track word
+  on ``trig``. Unlike the plan's count from the first lane load, this includes
+  clustering and seeding (goal 58, stated for the plan's count at 16 lanes).
 - ``shower_cycles``: the longest time from the last end-of-event word of an
-  event to its flag word leaving on ``trig``, over the workload (goal 12).
+  event to its flag word leaving on ``trig``, over every event of the workload
+  during which ``trig_ready`` stayed high (goal 12).
+
+The workload run also prints ``event_spacing``, the median spacing of closing
+words while reference events arrive back to back, which shows whether the
+block keeps up with its input (design review R2).
 
 Sizes and margins
 -----------------
@@ -475,10 +492,14 @@ insertion is about 1.8 + 1.2 = 3.0 ns, at the cap. The tree is therefore built
 with a buffered trunk rather than the builder's default clustering, and the
 insertion is measured at the first clock tree run.
 
-Cell count. The plan estimates 95,000 synthesized cells at 16 lanes, about
-15,000 of them flops, and 110,000 placed instances after buffering and the
-tree. The lane count was set from the first synthesis; the run records hold
-the counts by unit.
+Cell count. The plan estimated 95,000 synthesized cells at 16 lanes. The
+first synthesis gave about 140,000 at 16 lanes (each lane about 2,900 cells,
+the arbiter 20,000), and placement about 162,000 instances. Placement gave
+107,807 instances at 6 lanes and 117,071 at 8, so ``LANES`` is 6: with the
+clock tree and hold cells still to come, 6 lanes lands nearest 110,000. The
+run records hold the counts by unit. With 6 lanes the reference event of 16
+seeds takes three passes, so the cycle counts of the table above are for one
+pass, and the event figure grows accordingly.
 
 Floorplan
 ---------
