@@ -11,6 +11,7 @@
     "rtl/hit_buffer.sv",
     "rtl/clusterizer.sv",
     "rtl/cluster_store.sv",
+    "rtl/reset_stage.sv",
     "rtl/plane_slice.sv",
     "rtl/event_control.sv",
     "rtl/seed_unit.sv",

@@ -135,7 +135,7 @@ Configuration write in mid-event                  Takes effect at the unit's nex
                                                   (:doc:`plan`, configuration in mid-event).
 AXI access during ``rst_n`` alone                 Not accepted: the ready outputs are low. An
                                                   access still open when the core reset takes
-                                                  effect (two to three ``clk`` cycles after
+                                                  effect (three to four ``clk`` cycles after
                                                   ``rst_n`` falls) ends with ``SLVERR`` and the
                                                   register is not written. One answered before
                                                   that point completes normally.
@@ -146,9 +146,9 @@ AXI access during ``axi_rst_n`` alone             Not accepted. A write already 
 AXI access in the first ``axi_clk`` cycle after   Accepted once the ready outputs rise, which is
 ``axi_rst_n`` ends                                as soon as the core has no answer pending.
 Hit word in the cycle ``rst_n`` ends              Not accepted: ``hitP_ready`` rises at the
-                                                  earliest one cycle after the synchronizer
-                                                  releases the core; the word is then discarded
-                                                  up to the first end-of-event word.
+                                                  earliest three ``clk`` cycles after ``rst_n``
+                                                  rises; words are then discarded up to the
+                                                  first end-of-event word.
 A port skips an end-of-event word                 The event that the plane missed is formed from
                                                   the other planes and marked damaged. The
                                                   plane's hits of both events form one plane

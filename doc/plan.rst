@@ -397,8 +397,11 @@ paths. The AXI engine (about 200 flops) and the core exchange a four-phase
 request and acknowledge, which works for any phase of the two clocks.
 
 ``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer on their own
-clock, for both edges: the reset reaches the flops one to two cycles after the
-pin falls and leaves them one to two cycles after it rises. Every reset of the
+clock, for both edges, and then one reset stage per unit (a flop placed with
+the unit, which keeps the reset net of each unit short): the reset reaches the
+flops two to three cycles after the pin falls and leaves them two to three
+cycles after it rises. The AXI engine watches the reset stage of the
+configuration registers, so both agree on when the core is in reset. Every reset of the
 block is therefore timed, and a reset that falls in mid-traffic cannot change
 a register feeding the other domain or an SRAM pin at an arbitrary time. Both
 clocks must run while a reset is asserted. In ``shift`` mode ``test_mode``

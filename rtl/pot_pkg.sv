@@ -2,7 +2,7 @@
 package pot_pkg;
 
   // sizing
-  parameter int LANES = 8;
+  parameter int LANES = 6;
   parameter int PLANES = 6;
   parameter int MID_PLANES = 4;
   parameter int SEARCH_CLUSTERS = 32;

@@ -59,11 +59,9 @@ module pot_trigger
 );
 
   // resets
-  // The AXI engine also samples the core reset as data, to hold its ready
-  // outputs low while the core is in reset.
-  // verilator lint_off SYNCASYNCNET
+  // The synchronized core reset feeds one reset stage per unit, and each
+  // stage drives only its own unit's reset pins, to keep the reset tree short.
   logic core_rst_n;
-  // verilator lint_on SYNCASYNCNET
   logic axi_domain_rst_n;
 
   reset_synchronizer u_core_reset (
@@ -109,10 +107,24 @@ module pot_trigger
   logic        count_flag;
   logic [15:0] count_unsearched;
 
+  // The AXI engine samples the configuration registers' reset as data, so
+  // that it holds its ready outputs low exactly while they are in reset.
+  // verilator lint_off SYNCASYNCNET
+  logic        config_rst_n;
+  // verilator lint_on SYNCASYNCNET
+
+  reset_stage u_config_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(config_rst_n)
+  );
+
   axi_lite_slave u_axi (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_domain_rst_n),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(config_rst_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awprot(s_axi_awprot),
     .s_axi_awvalid(s_axi_awvalid),
@@ -144,7 +156,7 @@ module pot_trigger
 
   config_regs u_config (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(config_rst_n),
     .req(axi_req),
     .req_write(axi_req_write),
     .req_addr(axi_req_addr),
@@ -206,11 +218,21 @@ module pot_trigger
   assign hit5_ready = hit_ready[5];
 
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
+    logic plane_rst_n;
+
+    reset_stage u_reset (
+      .clk(clk),
+      .reset_in_n(core_rst_n),
+      .reset_pin_n(rst_n),
+      .test_mode(test_mode),
+      .reset_out_n(plane_rst_n)
+    );
+
     plane_slice #(
       .PLANE(p)
     ) u_plane (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(plane_rst_n),
       .scan_en(scan_en),
       .cfg(cfg),
       .hit_data(hit_data[p]),
@@ -240,10 +262,19 @@ module pot_trigger
   logic   event_valid;
   event_t event_data;
   logic   event_ready;
+  logic   event_rst_n;
+
+  reset_stage u_event_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(event_rst_n)
+  );
 
   event_control u_event (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(event_rst_n),
     .ev_valid(ev_valid),
     .ev_key(ev_key),
     .ev_clusters(ev_clusters),
@@ -265,10 +296,19 @@ module pot_trigger
   pass_info_t               pass_info;
   event_t                   pass_event;
   logic                     pass_accept;
+  logic                     seed_rst_n;
+
+  reset_stage u_seed_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(seed_rst_n)
+  );
 
   seed_unit u_seed (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(seed_rst_n),
     .cfg(cfg),
     .event_valid(event_valid),
     .event_data(event_data),
@@ -296,10 +336,19 @@ module pot_trigger
   logic                    pass_ready;
   pass_info_t              ready_info;
   logic                    pass_taken;
+  logic                    bcast_rst_n;
+
+  reset_stage u_bcast_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(bcast_rst_n)
+  );
 
   cluster_broadcast u_bcast (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(bcast_rst_n),
     .pass_load(pass_load),
     .pass_info(pass_info),
     .pass_event(pass_event),
@@ -320,9 +369,19 @@ module pot_trigger
   tracklet_t [LANES-1:0] lane_result;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_rst_n;
+
+    reset_stage u_reset (
+      .clk(clk),
+      .reset_in_n(core_rst_n),
+      .reset_pin_n(rst_n),
+      .test_mode(test_mode),
+      .reset_out_n(lane_rst_n)
+    );
+
     search_lane u_lane (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(lane_rst_n),
       .scan_en(scan_en),
       .cfg(cfg),
       .load(pass_load),
@@ -342,10 +401,19 @@ module pot_trigger
   logic                 token_valid;
   pass_info_t           token_info;
   logic [7:0]           token_tracks;
+  logic                 arbiter_rst_n;
+
+  reset_stage u_arbiter_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(arbiter_rst_n)
+  );
 
   track_arbiter u_arbiter (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(arbiter_rst_n),
     .scan_en(scan_en),
     .pass_ready(pass_ready),
     .ready_info(ready_info),
@@ -364,10 +432,19 @@ module pot_trigger
   logic        word_valid;
   logic [63:0] word_data;
   logic        word_ready;
+  logic        fitter_rst_n;
+
+  reset_stage u_fitter_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(fitter_rst_n)
+  );
 
   line_fitter u_fitter (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(fitter_rst_n),
     .grant_valid(grant_valid),
     .grant_data(grant_data),
     .grant_pattern(grant_pattern),
@@ -394,10 +471,19 @@ module pot_trigger
   logic        flag_valid;
   logic [63:0] flag_data;
   logic        flag_ready;
+  logic        shower_rst_n;
+
+  reset_stage u_shower_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(shower_rst_n)
+  );
 
   shower_unit u_shower (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(shower_rst_n),
     .cfg(cfg),
     .cnt_valid(cnt_valid),
     .cnt_key(cnt_key),
@@ -411,9 +497,19 @@ module pot_trigger
   );
 
   // output
+  logic output_rst_n;
+
+  reset_stage u_output_reset (
+    .clk(clk),
+    .reset_in_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(output_rst_n)
+  );
+
   trigger_output u_output (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(output_rst_n),
     .flag_valid(flag_valid),
     .flag_data(flag_data),
     .flag_ready(flag_ready),

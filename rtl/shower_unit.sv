@@ -31,6 +31,7 @@ module shower_unit
   localparam int SLOT_W = 8;
   localparam int SLOTS = 256;
   localparam int OUT_DEPTH = 4;
+  localparam int HALF_W = TOTAL_W / 2;
 
   // settings as taken with the event
   typedef struct packed {
@@ -291,8 +292,14 @@ module shower_unit
   logic [SLOTS-1:0]   passed;
   logic [SLOTS-1:0]   after_old;
   logic [SLOTS-1:0]   up_to_new;
-  logic [TOTAL_W-1:0] total_hits;
-  logic [TOTAL_W-1:0] total_clusters;
+  logic [HALF_W-1:0]  total_hits_low;
+  logic [HALF_W-1:0]  total_hits_high;
+  logic [HALF_W-1:0]  total_clusters_low;
+  logic [HALF_W-1:0]  total_clusters_high;
+  logic [HALF_W:0]    hits_low_next;
+  logic [HALF_W:0]    clusters_low_next;
+  logic               hits_carry;
+  logic               clusters_carry;
   logic               history_write;
 
   always_comb begin
@@ -317,13 +324,48 @@ module shower_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
-      total_hits <= '0;
-      total_clusters <= '0;
     end
     else if (s2_valid) begin
       occupancy <= (occupancy & ~passed) | (SLOTS'(1) << s2_crossing);
-      total_hits <= total_hits + TOTAL_W'(s2_info.hit_sum);
-      total_clusters <= total_clusters + TOTAL_W'(s2_info.cluster_sum);
+    end
+  end
+
+  // The running totals are kept in 32-bit halves, and the upper half takes
+  // the carry one cycle after the lower half. Events are at least two cycles
+  // apart, so the history write and the window limit always see both halves
+  // of the same total.
+  assign hits_low_next = {1'b0, total_hits_low} + (HALF_W + 1)'(s2_info.hit_sum);
+  assign clusters_low_next = {1'b0, total_clusters_low} + (HALF_W + 1)'(s2_info.cluster_sum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_hits_low <= '0;
+      total_clusters_low <= '0;
+      hits_carry <= 1'b0;
+      clusters_carry <= 1'b0;
+    end
+    else begin
+      if (s2_valid) begin
+        total_hits_low <= hits_low_next[HALF_W-1:0];
+        total_clusters_low <= clusters_low_next[HALF_W-1:0];
+      end
+      hits_carry <= s2_valid && hits_low_next[HALF_W];
+      clusters_carry <= s2_valid && clusters_low_next[HALF_W];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_hits_high <= '0;
+      total_clusters_high <= '0;
+    end
+    else begin
+      if (hits_carry) begin
+        total_hits_high <= total_hits_high + 1'b1;
+      end
+      if (clusters_carry) begin
+        total_clusters_high <= total_clusters_high + 1'b1;
+      end
     end
   end
 
@@ -424,7 +466,7 @@ module shower_unit
     .enable(history_enable),
     .write(history_write),
     .addr(history_addr),
-    .write_data(total_hits),
+    .write_data({total_hits_high, total_hits_low}),
     .read_data(stored_hits)
   );
 
@@ -433,18 +475,20 @@ module shower_unit
     .enable(history_enable),
     .write(history_write),
     .addr(history_addr),
-    .write_data(total_clusters),
+    .write_data({total_clusters_high, total_clusters_low}),
     .read_data(stored_clusters)
   );
 
   // stage 4 registers
-  logic        s4_valid;
-  event_info_t s4_info;
-  logic [31:0] s4_window_hits;
-  logic [31:0] s4_window_clusters;
-  logic [1:0]  s4_event_flags;
-  logic [1:0]  s4_own_flags;
-  logic        s4_own_slot;
+  logic              s4_valid;
+  event_info_t       s4_info;
+  logic [31:0]       s4_window_hits;
+  logic [31:0]       s4_window_clusters;
+  logic [1:0]        s4_event_flags;
+  logic [1:0]        s4_own_flags;
+  logic [SLOT_W-1:0] s4_oldest;
+  logic [SLOT_W-1:0] s4_crossing;
+  logic              s4_same_crossing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,36 +506,49 @@ module shower_unit
       s4_window_clusters <= s3_window_clusters;
       s4_event_flags <= s3_event_flags;
       s4_own_flags <= s3_own_flags;
-      s4_own_slot <= oldest == s3_crossing && !s3_same_crossing;
+      s4_oldest <= oldest;
+      s4_crossing <= s3_crossing;
+      s4_same_crossing <= s3_same_crossing;
     end
   end
 
-  // stage 4: the window sum reaches its threshold when the stored total is
-  // at most the running total less the threshold
-  logic [TOTAL_W:0] hit_limit;
-  logic [TOTAL_W:0] cluster_limit;
+  // stage 4: lower half of the window limits
+  // The window sum reaches its threshold when the stored total is at most
+  // the running total less the threshold. The limit is formed in halves over
+  // stages 4 and 5, with the borrow registered between them.
+  logic [HALF_W:0] hit_limit_low;
+  logic [HALF_W:0] cluster_limit_low;
 
-  assign hit_limit = {1'b0, total_hits} - (TOTAL_W + 1)'(s4_window_hits);
-  assign cluster_limit = {1'b0, total_clusters} - (TOTAL_W + 1)'(s4_window_clusters);
+  assign hit_limit_low = {1'b0, total_hits_low} - (HALF_W + 1)'(s4_window_hits);
+  assign cluster_limit_low = {1'b0, total_clusters_low} - (HALF_W + 1)'(s4_window_clusters);
 
   // stage 5 and 6 registers
-  logic             s5_valid;
-  event_info_t      s5_info;
-  logic [3:0]       s5_enables;
-  logic [1:0]       s5_event_flags;
-  logic [1:0]       s5_own_flags;
-  logic             s5_own_slot;
-  logic [TOTAL_W:0] s5_hit_limit;
-  logic [TOTAL_W:0] s5_cluster_limit;
+  logic              s5_valid;
+  event_info_t       s5_info;
+  logic [3:0]        s5_enables;
+  logic [1:0]        s5_event_flags;
+  logic [1:0]        s5_own_flags;
+  logic              s5_own_slot;
+  logic [HALF_W-1:0] s5_hits_high;
+  logic [HALF_W-1:0] s5_clusters_high;
+  logic [HALF_W:0]   s5_hit_limit_low;
+  logic [HALF_W:0]   s5_cluster_limit_low;
 
-  logic             s6_valid;
-  event_info_t      s6_info;
-  logic [3:0]       s6_enables;
-  logic [1:0]       s6_event_flags;
-  logic [1:0]       s6_own_flags;
-  logic             s6_own_slot;
-  logic [TOTAL_W:0] s6_hit_limit;
-  logic [TOTAL_W:0] s6_cluster_limit;
+  logic              s6_valid;
+  event_info_t       s6_info;
+  logic [3:0]        s6_enables;
+  logic [1:0]        s6_event_flags;
+  logic [1:0]        s6_own_flags;
+  logic              s6_own_slot;
+  logic [TOTAL_W:0]  s6_hit_limit;
+  logic [TOTAL_W:0]  s6_cluster_limit;
+
+  // stage 5: upper half of the window limits
+  logic [HALF_W:0] hit_limit_high;
+  logic [HALF_W:0] cluster_limit_high;
+
+  assign hit_limit_high = {1'b0, s5_hits_high} - (HALF_W + 1)'(s5_hit_limit_low[HALF_W]);
+  assign cluster_limit_high = {1'b0, s5_clusters_high} - (HALF_W + 1)'(s5_cluster_limit_low[HALF_W]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -510,9 +567,11 @@ module shower_unit
       s5_enables <= {s4_window_clusters != '0, s4_window_hits != '0, 2'b11};
       s5_event_flags <= s4_event_flags;
       s5_own_flags <= s4_own_flags;
-      s5_own_slot <= s4_own_slot;
-      s5_hit_limit <= hit_limit;
-      s5_cluster_limit <= cluster_limit;
+      s5_own_slot <= s4_oldest == s4_crossing && !s4_same_crossing;
+      s5_hits_high <= total_hits_high;
+      s5_clusters_high <= total_clusters_high;
+      s5_hit_limit_low <= hit_limit_low;
+      s5_cluster_limit_low <= cluster_limit_low;
     end
     if (s5_valid) begin
       s6_info <= s5_info;
@@ -520,22 +579,34 @@ module shower_unit
       s6_event_flags <= s5_event_flags;
       s6_own_flags <= s5_own_flags;
       s6_own_slot <= s5_own_slot;
-      s6_hit_limit <= s5_hit_limit;
-      s6_cluster_limit <= s5_cluster_limit;
+      s6_hit_limit <= {hit_limit_high, s5_hit_limit_low[HALF_W-1:0]};
+      s6_cluster_limit <= {cluster_limit_high, s5_cluster_limit_low[HALF_W-1:0]};
     end
   end
 
   // stage 6: window flags and the flag word
-  logic [1:0]  window_flags;
-  flag_word_t  flag_word;
+  logic [1:0] high_below;
+  logic [1:0] high_equal;
+  logic [1:0] low_within;
+  logic [1:0] window_flags;
+  flag_word_t flag_word;
+
+  always_comb begin
+    high_below[0] = stored_hits[TOTAL_W-1:HALF_W] < s6_hit_limit[TOTAL_W-1:HALF_W];
+    high_equal[0] = stored_hits[TOTAL_W-1:HALF_W] == s6_hit_limit[TOTAL_W-1:HALF_W];
+    low_within[0] = stored_hits[HALF_W-1:0] <= s6_hit_limit[HALF_W-1:0];
+    high_below[1] = stored_clusters[TOTAL_W-1:HALF_W] < s6_cluster_limit[TOTAL_W-1:HALF_W];
+    high_equal[1] = stored_clusters[TOTAL_W-1:HALF_W] == s6_cluster_limit[TOTAL_W-1:HALF_W];
+    low_within[1] = stored_clusters[HALF_W-1:0] <= s6_cluster_limit[HALF_W-1:0];
+  end
 
   always_comb begin
     if (s6_own_slot) begin
       window_flags = s6_own_flags;
     end
     else begin
-      window_flags[0] = !s6_hit_limit[TOTAL_W] && stored_hits <= s6_hit_limit[TOTAL_W-1:0];
-      window_flags[1] = !s6_cluster_limit[TOTAL_W] && stored_clusters <= s6_cluster_limit[TOTAL_W-1:0];
+      window_flags[0] = !s6_hit_limit[TOTAL_W] && (high_below[0] || (high_equal[0] && low_within[0]));
+      window_flags[1] = !s6_cluster_limit[TOTAL_W] && (high_below[1] || (high_equal[1] && low_within[1]));
     end
   end
 
