@@ -1,0 +1,86 @@
+# Tool commands of the flow
+# Synthesis runs gatesyn on tools/synth.tcl, and the layout stages run
+# laypnr, which takes OpenROAD's Tcl.
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -no_splash -exit -threads $(THREADS)
+
+# Equivalence
+# eqcheck proves the placed netlist equal to the RTL in two jobs. The first
+# compares the RTL's reference with the synthesized netlist, guided by the
+# stages that synthesis wrote, and the second compares that netlist with the
+# placed one, register by register. Placement rebuilds some of the lanes'
+# arithmetic, and one job from the RTL straight to the placed netlist gave
+# no answer in nine minutes.
+#
+# Both jobs hold scan_en and test_mode low. The scan outputs, which the RTL
+# ties low, are taken off the reference and off copies of the netlists.
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the build folder's real path and reads its inputs
+# from the folder below.
+macros := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+equivalence_liberty := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(macros),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+comma := ,
+equivalence_liberty_list := [$(subst ' ','$(comma) ',$(foreach file,$(equivalence_liberty),'$(file)'))]
+equivalence_budget := 1200
+drop_scan_outputs := sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);/);/' \
+  -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/'
+
+$(out)/equivalence/reference.v: $(rtl) design.json
+	@mkdir -p $(@D)
+	gatesyn ref --top $(design) $(addprefix --lib ,$(equivalence_liberty)) --remove-port scan_out \
+	  --findings $(@D)/reference.findings -o $@ $(rtl) > $(@D)/reference.log 2>&1
+
+$(out)/equivalence/synth.v: $(out)/synth.v
+	@mkdir -p $(@D)
+	$(drop_scan_outputs) $< > $@
+	! grep -q 'output .*scan_out' $@
+
+$(out)/equivalence/place.v: $(out)/place.odb
+	@mkdir -p $(@D)
+	$(drop_scan_outputs) $(out)/place.v > $@
+	! grep -q 'output .*scan_out' $@
+
+$(out)/equivalence/synth.yaml: $(out)/equivalence/reference.v $(out)/equivalence/synth.v tools/tools.mk
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['equivalence/reference.v', 'equivalence/reference.v.boxes']" \
+	  "  - ['equivalence/synth.v', 'equivalence/reference.v.boxes']" \
+	  "verilog_design1_top: '$(design)'" \
+	  "verilog_design2_top: '$(design)'" \
+	  "liberty_files: $(equivalence_liberty_list)" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'axi_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(equivalence_budget)" \
+	  "report_json: 'equivalence/synth.json'" \
+	  "log_file: 'equivalence/synth.log'" > $@
+
+$(out)/equivalence/place.yaml: $(out)/equivalence/synth.v $(out)/equivalence/place.v tools/tools.mk
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['equivalence/synth.v']" \
+	  "  - ['equivalence/place.v']" \
+	  "verilog_design1_top: '$(design)'" \
+	  "verilog_design2_top: '$(design)'" \
+	  "liberty_files: $(equivalence_liberty_list)" \
+	  "mode: strict" \
+	  "clock: ['clk', 'axi_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(equivalence_budget)" \
+	  "report_json: 'equivalence/place.json'" \
+	  "log_file: 'equivalence/place.log'" > $@
+
+.PHONY: equivalence
+equivalence: $(out)/equivalence/synth.yaml $(out)/equivalence/place.yaml
+	cd "$$(realpath $(out))" && eqcheck --config equivalence/synth.yaml > equivalence/synth.out 2>&1; \
+	  status=$$?; grep -h Verdict equivalence/synth.out; exit $$status
+	cd "$$(realpath $(out))" && eqcheck --config equivalence/place.yaml > equivalence/place.out 2>&1; \
+	  status=$$?; grep -h Verdict equivalence/place.out; exit $$status
