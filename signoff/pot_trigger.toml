@@ -54,3 +54,34 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives t
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Port budgets beyond the specification's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.666]
+output_ns = [0.0, 2.666]
+
+[[timing.port]]
+name = "hit*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
