@@ -370,6 +370,10 @@ word.
 
 The flag word of an event leaves at most 12 cycles after the last
 end-of-event word of that event is accepted, whenever ``trig_ready`` is high.
+Events can also become ready together: when a plane skips an end-of-event
+word, the events queued on the other planes are formed in a burst once that
+plane's next key arrives. A flag queued in such a burst leaves at most two
+cycles after the flag before it.
 
 Configuration in mid-event
 --------------------------
@@ -458,7 +462,8 @@ The bench sees only the ports, so it measures three figures from port timing:
   clustering and seeding (goal 58, stated for the plan's count at 16 lanes).
 - ``shower_cycles``: the longest time from the last end-of-event word of an
   event to its flag word leaving on ``trig``, over every event of the workload
-  during which ``trig_ready`` stayed high (goal 12).
+  during which ``trig_ready`` stayed high and whose flag did not queue behind
+  the one before it (goal 12).
 
 The workload run also prints ``event_spacing``, the median spacing of closing
 words while reference events arrive back to back, which shows whether the
@@ -482,9 +487,15 @@ tied.
 Outline. Utilization counts standard cells and macros over the core. The 17
 macros take 1.493 mm2 (12 x 2P 256x32, 3 x 1P 64x64, 2 x 1P 256x64). With the
 scan-inserted cell area ``A``, the core is ``(A + 1.493) / 0.62`` at an aspect
-of about 1.6:1, and the die adds a 20 um margin on each side. The outline is
-fixed from the first synthesis in the floorplan script; the measured figures
-stand in the run records.
+of about 1.6:1, and the die adds a 20 um margin on each side. At 6 lanes the
+scan-inserted cells take 1.737 mm2, so the core needs (1.737 + 1.493) / 0.62 =
+5.210 mm2, about 2887 by 1805 um. On the site and row grid this is 6032 sites
+of 0.48 um by 478 rows of 3.78 um, a core of 2895.36 by 1806.84 um (5.231 mm2,
+61.7% utilized, aspect 1.60), and a die of 2936.00 by 1852.20 um (5.44 mm2).
+The 0.3% left below 62% keeps small netlist changes from tipping the
+floorplan check. Each south slice is 475.68 um wide with a channel of 198 um
+between the SRAM pin edges, so the six slices need 2248 um of the 2895 um
+core width.
 
 Clock insertion. The farthest sink lies about 3.5 mm of Manhattan distance from
 the ``clk`` pin. A Metal4 trunk runs from the south-centre pin through the gap

@@ -26,7 +26,7 @@ module config_regs
   input  logic        count_damaged,
   input  logic        count_track,
   input  logic        count_flag,
-  input  logic [15:0] count_unsearched,
+  input  logic [COUNT_W+2:0] count_unsearched,
 
   output logic        coef_req,
   output logic        coef_write,

@@ -22,7 +22,7 @@ module event_control
 
   output logic                                count_event,
   output logic                                count_damaged,
-  output logic [15:0]                         count_unsearched
+  output logic [COUNT_W+2:0]                  count_unsearched
 );
 
   localparam int SUM_W = COUNT_W + 3;
@@ -41,7 +41,6 @@ module event_control
   logic [PLANES-1:0]              take;
   logic [SUM_W-1:0]               excess_sum;
   logic [UNSEARCHED_W-1:0]        unsearched;
-  logic [15:0]                    unsearched_count;
 
   // Key a is earlier than b when b's orbit lies 1 to 2047 orbits later, or
   // when the orbits are equal and a's bunch is lower.
@@ -131,7 +130,6 @@ module event_control
   end
 
   assign unsearched = excess_sum > SUM_W'({UNSEARCHED_W{1'b1}}) ? '1 : excess_sum[UNSEARCHED_W-1:0];
-  assign unsearched_count = excess_sum > SUM_W'(16'hFFFF) ? '1 : excess_sum[15:0];
 
   // event to the seed unit
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +171,7 @@ module event_control
 
   always_ff @(posedge clk) begin
     if (form) begin
-      count_unsearched <= unsearched_count;
+      count_unsearched <= excess_sum;
     end
   end
 

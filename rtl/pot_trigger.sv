@@ -105,7 +105,7 @@ module pot_trigger
   logic        count_damaged;
   logic        count_track;
   logic        count_flag;
-  logic [15:0] count_unsearched;
+  logic [COUNT_W+2:0] count_unsearched;
 
   // The AXI engine samples the configuration registers' reset as data, so
   // that it holds its ready outputs low exactly while they are in reset.
