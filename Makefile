@@ -14,13 +14,16 @@ rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 sdc := constraints/pot_trigger.sdc
 settings := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn place picture check-floorplan check-slack ci FORCE
+.PHONY: synth floorplan scan pdn place cts route gds signoff picture check-floorplan check-slack check-clock ci FORCE
 
 synth: $(out)/synth.v
 floorplan: $(out)/floorplan.odb
 scan: $(out)/scan.odb
 pdn: $(out)/pdn.odb
 place: $(out)/place.odb
+cts: $(out)/cts.odb
+route: $(out)/route.odb
+gds: $(out)/route.gds
 picture: $(out)/place.png
 
 # Content stamps
@@ -36,19 +39,28 @@ $(out)/floorplan.stamp: $(out)/synth.v $(sdc) $(settings) flow/floorplan.tcl
 $(out)/scan.stamp: $(out)/floorplan.odb $(settings) flow/scan.tcl
 $(out)/pdn.stamp: $(out)/scan.odb $(settings) flow/pdn.tcl
 $(out)/place.stamp: $(out)/pdn.odb $(sdc) $(settings) flow/place.tcl flow/scan_chains.tcl
+$(out)/cts.stamp: $(out)/place.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/cts.tcl
+$(out)/route.stamp: $(out)/cts.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/route.tcl
 
 # Synthesis
 $(out)/synth.v: $(out)/synth.stamp
 	$(SYNTHESIS) $(out) $(THREADS) $(rtl) > $(out)/synth.log 2>&1
 
 # Layout stages
-$(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb: $(out)/%.odb: $(out)/%.stamp
+$(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb $(out)/cts.odb $(out)/route.odb: $(out)/%.odb: $(out)/%.stamp
 	$(LAYOUT) flow/$*.tcl > $(out)/$*.log 2>&1
 
-# Picture
-$(out)/place.png: $(out)/place.odb flow/picture.tcl
-	LAYOUT_DEF=$(out)/place.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(out)/picture.log 2>&1
+signoff_config := signoff/pot_trigger.toml
+
+# GDS
+$(out)/route.gds: $(out)/route.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(out)/route.def -rd target=$@ -rd design=$(design) \
+	  -r flow/gds.py > $(out)/gds.log 2>&1
+
+# Pictures
+$(out)/place.png $(out)/route.png: $(out)/%.png: $(out)/%.odb flow/picture.tcl
+	LAYOUT_DEF=$(out)/$*.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(out)/$*_picture.log 2>&1
 
 # Picture for the documents
 doc/place.png: $(out)/place.png flow/shrink_picture.py
@@ -59,23 +71,29 @@ doc/place.png: $(out)/place.png flow/shrink_picture.py
 check-floorplan: $(out)/place.odb
 	python3 checks/floorplan_check.py $(out)/scan.def $(out)/place.def
 
-# Placed setup slack
-# The stage prints its worst setup slack at the slow corner as
-# 'worst slack max N'; a missing line counts as a failure.
-check-slack: $(out)/place.odb
-	awk '/^worst slack max/ { slack = $$4 } \
-	  END { if (slack == "") { print "no setup slack in the log"; exit 1 } \
-	        print "placed setup WNS " slack " ns"; exit (slack + 0 < 0) }' $(out)/place.log
+# Slack of the last stage
+slack_stage := route
+check-slack: $(out)/$(slack_stage).odb
+	python3 checks/slack_check.py $(slack_stage) $(out)/$(slack_stage).log signoff/pending
+
+# Clock insertion and skew
+check-clock: $(out)/route.odb
+	CLOCK_LAYOUT=$(out)/route.odb $(LAYOUT) checks/clock_insertion.tcl > $(out)/clock_insertion.log 2>&1; \
+	  status=$$?; grep -E '^(clk|axi_clk|FAIL|clock insertion)' $(out)/clock_insertion.log; exit $$status
+
+# Sign-off
+# The whole run, outside CI; its verdict and open items are the next work.
+signoff: $(out)/route.gds
+	signoff run $(signoff_config) -j 8
 
 # Continuous integration
 # The bench, its mutants and the locked limits, then the flow as far as it
 # goes, the early sign-off of the placed design, the own checks and the
 # equivalence of the last netlist with the RTL.
-signoff_config := signoff/pot_trigger.toml
 ci:
 	signoff run $(signoff_config) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) place
-	$(MAKE) check-floorplan check-slack
+	$(MAKE) route
+	$(MAKE) check-floorplan check-slack check-clock
 	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
 	$(MAKE) equivalence
 

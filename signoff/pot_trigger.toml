@@ -5,8 +5,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/pot_trigger/synth.v"
-def = "build/pot_trigger/final.def"
-gds = "build/pot_trigger/final.gds"
+def = "build/pot_trigger/route.def"
+gds = "build/pot_trigger/route.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,75 @@
+# Clock insertion delay and skew over every sink, SRAM clock pins included
+source flow/settings.tcl
+set layout $::env(CLOCK_LAYOUT)
+
+# The specification's limits on clk at the slow corner
+set insertion_limit 3.0
+set skew_limit 0.6
+
+read_db $layout
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/pot_trigger.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A sink's insertion delay is the midpoint of its early and late arrival of
+# the rising edge, as the port budgets count it. Clock gates are no sinks.
+set sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[llength [get_pins -quiet -of_objects [$pin instance] -filter "name == GCLK"]]} {
+    continue
+  }
+  lappend sinks $pin
+}
+
+set failed 0
+foreach clock {clk axi_clk} {
+  foreach corner $corners {
+    set delays {}
+    set srams {}
+    foreach pin $sinks {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        continue
+      }
+      set delay [expr {($early + $late) / 2}]
+      lappend delays $delay
+      if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+        lappend srams $delay
+      }
+    }
+    if {![llength $delays]} {
+      puts "FAIL $clock $corner: no sink has a propagated arrival"
+      set failed 1
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set longest [tcl::mathfunc::max {*}$delays]
+    set shortest [tcl::mathfunc::min {*}$delays]
+    set skew [expr {$longest - $shortest}]
+    puts [format "%-7s %-4s %6d sinks  insertion mean %.3f max %.3f min %.3f ns  skew %.3f ns" \
+      $clock $corner [llength $delays] $mean $longest $shortest $skew]
+    if {[llength $srams]} {
+      puts [format "%-7s %-4s %6d SRAM clock pins from %.3f to %.3f ns" $clock $corner [llength $srams] \
+        [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+    }
+    if {$clock eq "clk" && $corner eq "slow"} {
+      if {$longest > $insertion_limit} {
+        puts [format "FAIL clk insertion %.3f ns over %.1f ns" $longest $insertion_limit]
+        set failed 1
+      }
+      if {$skew > $skew_limit} {
+        puts [format "FAIL clk skew %.3f ns over %.1f ns" $skew $skew_limit]
+        set failed 1
+      }
+    }
+  }
+}
+
+if {$failed} {
+  puts "clock insertion: FAIL"
+  exit 1
+}
+puts "clock insertion: PASS"
