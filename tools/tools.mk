@@ -5,10 +5,10 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -exit -threads $(THREADS)
 
 # Equivalence
-# eqcheck proves the placed netlist equal to the RTL in two jobs. The first
+# eqcheck proves the routed netlist equal to the RTL in two jobs. The first
 # compares the RTL's reference with the synthesized netlist, guided by the
 # stages that synthesis wrote, and the second compares that netlist with the
-# placed one, register by register. Placement rebuilds some of the lanes'
+# routed one, register by register. Placement rebuilds some of the lanes'
 # arithmetic, and one job from the RTL straight to the placed netlist gave
 # no answer in nine minutes.
 #
@@ -36,9 +36,9 @@ $(out)/equivalence/synth.v: $(out)/synth.v
 	$(drop_scan_outputs) $< > $@
 	! grep -q 'output .*scan_out' $@
 
-$(out)/equivalence/place.v: $(out)/place.odb
+$(out)/equivalence/route.v: $(out)/route.odb
 	@mkdir -p $(@D)
-	$(drop_scan_outputs) $(out)/place.v > $@
+	$(drop_scan_outputs) $(out)/route.v > $@
 	! grep -q 'output .*scan_out' $@
 
 $(out)/equivalence/synth.yaml: $(out)/equivalence/reference.v $(out)/equivalence/synth.v tools/tools.mk
@@ -61,11 +61,11 @@ $(out)/equivalence/synth.yaml: $(out)/equivalence/reference.v $(out)/equivalence
 	  "report_json: 'equivalence/synth.json'" \
 	  "log_file: 'equivalence/synth.log'" > $@
 
-$(out)/equivalence/place.yaml: $(out)/equivalence/synth.v $(out)/equivalence/place.v tools/tools.mk
+$(out)/equivalence/route.yaml: $(out)/equivalence/synth.v $(out)/equivalence/route.v tools/tools.mk
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['equivalence/synth.v']" \
-	  "  - ['equivalence/place.v']" \
+	  "  - ['equivalence/route.v']" \
 	  "verilog_design1_top: '$(design)'" \
 	  "verilog_design2_top: '$(design)'" \
 	  "liberty_files: $(equivalence_liberty_list)" \
@@ -75,12 +75,12 @@ $(out)/equivalence/place.yaml: $(out)/equivalence/synth.v $(out)/equivalence/pla
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(equivalence_budget)" \
-	  "report_json: 'equivalence/place.json'" \
-	  "log_file: 'equivalence/place.log'" > $@
+	  "report_json: 'equivalence/route.json'" \
+	  "log_file: 'equivalence/route.log'" > $@
 
 .PHONY: equivalence
-equivalence: $(out)/equivalence/synth.yaml $(out)/equivalence/place.yaml
+equivalence: $(out)/equivalence/synth.yaml $(out)/equivalence/route.yaml
 	cd "$$(realpath $(out))" && eqcheck --config equivalence/synth.yaml > equivalence/synth.out 2>&1; \
 	  status=$$?; grep -h Verdict equivalence/synth.out; exit $$status
-	cd "$$(realpath $(out))" && eqcheck --config equivalence/place.yaml > equivalence/place.out 2>&1; \
-	  status=$$?; grep -h Verdict equivalence/place.out; exit $$status
+	cd "$$(realpath $(out))" && eqcheck --config equivalence/route.yaml > equivalence/route.out 2>&1; \
+	  status=$$?; grep -h Verdict equivalence/route.out; exit $$status
