@@ -12,9 +12,10 @@ out := build/$(design)
 THREADS := 4
 rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 sdc := constraints/pot_trigger.sdc
+lanes := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' rtl/pot_pkg.sv)
 settings := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn place cts route gds signoff picture check-floorplan check-slack check-clock ci FORCE
+.PHONY: synth floorplan scan pdn place cts route gds signoff picture check-floorplan check-slack check-clock check-nets ci FORCE
 
 synth: $(out)/synth.v
 floorplan: $(out)/floorplan.odb
@@ -76,6 +77,18 @@ slack_stage := route
 check-slack: $(out)/$(slack_stage).odb
 	python3 checks/slack_check.py $(slack_stage) $(out)/$(slack_stage).log signoff/pending
 
+# Nets for the second stepping
+# The round-robin tie rule is patched in between the arbiter's top and
+# grant vectors, so every bit of both must survive to the routed netlist.
+check-nets: $(out)/route.odb
+	@missing=0; \
+	for lane in $$(seq 0 $$(($(lanes) - 1))); do \
+	  for net in top_vec grant_vec; do \
+	    grep -qF "u_arbiter.$$net[$$lane]" $(out)/route.v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
+	  done; \
+	done; \
+	[ $$missing = 0 ] && echo "ok    u_arbiter.top_vec and grant_vec, $(lanes) bits each"; exit $$missing
+
 # Clock insertion and skew
 check-clock: $(out)/route.odb
 	CLOCK_LAYOUT=$(out)/route.odb $(LAYOUT) checks/clock_insertion.tcl > $(out)/clock_insertion.log 2>&1; \
@@ -93,7 +106,7 @@ signoff: $(out)/route.gds
 ci:
 	signoff run $(signoff_config) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) route
-	$(MAKE) check-floorplan check-slack check-clock
+	$(MAKE) check-floorplan check-slack check-clock check-nets
 	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
 	$(MAKE) equivalence
 

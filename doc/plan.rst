@@ -388,16 +388,16 @@ effect at the next one. Coefficient writes are covered in :doc:`interface`.
 Clocks, resets and modes
 ------------------------
 
-=========  ===========  =========  =========  ============================================
-clock      source       func       shift      notes
-=========  ===========  =========  =========  ============================================
-clk        port ``clk``    6.666 ns   40 ns   every SRAM and all logic but the AXI engine
-axi_clk    port            13.332 ns  40 ns   AXI engine; rising edges on every other ``clk``
-                                              rising edge at the pins
-=========  ===========  =========  =========  ============================================
+=========  ============  =========  ======  ================================================
+clock      source        func       shift   notes
+=========  ============  =========  ======  ================================================
+clk        port clk      6.666 ns   40 ns   every SRAM and all logic but the AXI engine
+axi_clk    port axi_clk  13.332 ns  40 ns   AXI engine, rising edges on every other ``clk``
+                                            rising edge at the pins
+=========  ============  =========  ======  ================================================
 
 The two clocks are related, so paths between them are timed as synchronous
-paths. The AXI engine (about 200 flops) and the core exchange a four-phase
+paths. The AXI engine (about 100 flops) and the core exchange a four-phase
 request and acknowledge, which works for any phase of the two clocks.
 
 ``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer on their own

@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run of the flow that decided something. Timing is setup at the slow
+corner (1.08 V, 125 C) with 5% derate, 0.2 ns uncertainty and estimated
+wires; hold before the clock tree is not repaired and is shown only for
+reference. Overflow and router figures start with global routing.
+
+======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
+run     stage       instances  WNS (ns)  TNS (ns)  hold      overflow   DRC    die (mm2)   record
+======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
+P16     placement   162,490    -0.01     -0.02     -0.67     not run    --     6.85        :doc:`sizing`
+P8      placement   117,071    -0.30     -1.77     -0.67     not run    --     6.85        :doc:`sizing`
+P6a     placement   107,807    -1.87     -13.51    -0.66     not run    --     6.85        :doc:`sizing`
+P6b     placement   --         +0.34     0         --        not run    --     5.44        :doc:`placement`
+P6c     placement   --         +0.04     0         --        not run    --     5.44        :doc:`placement`
+P6d     placement   --         -3.18     --        --        not run    --     5.44        :doc:`placement`
+P6e     placement   --         +0.51     0         --        not run    --     5.44        :doc:`placement`
+P6f     placement   109,587    +0.40     0         -0.66     not run    --     5.44        :doc:`placement`
+R6a     routing     113,451    +0.32     0         -0.07     0          0      5.44        :doc:`route`
+======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
+
+P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
+a7eea2a (RTL of commit c508471) and the source of the layout figures in the
+README. Overflow counts use beyond the real tracks. A dash marks a figure
+that the run did not keep.
