@@ -44,16 +44,10 @@ set test_level [expr {$mode eq "shift" ? 1 : 0}]
 # test_mode bypasses the reset synchronizers and is high only in shift.
 set_case_analysis $test_level [get_ports test_mode]
 
+# scan_en follows the mode in sign-off. The layout flow leaves it free and
+# times it as a port of clk, so that its tree meets the core period.
 if {$mode ne "flow"} {
-  # scan_en follows the mode in sign-off. The layout flow leaves it free.
   set_case_analysis $test_level [get_ports scan_en]
-} else {
-  # scan_en changes only between shift cycles of 40 ns, so the layout flow
-  # gives its paths six core periods instead of one.
-  set_multicycle_path -setup 6 -from [get_ports scan_en]
-  # Their hold check goes back to the launch edge, in periods of the
-  # capturing clock like the setup's.
-  set_multicycle_path -hold -end 5 -from [get_ports scan_en]
 }
 
 # Port budgets
