@@ -69,6 +69,12 @@ hold TNS                       -0.15 ns
 
 The hold misses are the shower's history SRAM address pins and one store
 address pin, at the fast corner, with the flow's extra 0.1 ns of margin on
-SRAM clock pins. They are listed as open for a repair on the routed
+SRAM clock pins. Without that margin the sign-off run's slack check passed
+at every mode and corner.
+
+R6b repeats the run once the layout flow stopped giving ``scan_en`` a
+multicycle path: setup +0.26 ns, hold -0.05 ns, 113,821 instances, no
+overflow and no marker, ``clk`` at 2.37 ns with 0.39 ns of skew and
+``axi_clk`` at 2.39 ns at the slow corner. They are listed as open for a repair on the routed
 database. Not run here: the scan shift simulation, IR drop and the
 sign-off decks.

@@ -1,0 +1,58 @@
+First whole sign-off run
+========================
+
+The sign-off command ran once in full (``make signoff``, 8 cores) on the
+routed layout of run R6a (commit a7eea2a), in both modes and at the slow,
+typical and fast corners. It took about an hour, most of it in the
+netlist simulations and the DRC deck with the extra rules.
+
+=============  ========  ====================================================
+check          result    notes
+=============  ========  ====================================================
+lock           pass
+design         pass
+bench          pass      ten runs
+coverage       pass
+mutants        pass
+gatesim        fail      every run, at cycle 1 (see below)
+size           pass      88,895 synthesized cells of the 220,000 allowed
+equiv          pass      routed against synthesized netlist
+rtl            pass      routed netlist against the RTL
+structure      fail      two constant and ten unread AXI port bits, unlisted
+crossings      pass      ``rst_n``, ``axi_rst_n`` into their synchronizers
+placement      pass
+macros         pass
+grid           pass
+routing        pass
+antenna        pass
+power          pass      activity of the ``workload`` run
+ir             pass      0.06% on ``VDD``, fed over its 77 TopMetal1 pin shapes
+lvs            pass      SRAMs compared at their pins
+corners        pass
+parasitics     pass
+slack          pass      setup and hold, both modes, every corner
+clocks         pass
+electrical     pass
+sdc            pass
+constrained    pass
+exceptions     fail      read while the constraint file was being edited
+=============  ========  ====================================================
+
+Gate-level simulation. From a random start and from all ones, the
+netlist's output register held a valid word in the first cycle, before the
+reset had reached it, and the bench judged it. Sign-off starts netlists in
+any state, so the bench now ignores the trigger port until the first reset
+has been asserted for four edges. Not rerun yet.
+
+Structure. The AXI response bit 0 is always 0 (the slave answers only OKAY
+and SLVERR), and address bits 1:0 and the protection inputs are not read.
+They are now listed by name with the reason.
+
+Exceptions. The constraint file lost its flow-only multicycle path on
+``scan_en`` while the run was going, and the check read line numbers of the
+old file against the text of the new one. The early run of the current file
+passes the same check (four exceptions, each with its reason and its
+paths).
+
+The static IR drop figure feeds each rail over all its TopMetal1 pins, which
+shows little; the drop at the chip top's bumps adds to it.

@@ -19,38 +19,43 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Status
 
 The design is **not signed off**. It is synthesized, placed, clock-tree
-built and routed at full size (6 lanes, 17 SRAMs), and every bench run
-passes; the whole sign-off run has not yet passed. The open items are listed
-in [signoff/pending](signoff/pending) and below. Layout figures come from
-run R6a ([runs/route.rst](runs/route.rst)) on commit a7eea2a; bench figures
-from the sign-off command's bench check on the same RTL.
+built and routed at full size (6 lanes, 17 SRAMs), every bench run passes,
+and the first whole sign-off run (on run R6a, commit a7eea2a) passed every
+check but gate-level simulation, structure and exceptions, whose causes are
+fixed but not yet rerun ([runs/signoff.rst](runs/signoff.rst)). The open
+items are listed in [signoff/pending](signoff/pending) and below. Layout
+figures come from run R6b ([runs/route.rst](runs/route.rst)) of commit
+cd8f17a, which CI repeats; bench figures from the sign-off command's bench
+check on the same RTL.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at the slow corner | 150 MHz, 5% derate, 0.2 ns uncertainty | WNS +0.32 ns after routing, extracted (R6a) | met in the flow; sign-off timing open |
-| hold, slow and fast corners | 0.05 ns uncertainty | WNS -0.07 ns, TNS -0.15 ns at SRAM address pins (R6a) | open |
+| core clock, setup at the slow corner | 150 MHz, 5% derate, 0.2 ns uncertainty | flow: WNS +0.26 ns after routing, extracted (R6b); sign-off `slack` passed in both modes at every corner (R6a) | met |
+| hold, slow and fast corners | 0.05 ns uncertainty | sign-off `slack` passed (R6a); the flow, with 0.1 ns more on SRAM clock pins, reads -0.05 ns (R6b) | met at sign-off; flow margin open |
 | AXI clock | 75 MHz, synchronous to `clk` | timed with `clk` in the same run | met in the flow |
-| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.27 ns max, 0.34 ns skew (R6a) | met |
-| `axi_clk` tree | built up to the `clk` insertion | 2.45 ns against 2.19 ns mean (R6a) | met |
+| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.37 ns max, 0.39 ns skew (R6b) | met |
+| `axi_clk` tree | built up to the `clk` insertion | 2.39 ns against 2.29 ns mean (R6b) | met |
 | port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | early sign-off `sdc`, `constrained`, `exceptions` pass | met |
 | arbiter loop | one cycle, no exception | +1.61 ns into `elig` at placement (P6f) | met |
 | shower flag | at most 12 cycles after the end-of-event word | 11 cycles (`shower_cycles`) | met |
 | one pass | at most 38 cycles | 37 cycles (`pass_cycles`) | met |
 | reference event | at most 58 cycles (stated for 16 lanes) | 177 cycles at 6 lanes, from the last end-of-event word | open: to be restated for 6 lanes |
-| size | about 110,000 placed instances, 17 SRAMs | 113,451 instances after the tree (R6a), 17 SRAMs | met |
+| size | about 110,000 placed instances, 17 SRAMs | 113,821 instances after the tree (R6b), 17 SRAMs | met |
 | utilization | 62% at the start, cells and macros over the core | 61.7% at the floorplan | met |
 | outline | under 7 mm2, about 1.6:1 | 2936.00 x 1852.20 um, 5.44 mm2, 1.59:1 | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | met |
-| static IR drop | at most 3% per rail | not run | open |
+| static IR drop | at most 3% per rail | 0.06% on `VDD`, fed at its TopMetal1 pins (R6a) | met for the block alone |
 | scan | full scan, 16 chains by clock | 15 chains of 1,051 or 1,052 flops on `clk`, one of 95 on `axi_clk` | stitched; shift simulation not written |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | met |
-| equivalence | placed netlist equal to the RTL | proved (exit 0) | met |
+| equivalence | routed netlist equal to the RTL | proved (exit 0, R6b); sign-off `equiv` and `rtl` pass (R6a) | met |
+| DRC, LVS | the kit's decks, no waiver | LVS passes (R6a); DRC: DRCRESULT | DRCSTATE |
+| gate-level simulation | the bench on both netlists | failed at cycle 1 before reset (R6a); bench fixed, not rerun | open |
 
 Not done yet: the scan shift simulation through every chain, the short
-four-state simulation of the control outputs after reset, IR drop, DRC and
-LVS with the kit's decks, the second stepping's change, and the abstract
-for the chip top. LANES was set to 6 from the first synthesis (see
+four-state simulation of the control outputs after reset, the flat timing
+and insertion figures from extracted parasitics, the hand-off views and the
+abstract for the chip top, and the second stepping's change. LANES was set to 6 from the first synthesis (see
 [runs/sizing.rst](runs/sizing.rst)), so the event goal of the
 specification, stated for 16 lanes, needs restating.
 
