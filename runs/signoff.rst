@@ -28,6 +28,7 @@ antenna        pass
 power          pass      activity of the ``workload`` run
 ir             pass      0.06% on ``VDD``, fed over its 77 TopMetal1 pin shapes
 lvs            pass      SRAMs compared at their pins
+drc            --        not finished (see below)
 corners        pass
 parasitics     pass
 slack          pass      setup and hold, both modes, every corner
@@ -53,6 +54,12 @@ Exceptions. The constraint file lost its flow-only multicycle path on
 old file against the text of the new one. The early run of the current file
 passes the same check (four exceptions, each with its reason and its
 paths).
+
+DRC. The deck runs in parts. After about 80 minutes the back-end rules,
+the well rules and three of the six extra-rule parts had finished with no
+marker; the tiled main deck and two extra-rule parts were still running
+when the session's time ran out, so the run has no DRC verdict and no
+final verdict. Goals, record and faults had not been reached either.
 
 The static IR drop figure feeds each rail over all its TopMetal1 pins, which
 shows little; the drop at the chip top's bumps adds to it.

@@ -21,8 +21,9 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 The design is **not signed off**. It is synthesized, placed, clock-tree
 built and routed at full size (6 lanes, 17 SRAMs), every bench run passes,
 and the first whole sign-off run (on run R6a, commit a7eea2a) passed every
-check but gate-level simulation, structure and exceptions, whose causes are
-fixed but not yet rerun ([runs/signoff.rst](runs/signoff.rst)). The open
+check it finished but gate-level simulation, structure and exceptions,
+whose causes are fixed but not yet rerun; its DRC did not finish, so it has
+no verdict ([runs/signoff.rst](runs/signoff.rst)). The open
 items are listed in [signoff/pending](signoff/pending) and below. Layout
 figures come from run R6b ([runs/route.rst](runs/route.rst)) of commit
 cd8f17a, which CI repeats; bench figures from the sign-off command's bench
@@ -49,7 +50,7 @@ check on the same RTL.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | met |
 | equivalence | routed netlist equal to the RTL | proved (exit 0, R6b); sign-off `equiv` and `rtl` pass (R6a) | met |
-| DRC, LVS | the kit's decks, no waiver | LVS passes (R6a); DRC: DRCRESULT | DRCSTATE |
+| DRC, LVS | the kit's decks, no waiver | LVS passes (R6a); DRC did not finish in the first run: the back-end, well and three of six extra-rule parts found no marker, the tiled main deck and two extra-rule parts were still running | open |
 | gate-level simulation | the bench on both netlists | failed at cycle 1 before reset (R6a); bench fixed, not rerun | open |
 
 Not done yet: the scan shift simulation through every chain, the short
