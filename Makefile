@@ -15,7 +15,7 @@ sdc := constraints/pot_trigger.sdc
 lanes := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' rtl/pot_pkg.sv)
 settings := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn place cts route gds signoff picture check-floorplan check-slack check-clock check-nets ci FORCE
+.PHONY: synth floorplan scan pdn place cts route eco gds signoff picture check-floorplan check-slack check-clock check-nets ci FORCE
 
 synth: $(out)/synth.v
 floorplan: $(out)/floorplan.odb
@@ -24,7 +24,8 @@ pdn: $(out)/pdn.odb
 place: $(out)/place.odb
 cts: $(out)/cts.odb
 route: $(out)/route.odb
-gds: $(out)/route.gds
+eco: $(out)/eco.odb
+gds: $(out)/eco.gds
 picture: $(out)/place.png
 
 # Content stamps
@@ -42,24 +43,25 @@ $(out)/pdn.stamp: $(out)/scan.odb $(settings) flow/pdn.tcl
 $(out)/place.stamp: $(out)/pdn.odb $(sdc) $(settings) flow/place.tcl flow/scan_chains.tcl
 $(out)/cts.stamp: $(out)/place.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/cts.tcl
 $(out)/route.stamp: $(out)/cts.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/route.tcl
+$(out)/eco.stamp: $(out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/eco.tcl
 
 # Synthesis
 $(out)/synth.v: $(out)/synth.stamp
 	$(SYNTHESIS) $(out) $(THREADS) $(rtl) > $(out)/synth.log 2>&1
 
 # Layout stages
-$(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb $(out)/cts.odb $(out)/route.odb: $(out)/%.odb: $(out)/%.stamp
+$(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb $(out)/cts.odb $(out)/route.odb $(out)/eco.odb: $(out)/%.odb: $(out)/%.stamp
 	$(LAYOUT) flow/$*.tcl > $(out)/$*.log 2>&1
 
 signoff_config := signoff/pot_trigger.toml
 
 # GDS
-$(out)/route.gds: $(out)/route.odb flow/gds.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(out)/route.def -rd target=$@ -rd design=$(design) \
+$(out)/eco.gds: $(out)/eco.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(out)/eco.def -rd target=$@ -rd design=$(design) \
 	  -r flow/gds.py > $(out)/gds.log 2>&1
 
 # Pictures
-$(out)/place.png $(out)/route.png: $(out)/%.png: $(out)/%.odb flow/picture.tcl
+$(out)/place.png $(out)/eco.png: $(out)/%.png: $(out)/%.odb flow/picture.tcl
 	LAYOUT_DEF=$(out)/$*.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(out)/$*_picture.log 2>&1
 
@@ -73,30 +75,30 @@ check-floorplan: $(out)/place.odb
 	python3 checks/floorplan_check.py $(out)/scan.def $(out)/place.def
 
 # Slack of the last stage
-slack_stage := route
+slack_stage := eco
 check-slack: $(out)/$(slack_stage).odb
 	python3 checks/slack_check.py $(slack_stage) $(out)/$(slack_stage).log signoff/pending
 
 # Nets for the second stepping
 # The round-robin tie rule is patched in between the arbiter's top and
 # grant vectors, so every bit of both must survive to the routed netlist.
-check-nets: $(out)/route.odb
+check-nets: $(out)/eco.odb
 	@missing=0; \
 	for lane in $$(seq 0 $$(($(lanes) - 1))); do \
 	  for net in top_vec grant_vec; do \
-	    grep -qF "u_arbiter.$$net[$$lane]" $(out)/route.v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
+	    grep -qF "u_arbiter.$$net[$$lane]" $(out)/eco.v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
 	  done; \
 	done; \
 	[ $$missing = 0 ] && echo "ok    u_arbiter.top_vec and grant_vec, $(lanes) bits each"; exit $$missing
 
 # Clock insertion and skew
-check-clock: $(out)/route.odb
-	CLOCK_LAYOUT=$(out)/route.odb $(LAYOUT) checks/clock_insertion.tcl > $(out)/clock_insertion.log 2>&1; \
+check-clock: $(out)/eco.odb
+	CLOCK_LAYOUT=$(out)/eco.odb $(LAYOUT) checks/clock_insertion.tcl > $(out)/clock_insertion.log 2>&1; \
 	  status=$$?; grep -E '^(clk|axi_clk|FAIL|clock insertion)' $(out)/clock_insertion.log; exit $$status
 
 # Sign-off
 # The whole run, outside CI; its verdict and open items are the next work.
-signoff: $(out)/route.gds
+signoff: $(out)/eco.gds
 	signoff run $(signoff_config) -j 8
 
 # Continuous integration
@@ -105,7 +107,7 @@ signoff: $(out)/route.gds
 # equivalence of the last netlist with the RTL.
 ci:
 	signoff run $(signoff_config) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) check-floorplan check-slack check-clock check-nets
 	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
 	$(MAKE) equivalence

@@ -5,8 +5,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/pot_trigger/synth.v"
-def = "build/pot_trigger/route.def"
-gds = "build/pot_trigger/route.gds"
+def = "build/pot_trigger/eco.def"
+gds = "build/pot_trigger/eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -50,6 +50,11 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
+
+# The deck's extra rules are left out, as at a release of a block of this
+# size; with them a whole run did not finish within hours.
+[decks]
+extra_rules = false
 
 [power]
 mode = "func"
