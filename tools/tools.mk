@@ -36,9 +36,9 @@ $(out)/equivalence/synth.v: $(out)/synth.v
 	$(drop_scan_outputs) $< > $@
 	! grep -q 'output .*scan_out' $@
 
-$(out)/equivalence/route.v: $(out)/route.odb
+$(out)/equivalence/route.v: $(out)/eco.odb
 	@mkdir -p $(@D)
-	$(drop_scan_outputs) $(out)/route.v > $@
+	$(drop_scan_outputs) $(out)/eco.v > $@
 	! grep -q 'output .*scan_out' $@
 
 $(out)/equivalence/synth.yaml: $(out)/equivalence/reference.v $(out)/equivalence/synth.v tools/tools.mk
