@@ -26,7 +26,7 @@ cts: $(out)/cts.odb
 route: $(out)/route.odb
 eco: $(out)/eco.odb
 gds: $(out)/eco.gds
-picture: $(out)/place.png
+picture: $(out)/place.png $(out)/layout.png
 
 # Content stamps
 # A stage's stamp holds the sums of its inputs and is written only when
@@ -61,12 +61,14 @@ $(out)/eco.gds: $(out)/eco.odb flow/gds.py
 	  -r flow/gds.py > $(out)/gds.log 2>&1
 
 # Pictures
-$(out)/place.png $(out)/eco.png: $(out)/%.png: $(out)/%.odb flow/picture.tcl
-	LAYOUT_DEF=$(out)/$*.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(out)/$*_picture.log 2>&1
+$(out)/place.png: $(out)/place.odb
+$(out)/layout.png: $(out)/eco.odb
+$(out)/place.png $(out)/layout.png: flow/picture.tcl
+	LAYOUT_DEF=$(basename $(filter %.odb,$^)).def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(basename $@)_picture.log 2>&1
 
-# Picture for the documents
-doc/place.png: $(out)/place.png flow/shrink_picture.py
+# Pictures for the documents
+doc/place.png doc/layout.png: doc/%.png: $(out)/%.png flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -rd width=800 \
 	  -r flow/shrink_picture.py
 
@@ -97,22 +99,27 @@ check-clock: $(out)/eco.odb
 	  status=$$?; grep -E '^(clk|axi_clk|FAIL|clock insertion)' $(out)/clock_insertion.log; exit $$status
 
 # Sign-off
-# The whole run, outside CI; its verdict and open items are the next work.
+# The whole run, outside CI, and the project's own checks of the layout and
+# its netlist; its verdict and open items are the next work.
 signoff: $(out)/eco.gds
 	signoff run $(signoff_config) -j 8
+	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
 
 # Continuous integration
-# The bench, its mutants and the locked limits, then the flow as far as it
-# goes, the early sign-off of the placed design, the own checks and the
-# equivalence of the last netlist with the RTL.
+# The bench, its coverage and mutants and the locked limits, then the flow
+# through the hold ECO on the routed database, the own checks, the early
+# sign-off of the placed design and the equivalence of the last netlist with
+# the RTL.
 ci:
-	signoff run $(signoff_config) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(signoff_config) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco
-	$(MAKE) check-floorplan check-slack check-clock check-nets
+	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
 	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
 	$(MAKE) equivalence
 
 FORCE:
 
-# Tool commands and the equivalence check
+# Tool commands, the equivalence check and the netlist simulations
 include tools/tools.mk
+include tools/checks.mk
+check-unknown check-scan: $(if $(filter $(out)/eco.v,$(NETLIST)),$(out)/eco.odb)

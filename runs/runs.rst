@@ -19,11 +19,14 @@ P6e     placement   --         +0.51     0         --        not run    --     5
 P6f     placement   109,587    +0.40     0         -0.66     not run    --     5.44        :doc:`placement`
 R6a     routing     113,451    +0.32     0         -0.07     0          0      5.44        :doc:`route`
 R6b     routing     113,821    +0.26     0         -0.05     0          0      5.44        :doc:`route`
+R6c     hold ECO    114,161    +0.26     0         +0.03     0          0      5.44        :doc:`eco`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
 a7eea2a (RTL of commit c508471), on which the whole sign-off run was made.
 R6b is the same design after the layout flow stopped giving ``scan_en`` a
 multicycle path (commit cd8f17a); a clean clone gave the same figures in
-CI. Overflow counts use beyond the real tracks. A dash marks a figure
+CI. R6c is R6b after the hold ECO on the routed database (commit
+59dbbad), with hold read with the flow's extra 0.1 ns on SRAM clock
+pins. Overflow counts use beyond the real tracks. A dash marks a figure
 that the run did not keep.
