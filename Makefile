@@ -15,7 +15,7 @@ sdc := constraints/pot_trigger.sdc
 lanes := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' rtl/pot_pkg.sv)
 settings := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn place cts route eco gds signoff picture check-floorplan check-slack check-clock check-nets ci FORCE
+.PHONY: synth floorplan scan pdn place cts route eco gds views signoff picture check-floorplan check-slack check-clock check-nets ci FORCE
 
 synth: $(out)/synth.v
 floorplan: $(out)/floorplan.odb
@@ -59,6 +59,21 @@ signoff_config := signoff/pot_trigger.toml
 $(out)/eco.gds: $(out)/eco.odb flow/gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(out)/eco.def -rd target=$@ -rd design=$(design) \
 	  -r flow/gds.py > $(out)/gds.log 2>&1
+
+# Hand-off views
+# The abstract, netlist, parasitics and constraints, the GDS, and a timing
+# model at each corner.
+view_corners := slow typ fast
+views := $(addprefix $(out)/views/$(design),.lef .v .spef .sdc .gds $(foreach corner,$(view_corners),_$(corner).lib))
+views: $(views)
+$(out)/views/$(design).lef: $(out)/eco.odb $(sdc) $(settings) flow/views.tcl
+	$(LAYOUT) flow/views.tcl > $(out)/views.log 2>&1
+$(out)/views/$(design).v $(out)/views/$(design).spef $(out)/views/$(design).sdc: $(out)/views/$(design).lef
+$(out)/views/$(design)_%.lib: $(out)/eco.odb $(sdc) $(settings) flow/views.tcl
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(out)/views_$*.log 2>&1
+$(out)/views/$(design).gds: $(out)/eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Pictures
 $(out)/place.png: $(out)/place.odb

@@ -33,13 +33,51 @@ synchronous paths, so the top must balance the two pins to the same arrival.
 Both clocks must run while a reset is asserted. Each reset is synchronized
 inside the block on its own clock, for both edges.
 
-The block's clock insertion delay for the top's balancing is given in the
-abstract once the clock tree is built. The plan holds it at 3.0 ns at most at
-the slow corner.
+The block's clock insertion delay, for the top's balancing, is measured on
+the routed layout by ``make check-clock`` (run R6c):
+
+==============  ==========  =========  =========  =========
+clock, corner   mean (ns)   max (ns)   min (ns)   skew (ns)
+==============  ==========  =========  =========  =========
+clk, slow       2.285       2.366      1.981      0.386
+clk, fast       1.008       1.057      0.875      0.182
+axi_clk, slow   2.388       2.393      2.384      0.009
+axi_clk, fast   1.035       1.038      1.031      0.007
+==============  ==========  =========  =========  =========
+
+The timing models give the same latencies at the clock pins.
 
 Test
 ----
 
-In scan shift both clocks run at 25 MHz from the tester with ``scan_en`` and
-``test_mode`` high. Chains 0 to 14 are on ``clk`` and chain 15 on ``axi_clk``.
-Outside test, ``scan_en`` and ``test_mode`` must be held low.
+In scan shift both clocks run at 25 MHz from the tester, in phase, with
+``scan_en`` and ``test_mode`` high. ``test_mode`` takes the reset
+synchronizers out of the path, so ``rst_n`` and ``axi_rst_n`` reach the
+registers directly and must be held high while shifting. Chains 0 to 14
+are on ``clk`` and hold 1,051 or 1,052 registers each, and chain 15 holds
+the 95 registers on ``axi_clk``. Outside test, ``scan_en`` and
+``test_mode`` must be held low.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/pot_trigger/views/``:
+
+=========================  =================================================
+file                       content
+=========================  =================================================
+``pot_trigger.gds``        layout, cells and SRAMs as references to the kit
+``pot_trigger.lef``        abstract, with every used layer blocked over the
+                           die except at the pins
+``pot_trigger.v``          routed netlist
+``pot_trigger.spef``       parasitics of the routed wires
+``pot_trigger.sdc``        constraints of the ``func`` mode, as applied
+``pot_trigger_slow.lib``   timing model at 1.08 V, 125 C
+``pot_trigger_typ.lib``    timing model at 1.20 V, 25 C
+``pot_trigger_fast.lib``   timing model at 1.32 V, -40 C
+=========================  =================================================
+
+Each timing model is written in a session that holds only its own corner,
+and from the constraints without the input driving cell, which the model
+would otherwise count into every arc. The models have not been checked
+against the block's own timing at a chip top.
