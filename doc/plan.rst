@@ -518,7 +518,20 @@ pass, and the event figure grows accordingly.
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, wider than tall.
+The outline is a rectangle of about 1.6:1, wider than tall. It is frozen
+together with the RTL:
+
+==========  =====================  ==========================================
+area        width x height (um)    corners (um)
+==========  =====================  ==========================================
+die         2936.00 x 1852.20      (0, 0) to (2936.00, 1852.20), 5.44 mm2
+core        2895.36 x 1806.84      (20.16, 22.68) to (2915.52, 1829.52)
+==========  =====================  ==========================================
+
+The RTL is frozen as of commit c508471 (the testbench changed once more,
+in eaeefe0). From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit, and the outline
+stays as above.
 
 - South band: six plane slices in port order, west to east. Each slice holds
   its hit buffer and its cluster store turned on their side, pin edges facing a
