@@ -111,7 +111,7 @@ check-nets: $(out)/eco.odb
 # Clock insertion and skew
 check-clock: $(out)/eco.odb
 	CLOCK_LAYOUT=$(out)/eco.odb $(LAYOUT) checks/clock_insertion.tcl > $(out)/clock_insertion.log 2>&1; \
-	  status=$$?; grep -E '^(clk|axi_clk|FAIL|clock insertion)' $(out)/clock_insertion.log; exit $$status
+	  status=$$?; grep -E '^(clk|axi_clk|FAIL|clock)' $(out)/clock_insertion.log; exit $$status
 
 # Sign-off
 # The whole run, outside CI, and the project's own checks of the layout and

@@ -6,13 +6,32 @@ set layout $::env(CLOCK_LAYOUT)
 set insertion_limit 3.0
 set skew_limit 0.6
 
+# Every corner of sign-off
 read_db $layout
+dict set corner_names typ typ_1p20V_25C
+dict set sram_corner_names typ typ_1p20V_25C
+set corners {slow typ fast}
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/pot_trigger.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted wires once the layout is routed, placement estimates before
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts "clock wires: extracted"
+} else {
+  estimate_parasitics -placement
+  puts "clock wires: placement estimate"
+}
 
 # A sink's insertion delay is the midpoint of its early and late arrival of
 # the rising edge, as the port budgets count it. Clock gates are no sinks.

@@ -80,7 +80,7 @@ Bench runs are named by their ``+test=`` argument.
      - minor
      - The ``axi_clk`` tree would be about 2 ns shorter than the ``clk`` tree, so each crossing needed hold padding.
      - The ``axi_clk`` tree is built up to the ``clk`` tree's insertion delay.
-     - ``make check-clock``: ``axi_clk`` 2.45 ns against ``clk`` 2.19 ns mean at the slow corner (run R6a). Hold on the crossings is part of the open hold miss.
+     - ``make check-clock`` on extracted wires: ``axi_clk`` 2.561 ns against ``clk`` 2.302 ns mean at the slow corner (run R6c). Sign-off ``slack`` passes hold on every path between the clocks.
    * - S1
      - serious
      - An event one orbit after another (bunch 100, then 110 an orbit later) looked 10 crossings away, so the old event stayed in a 256-crossing window and raised a false flag.

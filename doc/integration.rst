@@ -34,18 +34,21 @@ Both clocks must run while a reset is asserted. Each reset is synchronized
 inside the block on its own clock, for both edges.
 
 The block's clock insertion delay, for the top's balancing, is measured on
-the routed layout by ``make check-clock`` (run R6c):
+the extracted wires of the routed layout by ``make check-clock`` (run R6c):
 
 ==============  ==========  =========  =========  =========
 clock, corner   mean (ns)   max (ns)   min (ns)   skew (ns)
 ==============  ==========  =========  =========  =========
-clk, slow       2.285       2.366      1.981      0.386
-clk, fast       1.008       1.057      0.875      0.182
-axi_clk, slow   2.388       2.393      2.384      0.009
-axi_clk, fast   1.035       1.038      1.031      0.007
+clk, slow       2.302       2.486      1.958      0.528
+clk, typical    1.467       1.615      1.245      0.370
+clk, fast       0.993       1.131      0.848      0.283
+axi_clk, slow   2.561       2.567      2.558      0.009
+axi_clk, typ.   1.621       1.625      1.619      0.006
+axi_clk, fast   1.099       1.101      1.097      0.004
 ==============  ==========  =========  =========  =========
 
-The timing models give the same latencies at the clock pins.
+The ``axi_clk`` tree ends about 0.26 ns after the mean of the ``clk`` tree at
+the slow corner, and sign-off times every path between them.
 
 Test
 ----

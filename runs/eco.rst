@@ -36,10 +36,23 @@ unrouted nets                  --           0
 =============================  ===========  ===========
 
 The closest hold end is now the hit history's write enable at the fast
-corner (+0.03 ns). The clock tree was left alone: ``make check-clock`` on
-R6c gives ``clk`` a mean of 2.285 ns, a maximum of 2.366 ns and 0.386 ns
-of skew at the slow corner, with the 29 SRAM clock pins from 1.981 to
-2.091 ns, and ``axi_clk`` 2.388 ns with 0.009 ns of skew.
+corner (+0.03 ns). The clock tree was left alone. ``make check-clock``,
+which now reads the extracted wires of a routed layout and every sign-off
+corner, gives these figures on R6c:
+
+==============  ==========  =========  =========
+clock, corner   mean (ns)   max (ns)   skew (ns)
+==============  ==========  =========  =========
+clk, slow       2.302       2.486      0.528
+clk, typical    1.467       1.615      0.370
+clk, fast       0.993       1.131      0.283
+axi_clk, slow   2.561       2.567      0.009
+==============  ==========  =========  =========
+
+The 29 SRAM clock pins arrive from 1.958 to 2.204 ns at the slow corner,
+the first of all sinks. On the placement estimate of the same tree the
+figures were 2.366 ns and 0.386 ns of skew for ``clk``, so the routed
+wires add about 0.12 ns to the latest leaves and 0.14 ns of skew.
 
 A first try of the stage ran on a stale routed database of R6a, which had
 been routed while the constraints still gave ``scan_en`` a multicycle

@@ -42,8 +42,8 @@ sign-off figures come from the whole runs on that layout
 | core clock, setup | 150 MHz, 5% derate, 0.2 ns uncertainty, every corner | sign-off: +0.058 ns worst over both modes and every corner; flow: +0.26 ns at the slow corner, extracted (R6c) | met |
 | hold | 0.05 ns uncertainty, every corner | sign-off: +0.020 ns worst; flow, with 0.1 ns more on SRAM clock pins: +0.03 ns (R6c) | met |
 | AXI clock | 75 MHz, synchronous to `clk` | timed with `clk` in the same runs | met |
-| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.366 ns max, 0.386 ns skew, SRAM clock pins 1.981 to 2.091 ns (R6c) | met |
-| `axi_clk` tree | built up to the `clk` insertion | 2.388 ns mean against 2.285 ns for `clk` (R6c) | met |
+| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.486 ns max, 0.528 ns skew, SRAM clock pins 1.958 to 2.204 ns, extracted (R6c) | met |
+| `axi_clk` tree | built up to the `clk` insertion | 2.561 ns mean against 2.302 ns for `clk`, extracted (R6c) | met |
 | port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | sign-off `sdc`, `constrained` and `slack` pass | met |
 | arbiter loop | one cycle, no exception | no exception on it; sign-off `slack` passes | met |
 | shower flag | at most 12 cycles after the end-of-event word | 11 cycles (`bench_shower_cycles`) | met |
