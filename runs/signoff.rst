@@ -107,3 +107,43 @@ check rests 598 of 52,804 compare points (the lanes' prediction
 arithmetic) on 20,000 random cycles, while the equivalence check of the
 project proves the whole netlist; the crossing check took the reset
 bypass of the ``shift`` mode on its listed reason.
+
+Whole run with the stale rows removed
+=====================================
+
+The third whole run (``signoff run signoff/pot_trigger.toml -j 8``, 65
+minutes) on the same layout, commit c1f9cda, ended with::
+
+   SIGNOFF OPEN pot_trigger (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed, the record check found the figures within 2% of
+``runs/signoff.csv``, and the only open item is the event goal. The
+report's check lines and notes are kept in ``runs/excerpts/signoff_r6c.txt``.
+
+===========================  ===========  ===========  ===========
+worst slack (ns)             slow         typical      fast
+===========================  ===========  ===========  ===========
+setup, ``func``              +0.058       +1.718       +2.255
+hold, ``func``               +0.165       +0.095       +0.020
+setup, ``shift``             +13.245      +15.968      +17.458
+hold, ``shift``              +0.165       +0.095       +0.020
+===========================  ===========  ===========  ===========
+
+The worst setup path runs from a coefficient SRAM's capture register into
+the fitter's partial sums, and the worst hold path into the shower's
+cluster history read data at the fast corner.
+
+===========================  =========================================
+figure                       value
+===========================  =========================================
+line coverage                99.32% (1,318 of 1,327)
+branch coverage              98.17% (535 of 545)
+mutants                      28 of 30 caught, control 20 of 20
+static IR drop               0.075% on ``VDD``, 0.073% on ``VSS``
+power, typical corner        123.7 mW (clock 28.1 mW, SRAMs 14.7 mW)
+DRC                          590 rules of the main deck, no marker
+===========================  =========================================
+
+The two surviving mutants are the idle coefficient SRAM's registered
+enable held at 1 and a changed default position of a plane that the track
+pattern leaves out. Neither shows at the ports, as the README explains.

@@ -24,9 +24,10 @@ it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of 2895.36 x
 1806.84 um from (20.16, 22.68) um. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
-**Sign-off.** The design is **not signed off**: the whole sign-off run
-SIGNOFF_RESULT
-The only open item is the reference event goal of the specification,
+**Sign-off.** The design is **not signed off**. The last whole sign-off
+run, on the layout of run R6c at commit c1f9cda, ended with `SIGNOFF OPEN`:
+29 checks passed in both modes at the slow, typical and fast corners, and
+the event goal is open. The only open item is the reference event goal of the specification,
 which was stated for 16 lanes and must be restated for the 6 lanes that
 were built ([signoff/pending](signoff/pending)). The deck's extra DRC rules
 were not run, as at a release of a block of this size, and density was not
@@ -53,14 +54,14 @@ sign-off figures come from the whole runs on that layout
 | utilization | 62% at the start, cells and macros over the core | 61.7% at the floorplan, 65% after the tree, repair and ECO | met |
 | outline | under 7 mm2, about 1.6:1 | 2936.00 x 1852.20 um, 5.44 mm2, 1.59:1 | met, frozen |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2; sign-off `routing` passes | met |
-| static IR drop | at most 3% per rail | sign-off `ir` passes on `VDD` and `VSS`, fed at their 77 TopMetal1 pin shapes each | met for the block alone |
-| power | from the workload's activity | 123.7 mW at the sign-off power corner | reported |
+| static IR drop | at most 3% per rail | 0.075% on `VDD`, 0.073% on `VSS`, fed at their 77 TopMetal1 pin shapes each | met for the block alone |
+| power | from the workload's activity | 123.7 mW at the typical corner | reported |
 | scan | full scan, 16 chains by clock | 15,866 scan registers; chains of 1,051 or 1,052 on `clk` and 95 on `axi_clk`; every chain shifts exactly (`make check-scan`) | met |
 | control outputs after reset | none unknown | all 12 known from cycle 16 after a start from X (`make check-unknown`) | met |
-| mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; two survivors, described below | met |
-| coverage | the sign-off bars for lines and branches | sign-off `coverage` passes, no exclusion | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; two survivors, described below | met |
+| coverage | 90% of lines and branches | 99.32% of lines, 98.17% of branches, no exclusion | met |
 | equivalence | routed netlist equal to the RTL | proved for the ECO's netlist (exit 0); sign-off `equiv` and `rtl` pass | met |
-| DRC, LVS | the kit's decks, no waiver | no marker from the main deck, back-end and well rules; LVS passes with the SRAMs compared at their pins | met; extra rules and density not run |
+| DRC, LVS | the kit's decks, no waiver | no marker from the 590 rules of the main deck; LVS passes with the SRAMs compared at their pins | met; extra rules and density not run |
 | gate-level simulation | the bench on both netlists | sign-off `gatesim` passes | met |
 
 Two mutants survive in sign-off's draw, and we found no test at the ports
