@@ -15,7 +15,7 @@ sdc := constraints/pot_trigger.sdc
 lanes := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' rtl/pot_pkg.sv)
 settings := flow/settings.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn place cts route eco gds views signoff picture check-floorplan check-slack check-clock check-nets ci FORCE
+.PHONY: synth floorplan scan pdn place cts route eco gds views signoff picture check-floorplan check-slack check-clock check-nets drc-extra ci FORCE
 
 synth: $(out)/synth.v
 floorplan: $(out)/floorplan.odb
@@ -119,6 +119,17 @@ check-clock: $(out)/eco.odb
 signoff: $(out)/eco.gds
 	signoff run $(signoff_config) -j 8
 	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
+
+# DRC with the deck's extra rules
+# The release configuration leaves them out at this size, so they run once
+# on the final GDS, alone, from a copy of the configuration that turns them on.
+drc_extra_out := build/signoff/drc_extra_$(design)
+drc-extra: $(out)/eco.gds
+	@mkdir -p $(drc_extra_out)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(signoff_config) > $(drc_extra_out).toml
+	grep -q '^extra_rules = true$$' $(drc_extra_out).toml
+	signoff run $(drc_extra_out).toml --only drc --out $(drc_extra_out) -j 4 > $(drc_extra_out).log 2>&1; \
+	  status=$$?; tail -5 $(drc_extra_out).log; exit $$status
 
 # Continuous integration
 # The bench, its coverage and mutants and the locked limits, then the flow
