@@ -24,18 +24,51 @@ netlist-inputs:
 	  test -f $$file || { echo "FAIL  $$file is missing"; exit 1; }; \
 	done
 
-# No unknown control output after reset
+# Control outputs through reset
+# The testbench runs twice from an unknown start, once with unknown inputs
+# while the resets are held and once with random ones from the seed above.
+# The copy for the fault run has the reset pin of the register behind
+# trig_valid tied high, and that run passes only if both variants fail on
+# trig_valid.
+unknown_input_variants := unknown random
+fault_netlist := $(out)/checks/fault/$(basename $(notdir $(NETLIST)))_trig_valid_unreset.v
+fault_checks := $(out)/checks/$(basename $(notdir $(fault_netlist)))/unknown
+
+.PHONY: check-unknown-fault
+
 check-unknown: netlist-inputs
 	@mkdir -p $(netlist_checks)/unknown
 	@printf '%s\n' $(cell_models) $(NETLIST) checks/unknown_outputs_tb.sv > $(netlist_checks)/unknown/files.f
-	@$(SIMULATE) --top unknown_outputs_tb -f $(netlist_checks)/unknown/files.f \
-	  > $(netlist_checks)/unknown/simulation.log 2>&1; \
+	@failed=0; \
+	for inputs in $(unknown_input_variants); do \
+	  log=$(netlist_checks)/unknown/$$inputs.log; \
+	  echo "      inputs $$inputs in reset, seed $(simulation_seed), $(NETLIST)"; \
+	  $(SIMULATE) --top unknown_outputs_tb -f $(netlist_checks)/unknown/files.f +inputs=$$inputs > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(PASS|FAIL|ERROR|data bits)' $(netlist_checks)/unknown/simulation.log | head -40; \
-	  if [ $$status != 0 ] || ! grep -q '^PASS' $(netlist_checks)/unknown/simulation.log; then \
-	    echo "FAIL  check-unknown on $(NETLIST) (exit $$status), see $(netlist_checks)/unknown/simulation.log"; \
+	  grep -E '^(PASS|FAIL|ERROR|      )' $$log | head -40; \
+	  if [ $$status != 0 ] || ! grep -q '^PASS' $$log; then \
+	    echo "FAIL  check-unknown with $$inputs inputs on $(NETLIST) (exit $$status), see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+check-unknown-fault: netlist-inputs
+	@mkdir -p $(dir $(fault_netlist))
+	@python3 -B checks/drop_reset.py $(NETLIST) --port trig_valid \
+	  --models $(stdcell_models)/sg13g2_stdcell.v $(macro_models) --output $(fault_netlist)
+	@rm -f $(addprefix $(fault_checks)/,$(addsuffix .log,$(unknown_input_variants)))
+	@if $(MAKE) --no-print-directory check-unknown NETLIST=$(fault_netlist); then \
+	  echo "FAIL  check-unknown-fault: check-unknown passed on $(fault_netlist)"; \
+	  exit 1; \
+	fi
+	@for inputs in $(unknown_input_variants); do \
+	  if ! grep -q '^FAIL  trig_valid ' $(fault_checks)/$$inputs.log; then \
+	    echo "FAIL  check-unknown-fault: the run with $$inputs inputs did not fail on trig_valid, see $(fault_checks)/$$inputs.log"; \
 	    exit 1; \
-	  fi
+	  fi; \
+	done
+	@echo "PASS  check-unknown fails on trig_valid with both input variants when its register has no reset"
 
 # Scan shift through every chain
 # The testbench is written from the chains traced in the netlist. A chain
