@@ -6,31 +6,58 @@ beside sign-off, which traces no scan chain and does not look for unknown
 outputs after reset. Both run from an unknown start, in four states, with
 the kit's cell and SRAM models and no timing.
 
-Control outputs after reset
----------------------------
+Control outputs through reset
+-----------------------------
 
-``make check-unknown`` holds both resets for 32 cycles with idle inputs,
-then checks every control output in every cycle up to cycle 631. The
-control outputs are ``hit0_ready`` to ``hit5_ready``, ``trig_valid``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid``::
+``make check-unknown`` judges the twelve control outputs: ``hit0_ready`` to
+``hit5_ready``, ``trig_valid``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``. Both reset pins are
+low from the start and rise before ``clk`` edge 32. Edges are counted from 0,
+and ``axi_clk`` rises on the even ones.
 
-   PASS  12 control outputs known from clk cycle 16 to 631
-   data bits unknown after 600 cycles: trig_data 64/64, s_axi_rdata 32/32,
-   s_axi_bresp 0/2, s_axi_rresp 0/2, scan_out 16/16, total 112/116
+The judged cycles follow from the reset path. ``rst_n`` passes two
+synchronizer flops and the reset stage of a unit, so it reaches the core's
+registers at ``clk`` edge 2. ``axi_rst_n`` passes two synchronizer flops on
+``axi_clk`` and feeds the AXI engine without a reset stage, so it reaches it at
+``axi_clk`` edge 1, which is also ``clk`` edge 2. Every control output must
+be known in every ``clk`` cycle from 2 to 631. It must also be low up to the
+last cycle in which its registers are still in reset after release. That is
+cycle 34 for the ``clk`` outputs and cycle 35 for the ``axi_clk`` ones. In
+cycle 1 all twelve outputs are still unknown. With the core latency moved one
+edge either way, the check fails in cycle 1 (unknown) or in cycle 35
+(``hit0_ready`` high).
 
-The data outputs stay unknown while their valid is low, because their
-registers have no reset. A copy of the netlist whose ``trig_valid``
-register takes its D input from an unreset data register fails::
+While the resets are held, every input except the clocks, the resets,
+``scan_en`` and ``test_mode`` is driven unknown in one run and random in every
+cycle in the other (seed 1). After release the inputs are idle::
 
-   ERROR: checks/unknown_outputs_tb.sv:145: trig_valid is x at clk cycle 36, resets released at cycle 32
-   FAIL  trig_valid unknown in 596 of 616 cycles
+   PASS  12 control outputs known and held in reset, inputs unknown in reset
+   PASS  12 control outputs known and held in reset, inputs random in reset
 
-A copy with the reset of that register tied off still passes, because
-with idle inputs its D input is known one cycle into the run. The check
-therefore shows that every control output settles after reset with idle
-inputs, not that every control register has a reset. Traffic after
-reset is left to the bench's netlist runs in sign-off.
+The data outputs ``trig_data`` and ``s_axi_rdata`` and the scan outputs stay
+unknown, because their registers have no reset.
+
+``make check-unknown-fault`` traces ``trig_valid`` back through its output
+buffer to ``\u_output.trig_valid$_DFFE_PN0P_``. It then writes a copy of the
+netlist with that register's ``RESET_B`` tied high and passes only if both
+runs fail on ``trig_valid``::
+
+   FAIL  trig_valid unknown in 30 and off its reset value in 0 of 630 cycles from clk cycle 2
+   FAIL  trig_valid unknown in 1 and off its reset value in 0 of 630 cycles from clk cycle 2
+   PASS  check-unknown fails on trig_valid with both input variants when its register has no reset
+
+With unknown inputs, ``trig_ready`` keeps the register unknown for the whole
+reset. With random inputs, it settles at the first edge with ``trig_ready``
+high after the skid register is reset, so only cycle 2 catches it. A copy
+written by the same script for ``hit0_ready`` shows the value check. That
+register loads 1 during the reset, and the random run reports it off its
+reset value in 32 cycles::
+
+   ERROR: checks/unknown_outputs_tb.sv:267: hit0_ready is 1 in clk cycle 3, still in reset up to cycle 34 with value 0
+
+Not checked here: a reset of one domain alone, a reset in mid-traffic, and
+more than one seed. These reset cases are left to the bench's netlist runs
+in sign-off.
 
 Scan shift
 ----------
