@@ -131,6 +131,17 @@ tracks flow                                       can use a mix of old and new w
                                                   table while no event is in the block.
 Flag word and track or closing word ready in      The flag word is sent first.
 the same cycle
+Tracklets of equal quality eligible for the same  Base revision: the lowest lane is granted.
+grant                                             Second stepping: the first such lane after
+                                                  the event's last grant is granted, wrapping
+                                                  from lane ``LANES`` - 1 to lane 0. Before
+                                                  the event's first grant the search starts
+                                                  at lane 0, and the last grant carries across
+                                                  the event's passes. Lane ``l`` holds seed
+                                                  ``l`` of its pass. Track words leave in grant
+                                                  order, and a tracklet that shares a cluster
+                                                  with a granted one is dropped (:doc:`plan`,
+                                                  arbitration).
 Configuration write in mid-event                  Takes effect at the unit's next reading point
                                                   (:doc:`plan`, configuration in mid-event).
 AXI access during ``rst_n`` alone                 Not accepted: the ready outputs are low. An

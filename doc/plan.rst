@@ -271,7 +271,7 @@ then grants one tracklet a cycle while the fitter has room:
 .. code-block:: text
 
    top[i]   = elig[i] and no elig[j] beats i
-   grant    = lowest-numbered i with top[i]        (base revision)
+   grant    = one i with top[i], by the tie rule below
    elig     = elig without grant and without every lane in conflict with it
    used     = used plus the granted tracklet's clusters
 
@@ -279,19 +279,68 @@ until no tracklet is eligible. The bitmap is cleared when the event's last
 pass is done. Clusters granted in an earlier pass of an event are therefore
 unavailable to its later passes, even to a better tracklet. The grant order
 depends on ``LANES``, and the grant traces of record are made at
-``LANES`` = 16.
+``LANES`` = 6.
 
-In the second stepping the tie rule changes. Among the ``top`` lanes the grant
-goes to the first at or after the lane following the last grant, in rising
-lane order with wrap-around. The pointer is reset at the first pass of every
-event to mean no last grant, so the event's first grant is searched from lane
-0, exactly as in the base revision.
+Lane ``l`` of a pass holds seed ``l`` of that pass, counted from 0 in the
+order of Seeding. Tracklets of equal quality can be in ``top`` together, and the
+two revisions break that tie differently:
 
-The loop holds no timing exception. It keeps only ``elig`` as state: the
-conflict matrix, the order matrix and the initial eligibility are registered
-when the pass is taken. One grant per cycle is about 15 gate levels on
-16-bit vectors. ``trig_ready`` never enters the loop, because the fitter
-grants credit from the free space of the output queue.
+- base revision: the grant goes to the lowest lane in ``top``.
+- second stepping: the grant goes round-robin, to the first lane in ``top``
+  after the event's last grant, in rising lane order and wrapping from lane
+  ``LANES`` - 1 to lane 0. Before an event's first grant there is no last grant
+  and the search starts at lane 0. The last grant carries across the passes of
+  an event.
+
+The second stepping keeps its pointer in ``after_last``, which marks the lanes
+above the last grant. The grant goes to the lowest ``top`` lane so marked, or,
+when no ``top`` lane is marked, to the lowest ``top`` lane, which gives the
+wrap-around. A grant in the last lane leaves no lane marked. The register is
+cleared by ``rst_n`` and when an event's last pass is done, together with the
+used-cluster bitmap, so every event starts its search at lane 0.
+
+Example with ``LANES`` = 6 over two events. In event A's first pass, lane 3
+has quality 30, the other five lanes have 22, and lanes 1 and 4 share a
+cluster. Its second and last pass holds lanes 0 to 3 at equal quality, and
+event B's first pass holds lanes 0 to 5 at equal quality. No other tracklets
+conflict and none uses a cluster granted before.
+
+=====================  ===========================  ===========================
+pass                   base revision grants         second stepping grants
+=====================  ===========================  ===========================
+event A, pass 1        3, 0, 1, 2, 5 (4 dropped)    3, 4, 5, 0, 2 (1 dropped)
+event A, pass 2        0, 1, 2, 3                   3, 0, 1, 2
+event B, pass 1        0, 1, 2, 3, 4, 5             0, 1, 2, 3, 4, 5
+=====================  ===========================  ===========================
+
+Both revisions grant lane 3 first on quality. The second stepping then
+searches from lane 4, grants it and drops lane 1 with it. Its next search
+starts after the grant, at lane 5. After that grant in the last lane the search
+wraps to lane 0, and lane 1, now dropped, is passed over for lane 2. The pointer
+stays at lane 2 into pass 2, so that pass starts at lane 3. Event B starts at
+lane 0 because the pointer was cleared when event A's last pass was done. Note
+that the tie rule decides which of two conflicting tracklets leaves as a track
+(lane 1 in the base revision, lane 4 in the second stepping).
+
+The loop holds no timing exception. When the pass is taken, the conflict
+matrix, the order matrix and the initial eligibility are registered, and the
+arbiter keeps this state:
+
+==============  ============  ===================================================
+register        bits          content
+==============  ============  ===================================================
+pass copy       per lane      every lane's tracklet and its rows of the conflict
+                              and order matrices, loaded when the pass is taken
+``elig``        ``LANES``     tracklets of the pass still eligible
+``used``        6 x 32        used-cluster bitmap of the event
+``after_last``  ``LANES``     second stepping only: lanes above the event's last
+                              grant
+==============  ============  ===================================================
+
+In the base revision ``elig`` is the only register in the loop, and the second
+stepping adds ``after_last``. One grant per cycle is about 15 gate levels on
+``LANES``-bit vectors. ``trig_ready`` never enters the loop, because the fitter grants
+credit from the free space of the output queue.
 
 Line fit
 --------
@@ -401,10 +450,11 @@ paths. The AXI engine (about 100 flops) and the core exchange a four-phase
 request and acknowledge, which works for any phase of the two clocks.
 
 ``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer on their own
-clock, for both edges, and then one reset stage per unit (a flop placed with
-the unit, which keeps the reset net of each unit short): the reset reaches the
-flops two to three cycles after the pin falls and leaves them two to three
-cycles after it rises. The AXI engine watches the reset stage of the
+clock, for both edges. The core reset then passes one reset stage per unit (a
+flop placed with the unit, which keeps the reset net of each unit short) and
+reaches the flops two to three cycles after the pin falls, and leaves them two
+to three cycles after it rises. The AXI engine takes its reset straight from
+its synchronizer. The AXI engine watches the reset stage of the
 configuration registers, so both agree on when the core is in reset. Every reset of the
 block is therefore timed, and a reset that falls in mid-traffic cannot change
 a register feeding the other domain or an SRAM pin at an arbitrary time. Both
@@ -450,7 +500,7 @@ cycle        step
 59           last track word on ``trig``
 ===========  =========================================================
 
-The bench sees only the ports, so it measures three figures from port timing:
+The bench sees only the ports, so it measures four figures from port timing:
 
 - ``pass_cycles``: the largest spacing between the first track words of
   consecutive passes of an event with four or more passes and 32 clusters on
@@ -458,16 +508,40 @@ The bench sees only the ports, so it measures three figures from port timing:
   more than the load-to-take time of the table above (goal 38).
 - ``event_cycles``: in an idle block, from the reference event's last
   end-of-event word (16 seeds, 32 clusters on each plane) to its last track word
-  on ``trig``. Unlike the plan's count from the first lane load, this includes
-  clustering and seeding (goal 58, stated for the plan's count at 16 lanes).
+  on ``trig``. Unlike the count from the first lane load, this includes
+  clustering and seeding (goal 190).
+- ``event_spacing``: the median spacing of closing words while reference events
+  arrive back to back, which shows whether the block keeps up with its input
+  (goal 114, design review R2).
 - ``shower_cycles``: the longest time from the last end-of-event word of an
   event to its flag word leaving on ``trig``, over every event of the workload
   during which ``trig_ready`` stayed high and whose flag did not queue behind
   the one before it (goal 12).
 
-The workload run also prints ``event_spacing``, the median spacing of closing
-words while reference events arrive back to back, which shows whether the
-block keeps up with its input (design review R2).
+At ``LANES`` = 6 the 16 seeds of the reference event fill three passes (6, 6
+and 4 seeds), so the two event goals are built from the one-pass figures:
+
+==================================================  ==========
+step, from the last end-of-event word               cycles
+==================================================  ==========
+close the event on six planes and match its key     6
+seed unit loads 32 clusters of planes 0 and 5       34
+pair seeds until the first pass is handed on        16
+first pass, from lane load to its last track word   58
+second and third pass, at the pass bound            2 x 38
+``event_cycles`` goal                               190
+==================================================  ==========
+
+The first pass is allowed 58 cycles, the goal that the 16-lane plan set for a
+whole event of one pass (about 55 cycles). At 6 lanes a pass grants at most six
+tracklets, so by the table above its last track word comes 49 cycles after the
+lanes load. Each later pass loads at most 38 cycles after the one before it and
+takes no longer than the first, so it moves the last track word by at most 38.
+
+Back to back, the lanes set the rate. The seed unit loads and pairs the next
+event while the lanes work through the passes of the current one, so closing
+words follow each other three passes apart, and ``event_spacing`` is held to
+3 x 38 = 114 cycles.
 
 Sizes and margins
 -----------------
@@ -513,7 +587,7 @@ the arbiter 20,000), and placement about 162,000 instances. Placement gave
 clock tree and hold cells still to come, 6 lanes lands nearest 110,000. The
 run records hold the counts by unit. With 6 lanes the reference event of 16
 seeds takes three passes, so the cycle counts of the table above are for one
-pass, and the event figure grows accordingly.
+pass, and the event goals of Pipeline and cycle targets are set for three.
 
 Floorplan
 ---------
