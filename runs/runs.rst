@@ -20,6 +20,8 @@ P6f     placement   109,587    +0.40     0         -0.66     not run    --     5
 R6a     routing     113,451    +0.32     0         -0.07     0          0      5.44        :doc:`route`
 R6b     routing     113,821    +0.26     0         -0.05     0          0      5.44        :doc:`route`
 R6c     hold ECO    114,161    +0.26     0         +0.03     0          0      5.44        :doc:`eco`
+G6a     routing     --         +0.11     --        -0.01     --         --     5.44        :doc:`grt_repair`
+G6b     routing     --         -0.13     --        +0.03     --         --     5.44        :doc:`grt_repair`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -28,5 +30,8 @@ R6b is the same design after the layout flow stopped giving ``scan_en`` a
 multicycle path (commit cd8f17a); a clean clone gave the same figures in
 CI. R6c is R6b after the hold ECO on the routed database (commit
 59dbbad), with hold read with the flow's extra 0.1 ns on SRAM clock
-pins. Overflow counts use beyond the real tracks. A dash marks a figure
+pins. G6a is the frozen clock tree of R6b routed with setup repair at
+global route, and G6b the tree of R6a with the earlier trial's order; both
+are read on extracted wires and were not kept. Overflow counts use beyond
+the real tracks. A dash marks a figure
 that the run did not keep.
