@@ -92,3 +92,66 @@ check-scan: netlist-inputs
 	    echo "FAIL  check-scan on $(NETLIST) (trace exit $$trace, simulation exit $$status), see $(netlist_checks)/scan"; \
 	    exit 1; \
 	  fi
+
+# Grant traces
+# The tie-heavy and workload runs write the arbiter's grants and the model's,
+# on the RTL and on a netlist of one revision, and the two traces must be
+# equal line for line. The second stepping's RTL and testbench are patched
+# into a copy. The base revision's netlist is the routed one, the second
+# stepping's the one its ECO writes.
+REVISION ?= base
+TRACE_SOURCES ?= rtl netlist
+TRACE_RUNS ?= ties workload
+TRACE_ROOT ?= build/grant_traces
+trace_out = $(TRACE_ROOT)/$(REVISION)
+trace_source = $(if $(filter eco,$(REVISION)),$(trace_out)/src,.)
+trace_default_netlist = $(if $(filter eco,$(REVISION)),build/$(design)_eco/eco.v,$(out)/eco.v)
+trace_netlist = $(if $(filter file,$(origin NETLIST)),$(trace_default_netlist),$(NETLIST))
+trace_bench = model/pot_model.sv $(trace_source)/tb/pot_trigger_tb.sv checks/grant_trace.sv
+
+.PHONY: grant-traces grant-traces-mismatch
+
+grant-traces:
+	@case "$(REVISION)" in base|eco) ;; *) echo "FAIL  REVISION is base or eco, not $(REVISION)"; exit 1;; esac
+	@mkdir -p $(trace_out)
+	@if [ $(REVISION) = eco ]; then \
+	  rm -rf $(trace_out)/src && mkdir -p $(trace_out)/src && cp -r rtl tb $(trace_out)/src/ && \
+	  patch -s -d $(trace_out)/src -p1 < eco/round_robin.patch || { echo "FAIL  eco/round_robin.patch does not apply"; exit 1; }; \
+	fi
+	@if [ "$(filter netlist,$(TRACE_SOURCES))" ] && [ ! -f $(trace_netlist) ]; then \
+	  echo "FAIL  $(trace_netlist) is missing"; exit 1; \
+	fi
+	@runs=""; failed=0; \
+	for source in $(TRACE_SOURCES); do \
+	  files=$(trace_out)/$$source.f; \
+	  case $$source in \
+	    rtl) defines=""; \
+	      printf '%s\n' $(cell_models) $(addprefix $(trace_source)/,$(rtl)) $(trace_bench) > $$files ;; \
+	    netlist) defines=-DNETLIST; \
+	      printf '%s\n' $(cell_models) $(trace_source)/rtl/pot_pkg.sv $(trace_netlist) $(trace_bench) > $$files ;; \
+	    *) echo "FAIL  TRACE_SOURCES holds rtl and netlist, not $$source"; exit 1 ;; \
+	  esac; \
+	  for run in $(TRACE_RUNS); do \
+	    folder=$(trace_out)/$$source/$$run; \
+	    rm -rf $$folder && mkdir -p $$folder; \
+	    start=$$(date +%s); \
+	    $(SIMULATE) $$defines --top pot_trigger_tb --top grant_trace -f $$files +test=$$run \
+	      +grant_trace=$$folder/dut.trace +model_trace=$$folder/model.trace > $$folder/simulation.log 2>&1; \
+	    status=$$?; \
+	    echo "      $(REVISION) $$source $$run: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	    [ $$status = 0 ] || failed=1; \
+	    runs="$$runs --run $(REVISION)/$$source/$$run $$folder/dut.trace $$folder/simulation.log $$folder/model.trace $$folder/simulation.log"; \
+	  done; \
+	done; \
+	[ $(filter netlist,$(TRACE_SOURCES)) ] && echo "      netlist $(trace_netlist), $$(date -r $(trace_netlist) '+%Y-%m-%d %H:%M')"; \
+	python3 -B checks/grant_traces.py $$runs || exit 1; \
+	if [ $$failed != 0 ]; then echo "FAIL  a simulation exited with an error, see $(trace_out)"; exit 1; fi
+
+# The base revision's arbiter against the round-robin model on the tie-heavy
+# run, which must differ first in the lane granted at a tie.
+grant-traces-mismatch:
+	@$(MAKE) --no-print-directory grant-traces REVISION=base TRACE_SOURCES=rtl TRACE_RUNS=ties
+	@$(MAKE) --no-print-directory grant-traces REVISION=eco TRACE_SOURCES=rtl TRACE_RUNS=ties
+	@python3 -B checks/grant_traces.py --expect-difference --run base-arbiter/eco-model/ties \
+	  $(TRACE_ROOT)/base/rtl/ties/dut.trace $(TRACE_ROOT)/base/rtl/ties/simulation.log \
+	  $(TRACE_ROOT)/eco/rtl/ties/model.trace $(TRACE_ROOT)/eco/rtl/ties/simulation.log

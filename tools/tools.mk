@@ -1,7 +1,12 @@
 # Tool commands of the flow
 # Synthesis runs gatesyn on tools/synth.tcl, and the layout stages run
-# laypnr, which takes OpenROAD's Tcl.
+# laypnr, which takes OpenROAD's Tcl. The second stepping's synthesis first
+# repeats the base revision's with gatesyn's records of how it built its
+# operators (tools/synth_record.tcl), then builds the patched copy like it
+# (tools/synth_like.tcl).
 SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_RECORD = gatesyn tools/synth_record.tcl
+SYNTHESIS_LIKE = gatesyn tools/synth_like.tcl
 LAYOUT = laypnr -no_splash -exit -threads $(THREADS)
 
 # Equivalence
@@ -26,22 +31,27 @@ equivalence_budget := 1200
 drop_scan_outputs := sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);/);/' \
   -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/'
 
-$(out)/equivalence/reference.v: $(rtl) design.json
-	@mkdir -p $(@D)
+# One set of jobs for each revision: the build folder, the RTL, and the
+# netlist of the layout's last stage. The second stepping's synthesized
+# netlist is that of the patched copy, so the pair of jobs proves its ECO
+# netlist equal to the patched RTL.
+define equivalence_jobs
+$(1)/equivalence/reference.v: $(2) design.json
+	@mkdir -p $$(@D)
 	gatesyn ref --top $(design) $(addprefix --lib ,$(equivalence_liberty)) --remove-port scan_out \
-	  --findings $(@D)/reference.findings -o $@ $(rtl) > $(@D)/reference.log 2>&1
+	  --findings $$(@D)/reference.findings -o $$@ $(2) > $$(@D)/reference.log 2>&1
 
-$(out)/equivalence/synth.v: $(out)/synth.v
-	@mkdir -p $(@D)
-	$(drop_scan_outputs) $< > $@
-	! grep -q 'output .*scan_out' $@
+$(1)/equivalence/synth.v: $(1)/synth.v
+	@mkdir -p $$(@D)
+	$$(drop_scan_outputs) $$< > $$@
+	! grep -q 'output .*scan_out' $$@
 
-$(out)/equivalence/route.v: $(out)/eco.odb
-	@mkdir -p $(@D)
-	$(drop_scan_outputs) $(out)/eco.v > $@
-	! grep -q 'output .*scan_out' $@
+$(1)/equivalence/route.v: $(1)/eco.odb
+	@mkdir -p $$(@D)
+	$$(drop_scan_outputs) $(1)/eco.v > $$@
+	! grep -q 'output .*scan_out' $$@
 
-$(out)/equivalence/synth.yaml: $(out)/equivalence/reference.v $(out)/equivalence/synth.v tools/tools.mk
+$(1)/equivalence/synth.yaml: $(1)/equivalence/reference.v $(1)/equivalence/synth.v tools/tools.mk
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['equivalence/reference.v', 'equivalence/reference.v.boxes']" \
@@ -59,9 +69,9 @@ $(out)/equivalence/synth.yaml: $(out)/equivalence/reference.v $(out)/equivalence
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(equivalence_budget)" \
 	  "report_json: 'equivalence/synth.json'" \
-	  "log_file: 'equivalence/synth.log'" > $@
+	  "log_file: 'equivalence/synth.log'" > $$@
 
-$(out)/equivalence/route.yaml: $(out)/equivalence/synth.v $(out)/equivalence/route.v tools/tools.mk
+$(1)/equivalence/route.yaml: $(1)/equivalence/synth.v $(1)/equivalence/route.v tools/tools.mk
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['equivalence/synth.v']" \
@@ -76,11 +86,15 @@ $(out)/equivalence/route.yaml: $(out)/equivalence/synth.v $(out)/equivalence/rou
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(equivalence_budget)" \
 	  "report_json: 'equivalence/route.json'" \
-	  "log_file: 'equivalence/route.log'" > $@
+	  "log_file: 'equivalence/route.log'" > $$@
 
-.PHONY: equivalence
-equivalence: $(out)/equivalence/synth.yaml $(out)/equivalence/route.yaml
-	cd "$$(realpath $(out))" && eqcheck --config equivalence/synth.yaml > equivalence/synth.out 2>&1; \
-	  status=$$?; grep -h Verdict equivalence/synth.out; exit $$status
-	cd "$$(realpath $(out))" && eqcheck --config equivalence/route.yaml > equivalence/route.out 2>&1; \
-	  status=$$?; grep -h Verdict equivalence/route.out; exit $$status
+$(3): $(1)/equivalence/synth.yaml $(1)/equivalence/route.yaml
+	cd "$$$$(realpath $(1))" && eqcheck --config equivalence/synth.yaml > equivalence/synth.out 2>&1; \
+	  status=$$$$?; grep -h Verdict equivalence/synth.out; exit $$$$status
+	cd "$$$$(realpath $(1))" && eqcheck --config equivalence/route.yaml > equivalence/route.out 2>&1; \
+	  status=$$$$?; grep -h Verdict equivalence/route.out; exit $$$$status
+endef
+
+.PHONY: equivalence equivalence-stepping
+$(eval $(call equivalence_jobs,$(out),$(rtl),equivalence))
+$(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping))
