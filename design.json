@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=grants",
+      "+test=ties",
       "+test=multipass",
       "+test=core_reset",
       "+test=axi_reset",

@@ -167,3 +167,10 @@ A port skips an end-of-event word                 The event that the plane misse
 Two planes send the same key twice                Each plane event is matched in order; the
                                                   second pair forms a second event with that key.
 ================================================  ===========================================
+
+A grant trace has one line per grant, ``event E pass P cycle C lane L tied T``,
+with the events that had a grant counted from 0, passes counted within their
+event, and ``tied`` the number of eligible lanes at the best quality. The cycle
+counts the cycles with fitter credit since the pass's first grant, so the
+arbiter's trace equals the model's, in which it is the grant's number in the
+pass.
