@@ -19,7 +19,7 @@ MACRO_CELLS = {
 }
 MAX_UTILIZATION = 0.62
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-BUFFERS = re.compile(r"sg13g2_(buf|inv)_\d+$")
+BUFFERS = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
 
 failures = []
 
@@ -130,7 +130,9 @@ class Layout:
         self.net_of = {}
         for words in found["NETS"]:
             net = words[1]
-            for cell, pin in points(words):
+            # The connections end where the net's options and wiring begin.
+            ends = words.index("+") if "+" in words else len(words)
+            for cell, pin in points(words[:ends]):
                 self.net_of[(cell, pin)] = net
                 self.loads.setdefault(net, []).append((cell, pin))
         self.blockages = [
