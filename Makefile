@@ -54,6 +54,7 @@ $(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb $(out)/cts.
 	$(LAYOUT) flow/$*.tcl > $(out)/$*.log 2>&1
 
 signoff_config := signoff/pot_trigger.toml
+stepping_config := signoff/pot_trigger_eco.toml
 
 # GDS
 $(out)/eco.gds: $(out)/eco.odb flow/gds.py
@@ -62,18 +63,27 @@ $(out)/eco.gds: $(out)/eco.odb flow/gds.py
 
 # Hand-off views
 # The abstract, netlist, parasitics and constraints, the GDS, and a timing
-# model at each corner.
+# model at each corner, for each revision. The abstract carries the clock
+# insertion delays that make check-clock measured on the same layout.
 view_corners := slow typ fast
-views := $(addprefix $(out)/views/$(design),.lef .v .spef .sdc .gds $(foreach corner,$(view_corners),_$(corner).lib))
-views: $(views)
-$(out)/views/$(design).lef: $(out)/eco.odb $(sdc) $(settings) flow/views.tcl
-	$(LAYOUT) flow/views.tcl > $(out)/views.log 2>&1
-$(out)/views/$(design).v $(out)/views/$(design).spef $(out)/views/$(design).sdc: $(out)/views/$(design).lef
-$(out)/views/$(design)_%.lib: $(out)/eco.odb $(sdc) $(settings) flow/views.tcl
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(out)/views_$*.log 2>&1
-$(out)/views/$(design).gds: $(out)/eco.gds
-	@mkdir -p $(@D)
-	cp $< $@
+define view_rules
+$(1)_views := $$(addprefix $(2)/views/$(design),.lef .v .spef .sdc .gds $$(foreach corner,$(view_corners),_$$(corner).lib))
+$(2)/views/$(design).lef: $(2)/eco.odb $(2)/clock_insertion.log $(sdc) $(settings) flow/views.tcl flow/abstract_clock.py
+	VIEW_RESULTS=$(2) $$(LAYOUT) flow/views.tcl > $(2)/views.log 2>&1
+	python3 flow/abstract_clock.py $(2)/clock_insertion.log $$@
+$(2)/views/$(design).v $(2)/views/$(design).spef $(2)/views/$(design).sdc: $(2)/views/$(design).lef
+$(2)/views/$(design)_%.lib: $(2)/eco.odb $(sdc) $(settings) flow/views.tcl
+	VIEW_RESULTS=$(2) VIEW_CORNER=$$* $$(LAYOUT) flow/views.tcl > $(2)/views_$$*.log 2>&1
+$(2)/views/$(design).gds: $(2)/eco.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(2)/clock_insertion.log: $(2)/eco.odb checks/clock_insertion.tcl
+	CLOCK_LAYOUT=$(2)/eco.odb $$(LAYOUT) checks/clock_insertion.tcl > $$@.new 2>&1; \
+	  status=$$$$?; mv $$@.new $$@; exit $$$$status
+endef
+$(eval $(call view_rules,base,$(out)))
+$(eval $(call view_rules,stepping,build/pot_trigger_eco))
+views: $(base_views) $(stepping_views)
 
 # Pictures
 $(out)/place.png: $(out)/place.odb
@@ -99,26 +109,107 @@ check-slack: $(out)/$(slack_stage).odb
 # Nets for the second stepping
 # The round-robin tie rule is patched in between the arbiter's top and
 # grant vectors, so every bit of both must survive to the routed netlist.
-check-nets: $(out)/eco.odb
+checked := $(out)
+check-nets: $(checked)/eco.odb
 	@missing=0; \
 	for lane in $$(seq 0 $$(($(lanes) - 1))); do \
 	  for net in top_vec grant_vec; do \
-	    grep -qF "u_arbiter.$$net[$$lane]" $(out)/eco.v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
+	    grep -qF "u_arbiter.$$net[$$lane]" $(checked)/eco.v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
 	  done; \
 	done; \
-	[ $$missing = 0 ] && echo "ok    u_arbiter.top_vec and grant_vec, $(lanes) bits each"; exit $$missing
+	[ $$missing = 0 ] && echo "ok    u_arbiter.top_vec and grant_vec, $(lanes) bits each in $(checked)/eco.v"; exit $$missing
 
 # Clock insertion and skew
-check-clock: $(out)/eco.odb
-	CLOCK_LAYOUT=$(out)/eco.odb $(LAYOUT) checks/clock_insertion.tcl > $(out)/clock_insertion.log 2>&1; \
-	  status=$$?; grep -E '^(clk|axi_clk|FAIL|clock)' $(out)/clock_insertion.log; exit $$status
+check-clock: $(checked)/clock_insertion.log
+	@grep -E '^(clk|axi_clk|FAIL|clock)' $<; grep -q '^clock insertion: PASS' $<
 
 # Sign-off
-# The whole run, outside CI, and the project's own checks of the layout and
-# its netlist; its verdict and open items are the next work.
-signoff: $(out)/eco.gds
-	signoff run $(signoff_config) -j 8
-	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
+# The whole run of each revision, outside CI, and the project's own checks
+# of each layout and its netlist; the verdicts and open items are the next
+# work. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds
+	@failed=""; \
+	signoff run $(signoff_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed base-signoff"; \
+	$(MAKE) -k check-floorplan check-slack check-clock check-nets check-unknown check-scan \
+	  check-unknown-fault grant-traces grant-traces-mismatch || failed="$$failed base-checks"; \
+	signoff run $(stepping_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed stepping-signoff"; \
+	$(MAKE) -k check-stepping || failed="$$failed stepping-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both sign-off runs ended and every own check passed"
+
+# Second stepping
+# The round-robin tie rule is a patch on a copy of the RTL and testbench. The
+# copy is resynthesized, and the changed cone goes into the base revision's
+# routed and hold-repaired database as an ECO: the edit and its routing, then
+# repair on extracted wires, then the GDS.
+eco_out := build/pot_trigger_eco
+eco_src := $(eco_out)/src
+eco_rtl := $(patsubst rtl/%,$(eco_src)/rtl/%,$(rtl))
+eco_patch := eco/round_robin.patch
+cone_liberty := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
+
+.PHONY: stepping stepping-source stepping-synth stepping-gds
+stepping: $(eco_out)/eco.odb
+stepping-source: $(eco_out)/design.json
+stepping-synth: $(eco_out)/synth.v
+stepping-gds: $(eco_out)/eco.gds
+
+$(eco_out)/%.stamp: FORCE
+	@mkdir -p $(eco_out)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_out)/source.stamp: $(rtl) tb/pot_trigger_tb.sv design.json $(eco_patch) eco/design.py
+$(eco_out)/record.stamp: $(rtl) $(sdc) tools/synth.tcl tools/synth_record.tcl tools/tools.mk
+$(eco_out)/synth.stamp: $(eco_rtl) $(sdc) $(eco_out)/base/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk
+$(eco_out)/cone.stamp: $(eco_out)/synth.v $(out)/synth.v eco/cone.py
+$(eco_out)/route.stamp: $(out)/eco.odb $(eco_out)/cone.tcl $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/round_robin.tcl
+$(eco_out)/eco.stamp: $(eco_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/repair.tcl
+
+$(eco_out)/design.json: $(eco_out)/source.stamp
+	rm -rf $(eco_src)
+	mkdir -p $(eco_src)
+	cp -r rtl tb $(eco_src)/
+	patch -s -d $(eco_src) -p1 < $(eco_patch)
+	python3 eco/design.py design.json $(eco_src) > $@
+$(eco_rtl): $(eco_out)/design.json
+
+# The base revision's synthesis is repeated with the records of how it built
+# each operator, and must give the frozen netlist again. The patched copy is
+# then built like it, so that the arithmetic outside the arbiter keeps its
+# structure and the ECO's netlist can be proved against this one.
+$(eco_out)/base/choices.txt: $(eco_out)/record.stamp $(out)/synth.v
+	@mkdir -p $(@D)
+	$(SYNTHESIS_RECORD) $(eco_out)/base $(THREADS) $(rtl) > $(eco_out)/base/synth.log 2>&1
+	cmp $(eco_out)/base/synth.v $(out)/synth.v
+
+$(eco_out)/synth.v: $(eco_out)/synth.stamp
+	$(SYNTHESIS_LIKE) $(eco_out)/base $(eco_out) $(THREADS) $(eco_rtl) > $(eco_out)/synth.log 2>&1
+
+$(eco_out)/cone.tcl: $(eco_out)/cone.stamp
+	python3 eco/cone.py $(eco_out)/synth.v $(out)/synth.v --liberty $(cone_liberty) \
+	  --anchor u_arbiter.top_vec --anchor u_arbiter.grant_vec --target u_arbiter.grant_vec \
+	  --unit u_arbiter --prefix eco_rr_ --out $@ > $(eco_out)/cone.log 2>&1 || { cat $(eco_out)/cone.log; exit 1; }
+	head -1 $(eco_out)/cone.log
+
+$(eco_out)/route.odb: $(eco_out)/route.stamp
+	ECO_RESULTS=$(eco_out) $(LAYOUT) eco/round_robin.tcl > $(eco_out)/round_robin.log 2>&1
+$(eco_out)/eco.odb: $(eco_out)/eco.stamp
+	ECO_RESULTS=$(eco_out) $(LAYOUT) eco/repair.tcl > $(eco_out)/repair.log 2>&1
+
+$(eco_out)/eco.gds: $(eco_out)/eco.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(eco_out)/eco.def -rd target=$@ -rd design=$(design) \
+	  -r flow/gds.py > $(eco_out)/gds.log 2>&1
+
+# Own checks on the second stepping's layout and netlist
+.PHONY: check-stepping
+check-stepping: $(eco_out)/eco.odb
+	python3 checks/floorplan_check.py $(out)/scan.def $(eco_out)/eco.def
+	python3 checks/slack_check.py stepping $(eco_out)/repair.log signoff/pending
+	$(MAKE) check-clock check-nets checked=$(eco_out)
+	$(MAKE) check-unknown check-scan NETLIST=$(eco_out)/eco.v
+	$(MAKE) grant-traces REVISION=eco
 
 # DRC with the deck's extra rules
 # The release configuration leaves them out at this size, so they run once
@@ -132,16 +223,23 @@ drc-extra: $(out)/eco.gds
 	  status=$$?; tail -5 $(drc_extra_out).log; exit $$status
 
 # Continuous integration
-# The bench, its coverage and mutants and the locked limits, then the flow
-# through the hold ECO on the routed database, the own checks, the early
+# The bench of each revision, the base bench's coverage and mutants and the
+# locked limits, then the flow through the hold ECO on the routed database
+# with the second stepping's synthesis beside it, the own checks, the early
 # sign-off of the placed design and the equivalence of the last netlist with
-# the RTL.
+# the RTL, and the same for the second stepping's ECO.
 ci:
 	signoff run $(signoff_config) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) eco
+	$(MAKE) stepping-source
+	signoff run $(stepping_config) --only lock,design,bench --out build/signoff/ci_stepping
+	$(MAKE) -j 2 eco stepping-synth
 	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
+	$(MAKE) check-unknown-fault grant-traces grant-traces-mismatch
 	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
 	$(MAKE) equivalence
+	$(MAKE) stepping
+	$(MAKE) check-stepping
+	$(MAKE) equivalence-stepping
 
 FORCE:
 

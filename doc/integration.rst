@@ -34,21 +34,27 @@ Both clocks must run while a reset is asserted. Each reset is synchronized
 inside the block on its own clock, for both edges.
 
 The block's clock insertion delay, for the top's balancing, is measured on
-the extracted wires of the routed layout by ``make check-clock`` (run R6c):
+the extracted wires of each revision's routed layout by ``make check-clock``
+(base revision: run R6c; second stepping: run S2). The second stepping adds
+six registers to four leaves of the ``clk`` tree and changes nothing else
+in it, and its figures are the base revision's to the picosecond:
 
-==============  ==========  =========  =========  =========
-clock, corner   mean (ns)   max (ns)   min (ns)   skew (ns)
-==============  ==========  =========  =========  =========
-clk, slow       2.302       2.486      1.958      0.528
-clk, typical    1.467       1.615      1.245      0.370
-clk, fast       0.993       1.131      0.848      0.283
-axi_clk, slow   2.561       2.567      2.558      0.009
-axi_clk, typ.   1.621       1.625      1.619      0.006
-axi_clk, fast   1.099       1.101      1.097      0.004
-==============  ==========  =========  =========  =========
+==============  ==========  =========  =========  =========  ====================
+clock, corner   mean (ns)   max (ns)   min (ns)   skew (ns)  sinks (base, second)
+==============  ==========  =========  =========  =========  ====================
+clk, slow       2.302       2.486      1.958      0.528      15,800, 15,806
+clk, typical    1.467       1.615      1.245      0.370      15,800, 15,806
+clk, fast       0.993       1.131      0.848      0.283      15,800, 15,806
+axi_clk, slow   2.561       2.567      2.558      0.009      95, 95
+axi_clk, typ.   1.621       1.625      1.619      0.006      95, 95
+axi_clk, fast   1.099       1.101      1.097      0.004      95, 95
+==============  ==========  =========  =========  =========  ====================
 
 The ``axi_clk`` tree ends about 0.26 ns after the mean of the ``clk`` tree at
-the slow corner, and sign-off times every path between them.
+the slow corner, and sign-off times every path between them. Each
+revision's abstract carries its own table of these figures in its header,
+and the timing models carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``axi_clk``.
 
 Test
 ----
@@ -64,14 +70,17 @@ the 95 registers on ``axi_clk``. Outside test, ``scan_en`` and
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/pot_trigger/views/``:
+``make views`` writes the hand-off views of the base revision into
+``build/pot_trigger/views/`` and those of the second stepping into
+``build/pot_trigger_eco/views/``, under the same file names:
 
 =========================  =================================================
 file                       content
 =========================  =================================================
 ``pot_trigger.gds``        layout, cells and SRAMs as references to the kit
 ``pot_trigger.lef``        abstract, with every used layer blocked over the
-                           die except at the pins
+                           die except at the pins, and the clock insertion
+                           delays in its header
 ``pot_trigger.v``          routed netlist
 ``pot_trigger.spef``       parasitics of the routed wires
 ``pot_trigger.sdc``        constraints of the ``func`` mode, as applied

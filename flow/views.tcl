@@ -1,9 +1,12 @@
-# Hand-off views of the routed block
+# Hand-off views of a routed revision of the block
 # The Liberty model of each corner is written in a session of its own,
 # because with several corners loaded a fast view takes slow clock-to-output
 # delays and hides hold misses at the chip top. The session without a
 # corner writes the abstract, netlist, parasitics and constraints.
 source flow/settings.tcl
+if {[info exists ::env(VIEW_RESULTS)]} {
+  set results $::env(VIEW_RESULTS)
+}
 set views $results/views
 file mkdir $views
 read_db $results/eco.odb
