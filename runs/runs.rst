@@ -22,6 +22,8 @@ R6b     routing     113,821    +0.26     0         -0.05     0          0      5
 R6c     hold ECO    114,161    +0.26     0         +0.03     0          0      5.44        :doc:`eco`
 G6a     routing     --         +0.11     --        -0.01     --         --     5.44        :doc:`grt_repair`
 G6b     routing     --         -0.13     --        +0.03     --         --     5.44        :doc:`grt_repair`
+S1      stepping    114,207    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
+S2      stepping    114,203    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -32,6 +34,8 @@ CI. R6c is R6b after the hold ECO on the routed database (commit
 59dbbad), with hold read with the flow's extra 0.1 ns on SRAM clock
 pins. G6a is the frozen clock tree of R6b routed with setup repair at
 global route, and G6b the tree of R6a with the earlier trial's order; both
-are read on extracted wires and were not kept. Overflow counts use beyond
+are read on extracted wires and were not kept. S1 and S2 are the second
+stepping's ECO on R6c (commit ff0c5fd for S2), S1 from a plain synthesis of
+the patched copy and S2 from one built like the base revision. Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.

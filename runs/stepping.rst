@@ -1,0 +1,108 @@
+Second stepping on the routed database
+======================================
+
+The second stepping changes the arbiter's tie rule from lowest lane first to
+round-robin. It goes in as an ECO on R6c, the routed and hold-repaired
+database of the base revision, which ``make`` still rebuilds from the frozen
+RTL and scripts. The RTL and bench change is ``eco/round_robin.patch``, which
+``make stepping-source`` applies to a copy in ``build/pot_trigger_eco/src``.
+
+Flow
+----
+
+=====================  ===================================================
+step                   what it does
+=====================  ===================================================
+synthesis record       the base synthesis again, with the records of how
+                       it built each operator; it must give the frozen
+                       netlist byte for byte
+synthesis              the patched copy, built like the base revision
+cone                   ``eco/cone.py``: the cells of the new netlist that
+                       drive ``grant_vec`` or a new register, back to the
+                       nets that the database has (``top_vec``, register
+                       outputs, nets that an unchanged register reads)
+edit and route         ``eco/round_robin.tcl``: old cone out, new cells in
+                       the arbiter's fence, pointer registers on clock
+                       leaves and scan chains, touched nets rerouted;
+                       writes ``edit``, ``place``, ``groute`` and ``route``
+                       databases
+repair                 ``eco/repair.tcl``: timing on extracted wires,
+                       setup and hold repair only where a path misses,
+                       fillers back; writes ``eco.odb``, DEF and netlist
+GDS                    the same merge as the base revision
+=====================  ===================================================
+
+The old cone is found from the drivers of the ``grant_vec`` nets, with every
+gate behind them that feeds nothing else, back to ``top_vec`` and the
+registers. Every object of the new cone is found by name in the database,
+and the script stops on a name that it can't find or that already exists.
+Each pointer register takes the nearest clock leaf, reset net and scan
+enable net of an unchanged arbiter register that has room under the fanout
+limit of 8. The arbiter's clock leaves were built with six sinks for this.
+Each register goes into a scan chain just ahead of the nearest arbiter scan
+flop. Only the new cells are legalized, with every base cell locked.
+
+Runs
+----
+
+S1 used a plain synthesis of the patched copy. The edit itself routed clean,
+but two sign-off checks failed on it:
+
+- ``parasitics`` found 31 nets with partial parasitics: the clock leaves,
+  reset and scan enable nets that had gained a pin of a new register. The
+  new cells' names had plain brackets (``u_arbiter.after_last[0]$_DFFE_PN0P_``),
+  where the database writes the flattened hierarchy's brackets escaped, so
+  the timer and the parasitics named the pin differently. ``eco/cone.py``
+  now escapes them as the base layout does.
+- ``equiv`` left 21 of the fitter's ``sum_part`` registers undecided. The
+  plain synthesis had rebuilt the fitter's and lanes' arithmetic
+  differently from the base netlist (the units' cell counts moved by up to
+  400 cells), so the check had to prove two different multiplier structures
+  equal.
+
+S2 builds the patched copy like the base revision (``synthesize -like`` on
+the base run's records; see ``tools/README.rst``). 590 of 595 operators were
+built as in the base netlist, and the cone shrank from 57 to 53 cells.
+
+=============================  ===========  ===========
+figure                         S1           S2
+=============================  ===========  ===========
+cells added                    57           53
+of them registers              6            6
+cells removed                  11           11
+cells moved, resized           0, 0         0, 0
+touched nets, wires removed    95, 42       85, 36
+router markers                 0            0
+setup WNS, slow, extracted     +0.26 ns     +0.26 ns
+hold WNS, flow margin          +0.03 ns     +0.03 ns
+worst path through grant_vec   +0.48 ns     +1.09 ns
+repair cells                   0            0
+sign-off parasitics            31 nets      pass
+sign-off equiv                 21 undec.    16 undec.
+=============================  ===========  ===========
+
+The worst path through ``grant_vec`` runs from ``elig[5]`` through the new
+tie logic into ``grant_pattern[3]`` at the slow corner. The repair step
+found no setup or hold miss and added nothing. An earlier version of it ran
+hold repair unconditionally, and the tool then padded 21 endpoints of the
+base layout that meet hold narrowly (the history SRAM's write enable among
+them), which the edit never touched. It now repairs only what misses. The
+edit, route and repair steps take about a minute at four threads, and the
+synthesis steps about five.
+
+Equivalence
+-----------
+
+``make equivalence-stepping`` proves the ECO's netlist equal to the patched
+RTL in two jobs, like the base revision's: the patched RTL against the
+resynthesized netlist, guided by its stages, and that netlist against the
+ECO's, register by register. Both ended ``EQUIVALENT (exit 0)`` on S2, in
+about 90 s together.
+
+Sign-off's ``rtl`` check passes on S2 (592 of 52,822 compare points, the
+lanes' prediction arithmetic, rest on random cycles). Its ``equiv`` check
+compares the same pair as the second job but leaves 16 registers of the
+fitter's sums undecided (``u_fitter.sum_part[24]`` to ``[39]``) after its
+SAT solver's conflict limit, so it fails. The item stands in
+``signoff/pending`` with a reason that starts with ``tool:``, and the
+equivalence check of the project stands in for it.
