@@ -137,6 +137,17 @@ signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both sign-off runs ended and every own check passed"
 
+# Worst paths by class
+# Read from a whole sign-off run's own layout, parasitics and constraints.
+SIGNOFF_OUT ?= build/signoff/pot_trigger
+.PHONY: path-classes
+path-classes:
+	@for corner in slow fast; do \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) PATH_CORNER=$$corner openroad -no_splash -exit checks/path_classes.tcl \
+	    > $(SIGNOFF_OUT)/path_classes_$$corner.log 2>&1 || { echo "FAIL  path classes at $$corner"; exit 1; }; \
+	  sed -n '/^corner /,$$p' $(SIGNOFF_OUT)/path_classes_$$corner.log; \
+	done
+
 # Second stepping
 # The round-robin tie rule is a patch on a copy of the RTL and testbench. The
 # copy is resynthesized, and the changed cone goes into the base revision's
