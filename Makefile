@@ -233,17 +233,20 @@ drc-extra: $(out)/eco.gds
 	signoff run $(drc_extra_out).toml --only drc --out $(drc_extra_out) -j 4 > $(drc_extra_out).log 2>&1; \
 	  status=$$?; tail -5 $(drc_extra_out).log; exit $$status
 
+# The second stepping's bench on the patched copy
+.PHONY: stepping-bench
+stepping-bench: $(eco_out)/design.json
+	signoff run $(stepping_config) --only lock,design,bench --out build/signoff/ci_stepping
+
 # Continuous integration
-# The bench of each revision, the base bench's coverage and mutants and the
-# locked limits, then the flow through the hold ECO on the routed database
-# with the second stepping's synthesis beside it, the own checks, the early
+# The base bench with its coverage and mutants and the locked limits, then
+# the flow through the hold ECO on the routed database with the second
+# stepping's synthesis and bench beside it, the own checks, the early
 # sign-off of the placed design and the equivalence of the last netlist with
 # the RTL, and the same for the second stepping's ECO.
 ci:
 	signoff run $(signoff_config) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) stepping-source
-	signoff run $(stepping_config) --only lock,design,bench --out build/signoff/ci_stepping
-	$(MAKE) -j 2 eco stepping-synth
+	$(MAKE) -j 3 eco stepping-synth stepping-bench
 	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
 	$(MAKE) check-unknown-fault grant-traces grant-traces-mismatch
 	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
