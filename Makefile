@@ -224,14 +224,20 @@ check-stepping: $(eco_out)/eco.odb
 
 # DRC with the deck's extra rules
 # The release configuration leaves them out at this size, so they run once
-# on the final GDS, alone, from a copy of the configuration that turns them on.
-drc_extra_out := build/signoff/drc_extra_$(design)
-drc-extra: $(out)/eco.gds
-	@mkdir -p $(drc_extra_out)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(signoff_config) > $(drc_extra_out).toml
-	grep -q '^extra_rules = true$$' $(drc_extra_out).toml
-	signoff run $(drc_extra_out).toml --only drc --out $(drc_extra_out) -j 4 > $(drc_extra_out).log 2>&1; \
-	  status=$$?; tail -5 $(drc_extra_out).log; exit $$status
+# on each revision's final GDS, alone, from a copy of its configuration that
+# turns them on.
+define drc_extra_rules
+$(1): $(3)
+	@mkdir -p build/signoff/drc_extra_$(2)
+	sed 's/^extra_rules = false$$$$/extra_rules = true/' signoff/$(2).toml > build/signoff/drc_extra_$(2).toml
+	grep -q '^extra_rules = true$$$$' build/signoff/drc_extra_$(2).toml
+	signoff run build/signoff/drc_extra_$(2).toml --only drc --out build/signoff/drc_extra_$(2) -j 4 \
+	  > build/signoff/drc_extra_$(2).log 2>&1; \
+	  status=$$$$?; tail -5 build/signoff/drc_extra_$(2).log; exit $$$$status
+endef
+.PHONY: drc-extra drc-extra-stepping
+$(eval $(call drc_extra_rules,drc-extra,pot_trigger,$(out)/eco.gds))
+$(eval $(call drc_extra_rules,drc-extra-stepping,pot_trigger_eco,build/pot_trigger_eco/eco.gds))
 
 # The second stepping's bench on the patched copy
 .PHONY: stepping-bench
