@@ -147,3 +147,68 @@ DRC                          590 rules of the main deck, no marker
 The two surviving mutants are the idle coefficient SRAM's registered
 enable held at 1 and a changed default position of a plane that the track
 pattern leaves out. Neither shows at the ports, as the README explains.
+
+Sign-off of the base revision from a clean checkout
+===================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+518510d, with the restated limits (event goal 190 cycles, event spacing
+114 cycles, die area at most 5,440,000 um2). It rebuilt the base revision
+from the RTL to the GDS, which gave run R6c again, ran the whole sign-off
+(8 cores, 61 minutes on a machine shared with other runs) and then the
+project's own checks. The verdict is **SIGNOFF PASS**: 29 checks passed,
+and frozen, rebuilt, levels, faults and record had nothing to judge (the
+record was written, not compared). The event goal passes at 177 cycles
+and ``signoff/pending`` holds no row of the base revision. The report lines
+are in ``runs/excerpts/signoff_release_base.txt``.
+
+===========================  ===========  ===========  ===========
+worst slack (ns)             slow         typical      fast
+===========================  ===========  ===========  ===========
+setup, ``func``              +0.058       +1.717       +2.255
+hold, ``func``               +0.165       +0.095       +0.020
+setup, ``shift``             +12.885      +15.680      +17.253
+hold, ``shift``              +0.165       +0.095       +0.020
+===========================  ===========  ===========  ===========
+
+``make path-classes`` reads the run's own layout, parasitics and
+constraints and gives the worst path of each class:
+
+=====================  ========  ===============================================
+class                  slack     path
+=====================  ========  ===============================================
+SRAM read (slow)       +0.414    cluster history ``A_DOUT[8]`` to its read
+                                 data register
+fitter sums (slow)     +0.058    coefficient SRAM read data register to
+                                 ``u_fitter.sum_part[57]``, the worst setup path
+arbiter loop (slow)    +3.006    ``u_arbiter.elig[5]`` to ``elig[3]``
+input ports (slow)     +0.504    ``hit3_valid`` into plane 3's ingress
+output ports (slow)    +2.350    ``trig_data[9]``
+reset recovery (slow)  +1.121    plane 5's reset stage to its ingress registers
+hold into SRAMs        +0.115    hit history write enable (fast)
+hold, input ports      +0.062    ``s_axi_wvalid`` (fast)
+reset removal          +0.181    lane 4's reset stage (fast)
+any hold               +0.020    cluster history read data into a scan input
+                                 of plane 5's ingress queue (fast)
+=====================  ========  ===============================================
+
+===========================  =========================================
+figure                       value
+===========================  =========================================
+line coverage                99.32%
+branch coverage              98.17%
+mutants                      28 of 30 caught, control 20 of 20
+static IR drop               0.075% on ``VDD`` (0.90 mV)
+power, typical corner        123.7 mW (clock 28.1 mW, SRAMs 14.7 mW)
+DRC                          main deck, no marker; extra rules left out
+LVS                          pass, SRAMs compared at their pins
+placed instances             114,144 without fill
+===========================  =========================================
+
+The own checks that followed passed: floorplan and scan targets, the
+flow's slack (+0.26 ns setup, +0.03 ns hold with its SRAM margin), clock
+insertion, kept nets, control outputs through reset with unknown and with
+random inputs, the unreset ``trig_valid`` copy failing that check as it
+must, the scan shift through all 16 chains, and the grant traces of RTL and
+netlist against the model, with the base arbiter against the round-robin
+model differing as it must.
