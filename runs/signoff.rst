@@ -212,3 +212,15 @@ random inputs, the unreset ``trig_valid`` copy failing that check as it
 must, the scan shift through all 16 chains, and the grant traces of RTL and
 netlist against the model, with the base arbiter against the round-robin
 model differing as it must.
+
+The deck's extra rules on the base revision
+-------------------------------------------
+
+``make drc-extra`` ran the DRC check alone (``--only drc``, 4 cores, its
+own ``--out``) on the base revision's GDS, from a copy of the configuration
+with ``extra_rules = true``, in the background of the runs above. It started
+at 15:03. By 18:10 the back-end, front-end and well rules and the extra-rule
+parts 0, 1, 2, 3 and 5 had finished, each with no marker; part 4 was still
+running on one core after three hours, so the run has no verdict yet. The
+release configuration keeps the extra rules out, as the command does at a
+release of a block over 10,000 cells.
