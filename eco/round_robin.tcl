@@ -220,6 +220,39 @@ foreach pin $eco_pins {
   [$inst findITerm $mterm] connect $net
 }
 
+# Fanout of the base layout's nets
+# A base net that the new cone also reads can pass the fanout limit. The new
+# loads then move behind a buffer of their own on that net.
+set new_names {}
+foreach inst $new_cells {
+  lappend new_names [$inst getName]
+}
+set buffered 0
+foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $new_cells {$inst getITerms}]] {$iterm getNet}]] {
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $eco_nets [$net getName]] >= 0} { continue }
+  if {[sinks $net] <= $max_fanout} { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $new_names [[$iterm getInst] getName]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  incr buffered
+  set name [string map {[ \\[ ] \\]} "u_arbiter.eco_rr_fanout_$buffered"]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+  $group addInst $buffer
+  set branch [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend new_cells $buffer
+  lappend eco_nets [$branch getName]
+  puts "ECO: [llength $loads] new loads of [$net getName] moved behind $name"
+}
+
 # First places
 # Each new cell starts at the mean place of the cells that it connects to,
 # repeated so that cells between new ones settle in between. Nets of more
