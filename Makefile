@@ -226,12 +226,13 @@ check-stepping: $(eco_out)/eco.odb
 # The release configuration leaves them out at this size, so they run once
 # on each revision's final GDS, alone, from a copy of its configuration that
 # turns them on.
+DRC_JOBS ?= 4
 define drc_extra_rules
 $(1): $(3)
 	@mkdir -p build/signoff/drc_extra_$(2)
 	sed 's/^extra_rules = false$$$$/extra_rules = true/' signoff/$(2).toml > build/signoff/drc_extra_$(2).toml
 	grep -q '^extra_rules = true$$$$' build/signoff/drc_extra_$(2).toml
-	signoff run build/signoff/drc_extra_$(2).toml --only drc --out build/signoff/drc_extra_$(2) -j 4 \
+	signoff run build/signoff/drc_extra_$(2).toml --only drc --out build/signoff/drc_extra_$(2) -j $(DRC_JOBS) \
 	  > build/signoff/drc_extra_$(2).log 2>&1; \
 	  status=$$$$?; tail -5 build/signoff/drc_extra_$(2).log; exit $$$$status
 endef

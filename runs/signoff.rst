@@ -218,9 +218,12 @@ The deck's extra rules on the base revision
 
 ``make drc-extra`` ran the DRC check alone (``--only drc``, 4 cores, its
 own ``--out``) on the base revision's GDS, from a copy of the configuration
-with ``extra_rules = true``, in the background of the runs above. It started
-at 15:03. By 18:10 the back-end, front-end and well rules and the extra-rule
-parts 0, 1, 2, 3 and 5 had finished, each with no marker; part 4 was still
-running on one core after three hours, so the run has no verdict yet. The
-release configuration keeps the extra rules out, as the command does at a
-release of a block over 10,000 cells.
+with ``extra_rules = true``, in the background of the runs above. It passed
+after 12,945 s (3 h 36 min): the back-end, front-end and well rules and all
+six parts of the extra rules finished with no marker. Density was not
+checked, because the block has no metal fill. The release configuration
+keeps the extra rules out, as the command does at a release of a block over
+10,000 cells::
+
+   PASS  drc          3 of 3 items passed, 12945 s
+           note: density was not checked

@@ -37,8 +37,8 @@ modes at the slow, typical and fast corners, on layout R6c, and every own
 check passed ([runs/signoff.rst](runs/signoff.rst),
 [runs/excerpts/signoff_release_base.txt](runs/excerpts/signoff_release_base.txt)).
 The deck's extra DRC rules are left out of sign-off, as at a release of a
-block over 10,000 cells; they were started once on the base GDS
-(`make drc-extra`) and had not finished after three hours. Density was not
+block over 10,000 cells; run once on the base GDS (`make drc-extra`), they
+passed with no marker after 3 h 36 min. Density was not
 checked because the block has no metal fill.
 
 **Second stepping: not signed off yet.** Its ECO (run S2,
@@ -84,7 +84,7 @@ stepping: layout S2 of commit 518510d, sign-off checks as stated.
 | grant traces | RTL and netlist equal the model | 2,243 grants on the tie and workload runs, equal | 2,241 grants, equal |
 | equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv` and `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `rtl` passes, `equiv` open (tool limit) |
 | coverage, mutants | 90% lines and branches; 85% / 70% of mutants | 99.32% lines, 98.17% branches; 28 of 30, 20 of 20 | bench passes; not yet run |
-| DRC, LVS | the kit's decks, no waiver | main deck no marker, LVS passes; extra rules not finished | not yet run |
+| DRC, LVS | the kit's decks, no waiver | main deck no marker, LVS passes; extra rules run once, no marker | not yet run |
 | gate-level simulation | the bench on the netlists | sign-off `gatesim` passes | not yet run |
 
 Two mutants survive in sign-off's draw of the base revision, and we found
