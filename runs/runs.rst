@@ -24,6 +24,7 @@ G6a     routing     --         +0.11     --        -0.01     --         --     5
 G6b     routing     --         -0.13     --        +0.03     --         --     5.44        :doc:`grt_repair`
 S1      stepping    114,207    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 S2      stepping    114,203    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
+S3      stepping    114,204    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -36,6 +37,7 @@ pins. G6a is the frozen clock tree of R6b routed with setup repair at
 global route, and G6b the tree of R6a with the earlier trial's order; both
 are read on extracted wires and were not kept. S1 and S2 are the second
 stepping's ECO on R6c (commit ff0c5fd for S2), S1 from a plain synthesis of
-the patched copy and S2 from one built like the base revision. Overflow counts use beyond
+the patched copy and S2 from one built like the base revision; S3 (commit
+2368279) adds a buffer where S2 broke the fanout limit. Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.

@@ -90,6 +90,34 @@ them), which the edit never touched. It now repairs only what misses. The
 edit, route and repair steps take about a minute at four threads, and the
 synthesis steps about five.
 
+Whole sign-off runs of S2
+-------------------------
+
+``make signoff`` from the clean clone of commit 518510d ran the second
+stepping's whole sign-off after the base revision's. The machine ran out of
+memory 26 minutes into it, while the deck's extra rules were also running
+on the second stepping's GDS, and the kernel stopped the sign-off command.
+The checks that had ended until then passed, with ``equiv`` open as below.
+
+The run was started again alone. It was stopped after 42 minutes, when the
+``electrical`` check had failed in every mode and corner::
+
+   FAIL  electrical   13 of 19 items passed, 2496 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_arbiter._05142_/Y 11 (at most 8)
+
+The cone's boundary net ``u_arbiter._01068_`` of the base layout drives five
+loads there, and six gates of the new cone read it too. The flow's own
+reports hold no fanout check, so the ECO's repair did not see it.
+``eco/round_robin.tcl`` now moves the new cone's loads of such a net behind
+a buffer of their own on that net. Everything else that had ended by then
+passed: lock, design, size, structure, placement, grid, antenna, frozen,
+crossings, lvs, bench, drc, power, parasitics, slack, corners and coverage.
+
+S3 is S2 with that buffer (``u_arbiter.eco_rr_fanout_1``, six loads; the
+base net keeps six), commit 2368279: 54 cells added, 11 removed, none moved
+or resized, 0 router markers, setup +0.26 ns and hold +0.03 ns in the flow,
+and +1.22 ns on the worst path through ``grant_vec``.
+
 Equivalence
 -----------
 
