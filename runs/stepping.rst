@@ -124,7 +124,7 @@ Equivalence
 ``make equivalence-stepping`` proves the ECO's netlist equal to the patched
 RTL in two jobs, like the base revision's: the patched RTL against the
 resynthesized netlist, guided by its stages, and that netlist against the
-ECO's, register by register. Both ended ``EQUIVALENT (exit 0)`` on S2, in
+ECO's, register by register. Both ended ``EQUIVALENT (exit 0)`` on S2 and again on S3, in
 about 90 s together.
 
 Sign-off's ``rtl`` check passes on S2 (592 of 52,822 compare points, the
