@@ -35,20 +35,21 @@ inside the block on its own clock, for both edges.
 
 The block's clock insertion delay, for the top's balancing, is measured on
 the extracted wires of each revision's routed layout by ``make check-clock``
-(base revision: run R6c; second stepping: run S2). The second stepping adds
-six registers to four leaves of the ``clk`` tree and changes nothing else
-in it, and its figures are the base revision's to the picosecond:
+(base revision: run R6c; second stepping: run S3). The second stepping adds
+six registers to four leaves of the ``clk`` tree, whose wires are routed
+again, and changes nothing else in it. Where its figure differs, it is given
+after the base revision's:
 
-==============  ==========  =========  =========  =========  ====================
-clock, corner   mean (ns)   max (ns)   min (ns)   skew (ns)  sinks (base, second)
-==============  ==========  =========  =========  =========  ====================
-clk, slow       2.302       2.486      1.958      0.528      15,800, 15,806
-clk, typical    1.467       1.615      1.245      0.370      15,800, 15,806
-clk, fast       0.993       1.131      0.848      0.283      15,800, 15,806
-axi_clk, slow   2.561       2.567      2.558      0.009      95, 95
-axi_clk, typ.   1.621       1.625      1.619      0.006      95, 95
-axi_clk, fast   1.099       1.101      1.097      0.004      95, 95
-==============  ==========  =========  =========  =========  ====================
+==============  ============  =========  ============  ============  ================
+clock, corner   mean (ns)     max (ns)   min (ns)      skew (ns)     sinks
+==============  ============  =========  ============  ============  ================
+clk, slow       2.302, 2.303  2.486      1.958         0.528, 0.527  15,800, 15,806
+clk, typical    1.467         1.615      1.245, 1.246  0.370, 0.369  15,800, 15,806
+clk, fast       0.993         1.131      0.848         0.283, 0.282  15,800, 15,806
+axi_clk, slow   2.561         2.567      2.558         0.009         95
+axi_clk, typ.   1.621         1.625      1.619         0.006         95
+axi_clk, fast   1.099         1.101      1.097         0.004         95
+==============  ============  =========  ============  ============  ================
 
 The ``axi_clk`` tree ends about 0.26 ns after the mean of the ``clk`` tree at
 the slow corner, and sign-off times every path between them. Each
