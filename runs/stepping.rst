@@ -134,3 +134,43 @@ fitter's sums undecided (``u_fitter.sum_part[24]`` to ``[39]``) after its
 SAT solver's conflict limit, so it fails. The item stands in
 ``signoff/pending`` with a reason that starts with ``tool:``, and the
 equivalence check of the project stands in for it.
+
+Sign-off of S3
+--------------
+
+``signoff run signoff/pot_trigger_eco.toml --record`` ran on S3 in the same
+clean clone (10 cores, 41 minutes), then ``make check-stepping``. The
+verdict is **SIGNOFF OPEN**: 29 checks passed in both modes at the slow,
+typical and fast corners, and ``equiv`` is open on the pending row above.
+Every own check passed. The report lines are in
+``runs/excerpts/signoff_release_stepping.txt``.
+
+==============================  ================  ================
+figure                          base (R6c)        second (S3)
+==============================  ================  ================
+setup, worst                    +0.058 ns         +0.058 ns
+hold, worst                     +0.020 ns         +0.020 ns
+arbiter loop, ``elig``          +3.006 ns         +1.444 ns
+SRAM read                       +0.414 ns         +0.415 ns
+hold into SRAMs                 +0.115 ns         +0.115 ns
+cells added + moved (goal 300)  --                54 + 0
+cells removed, resized          --                11, 0
+nets rerouted                   --                108
+placed instances                114,144           114,187
+static IR drop                  0.075%            0.075%
+power, typical corner           123.7 mW          123.7 mW
+line, branch coverage           99.32%, 98.17%    99.33%, 98.19%
+mutants, control                28/30, 20/20      28/30, 20/20
+``rtl`` random points           598 of 52,804     592 of 52,822
+==============================  ================  ================
+
+The round-robin search costs the arbiter loop 1.56 ns of its slack, and
+the loop still closes in one cycle with no timing exception. The same two
+mutants survive as in the base revision.
+
+The deck's extra DRC rules were started once on S3's GDS (``make
+drc-extra-stepping DRC_JOBS=1``, one part at a time so that the sign-off run
+beside it kept its memory). They had not finished when these records were
+written; the base revision's run of the same rules took 3 h 36 min on four
+cores. A first start with four cores was stopped when the machine ran out of
+memory with S2's sign-off run beside it.

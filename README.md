@@ -25,76 +25,86 @@ the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0** is commit 518510d for the design and its scripts, and
-both revisions' layouts were rebuilt from a clean clone of it by `make
-signoff`. The commits after it add run records, the README, a CI
-reordering and two make targets that build nothing of the design
-(`path-classes`, `drc-extra-stepping`).
+**Release 1.0** is commit 2368279 for the design and its scripts. A clean
+clone of commit 518510d rebuilt both revisions to GDS with `make signoff`;
+it was then advanced to 2368279, which changes only the second stepping's
+ECO script among the files that build a layout, and the second stepping was
+rebuilt and signed off again there. Later commits add run records, these
+notes and two make targets that build nothing of the design.
 
-**Base revision: signed off.** The whole sign-off run of `make signoff`
-from that clean clone ended with `SIGNOFF PASS`: 29 checks passed in both
-modes at the slow, typical and fast corners, on layout R6c, and every own
-check passed ([runs/signoff.rst](runs/signoff.rst),
-[runs/excerpts/signoff_release_base.txt](runs/excerpts/signoff_release_base.txt)).
-The deck's extra DRC rules are left out of sign-off, as at a release of a
-block over 10,000 cells; run once on the base GDS (`make drc-extra`), they
-passed with no marker after 3 h 36 min. Density was not
-checked because the block has no metal fill.
+| revision | layout | sign-off verdict | open |
+|---|---|---|---|
+| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 29 checks, both modes, slow, typical and fast corners | nothing |
+| second stepping | S3, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF OPEN**, 29 checks passed | `equiv` (below) |
 
-**Second stepping: not signed off yet.** Its ECO (run S2,
-[runs/stepping.rst](runs/stepping.rst)) adds 53 cells and removes 11 in the
-arbiter's fence and moves none; every own check passes on it, and so do
-the sign-off checks run so far (frozen, placement, parasitics, antenna,
-structure, crossings, rtl, bench). Sign-off's `equiv` leaves 16 of the
-fitter's sum registers undecided against the resynthesized netlist, which
-the project's equivalence check proves equal; that item is open in
-[signoff/pending](signoff/pending) as a limit of the command. Its whole
-sign-off run with `--record` was stopped by the machine running out of
-memory once and is being repeated.
+The base revision is signed off. The second stepping is **not signed off**:
+sign-off's `equiv` check leaves 16 of the fitter's sum registers
+(`u_fitter.sum_part[24]` to `[39]`) undecided at its solver's limit when it
+compares the ECO's netlist with the resynthesized patched netlist. The
+project's equivalence check proves the same pair equal register by
+register, and the patched RTL equal to that netlist (`make
+equivalence-stepping`, exit 0), and sign-off's `rtl` check passes on the
+layout. The item stands in [signoff/pending](signoff/pending) with a reason
+that starts with `tool:`. Every own check passes on both layouts.
 
-**RTL freeze.** The base revision's RTL is frozen as of commit c508471 and
-the outline with it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of
-2895.36 x 1806.84 um from (20.16, 22.68) um. The second stepping changes
-the RTL only through `eco/round_robin.patch`.
+`signoff run --release` was not run on either configuration, for lack of
+time after the record runs. A release run fails on any open item, so the
+second stepping's would fail on the `equiv` row above; the base revision's
+record run had nothing open. The deck's extra DRC rules, which release
+sign-off leaves out at this size, passed on the base GDS with no marker
+after 3 h 36 min (`make drc-extra`); on the second stepping's GDS they were
+started once and had not finished when this was written. Density was not
+checked, because the block has no metal fill. CI from a clean clone with an
+empty `HOME` passed in 32 to 40 minutes, on a machine shared with sign-off
+runs.
+
+The base revision's RTL is frozen as of commit c508471 and the outline with
+it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of 2895.36 x
+1806.84 um from (20.16, 22.68) um. The second stepping changes the RTL only
+through `eco/round_robin.patch`.
 
 ## Targets
 
-Base revision: layout R6c, whole sign-off run of commit 518510d. Second
-stepping: layout S2 of commit 518510d, sign-off checks as stated.
+Figures of the base revision come from its whole sign-off run on R6c and
+of the second stepping from its run on S3 (both `--record`, commits as
+above, [runs/signoff.rst](runs/signoff.rst),
+[runs/stepping.rst](runs/stepping.rst)); own-check figures from the same
+layouts.
 
-| target | specification | base revision | second stepping |
+| target | specification | base revision (R6c) | second stepping (S3) |
 |---|---|---|---|
-| core clock, setup | 150 MHz, 5% derate, 0.2 ns uncertainty, every corner | +0.058 ns (sign-off, worst of both modes and all corners) | +0.26 ns at the slow corner (flow, extracted); sign-off in the whole run |
-| hold | 0.05 ns uncertainty, every corner | +0.020 ns at the fast corner (sign-off) | +0.03 ns with the flow's 0.1 ns SRAM margin (flow, extracted); sign-off in the whole run |
-| arbiter loop | one cycle, no exception | +3.006 ns, `elig` to `elig`, no exception | +1.09 ns for the worst path through `grant_vec`, flow, extracted, no exception |
-| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.486 ns max, 0.528 ns skew (`make check-clock`) | 2.486 ns max, 0.528 ns skew |
-| port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | sign-off `sdc`, `constrained`, `slack` pass; inputs +0.504 ns, outputs +2.350 ns | in the whole run |
+| core clock, setup | 150 MHz, 5% derate, 0.2 ns uncertainty, every corner | +0.058 ns | +0.058 ns |
+| hold | 0.05 ns uncertainty, every corner | +0.020 ns (fast) | +0.020 ns (fast) |
+| arbiter loop | one cycle, no exception | +3.006 ns, `elig` to `elig`, no exception | +1.444 ns, no exception |
+| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.486 ns max, 0.528 ns skew | 2.486 ns max, 0.527 ns skew |
+| port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | inputs +0.504 ns, outputs +2.350 ns | inputs +0.504 ns, outputs +2.350 ns |
 | shower flag | at most 12 cycles | 11 cycles | 11 cycles |
 | one pass | at most 38 cycles | 37 cycles | 37 cycles |
 | reference event | at most 190 cycles at 6 lanes | 177 cycles | 175 cycles |
 | event spacing | at most 114 cycles | 111 cycles | 111 cycles |
-| size | about 110,000 placed instances, 17 SRAMs | 114,144 placed instances (sign-off), 17 SRAMs | 114,186 (53 added, 11 removed) |
+| size | about 110,000 placed instances, 17 SRAMs | 114,144, 17 SRAMs | 114,187, 17 SRAMs |
 | outline | at most 5,440,000 um2, about 1.6:1 | 5,438,100 um2, 1.59:1 | the same, frozen |
-| ECO size | at most 300 cells added or moved | -- | 53 added, 0 moved, 11 removed, 0 resized |
+| ECO size | at most 300 cells added or moved | -- | 54 added, 0 moved (11 removed, 0 resized) |
 | frozen | SRAMs, pins, grid, clock tree | -- | sign-off `frozen` passes: pins, pin order, outline, clock tree and placement (11 removed cells and 6 added registers listed), TopMetal1 |
-| static IR drop | at most 3% per rail | 0.075% (0.90 mV) | not yet run |
-| power | from the workload | 123.7 mW, typical corner | not yet run |
-| scan | full scan, chains by clock | 15,866 registers in 16 chains, every chain shifts (`make check-scan`) | 15,872 registers, the 6 new ones in chain 9, every chain shifts |
-| control outputs through reset | none unknown | 12 known and held from the first cycle the reset reaches them (`make check-unknown`) | the same |
+| static IR drop | at most 3% per rail | 0.075% (0.90 mV) | 0.075% (0.90 mV) |
+| power | from the workload | 123.7 mW, typical corner | 123.7 mW |
+| scan | full scan, chains by clock | 15,866 registers in 16 chains, every chain shifts | 15,872, the 6 new ones in chain 9, every chain shifts |
+| control outputs through reset | none unknown | 12 known and held from the first cycle the reset reaches them | the same |
 | grant traces | RTL and netlist equal the model | 2,243 grants on the tie and workload runs, equal | 2,241 grants, equal |
-| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv` and `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `rtl` passes, `equiv` open (tool limit) |
-| coverage, mutants | 90% lines and branches; 85% / 70% of mutants | 99.32% lines, 98.17% branches; 28 of 30, 20 of 20 | bench passes; not yet run |
-| DRC, LVS | the kit's decks, no waiver | main deck no marker, LVS passes; extra rules run once, no marker | not yet run |
-| gate-level simulation | the bench on the netlists | sign-off `gatesim` passes | not yet run |
+| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); `rtl` passes, `equiv` open |
+| coverage | 90% lines and branches | 99.32%, 98.17% | 99.33%, 98.19% |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules not finished |
+| gate-level simulation | the bench on the netlists | `gatesim` passes | `gatesim` passes |
 
-Two mutants survive in sign-off's draw of the base revision, and we found
-no test at the ports that tells them from the design: an idle coefficient
-SRAM's registered enable held at 1 (the macro reads its last address again,
-and the fitter takes read data only in the cycle after its own read), and a
-changed default position for a plane that a track's pattern leaves out,
-which the fit never reads. The rtl check proves 52,206 of 52,804 compare
-points of the base revision and rests the other 598 (the lanes' prediction
-arithmetic) on 20,000 random cycles.
+Two mutants survive in both revisions, and we found no test at the ports
+that tells them from the design: an idle coefficient SRAM's registered
+enable held at 1 (the macro reads its last address again, and the fitter
+takes read data only in the cycle after its own read), and a changed
+default position for a plane that a track's pattern leaves out, which the
+fit never reads. The rtl check rests 598 (base) and 592 (second stepping)
+of some 52,800 compare points, the lanes' prediction arithmetic, on 20,000
+random cycles.
 
 ## Layout of the repository
 
