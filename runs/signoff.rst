@@ -227,3 +227,14 @@ keeps the extra rules out, as the command does at a release of a block over
 
    PASS  drc          3 of 3 items passed, 12945 s
            note: density was not checked
+
+Release run of the base revision
+--------------------------------
+
+``signoff run signoff/pot_trigger.toml --release`` ran afterwards in the
+same clone (12 cores, 40 minutes). It applies the release bars, with
+nothing open allowed, and compares the main figures with
+``runs/signoff.csv``::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pot_trigger: 30 passed; not applicable: frozen, rebuilt, levels, faults

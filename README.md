@@ -34,7 +34,7 @@ notes and two make targets that build nothing of the design.
 
 | revision | layout | sign-off verdict | open |
 |---|---|---|---|
-| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 29 checks, both modes, slow, typical and fast corners | nothing |
+| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 29 checks, both modes, slow, typical and fast corners; `--release` **SIGNOFF PASS**, 30 checks | nothing |
 | second stepping | S3, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF OPEN**, 29 checks passed | `equiv` (below) |
 
 The base revision is signed off. The second stepping is **not signed off**:
@@ -47,10 +47,11 @@ equivalence-stepping`, exit 0), and sign-off's `rtl` check passes on the
 layout. The item stands in [signoff/pending](signoff/pending) with a reason
 that starts with `tool:`. Every own check passes on both layouts.
 
-`signoff run --release` was not run on either configuration, for lack of
-time after the record runs. A release run fails on any open item, so the
-second stepping's would fail on the `equiv` row above; the base revision's
-record run had nothing open. The deck's extra DRC rules, which release
+`signoff run signoff/pot_trigger.toml --release` on the base revision, in
+the same clone after the record runs, gave **SIGNOFF PASS** with 30 checks,
+its figures within 2% of the record. The second stepping's release run was
+not made: a release run fails on any open item, so it would fail on the
+`equiv` row above. The deck's extra DRC rules, which release
 sign-off leaves out at this size, passed on the base GDS with no marker
 after 3 h 36 min (`make drc-extra`); on the second stepping's GDS they were
 started once and had not finished when this was written. Density was not
