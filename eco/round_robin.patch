@@ -1,3 +1,14 @@
+--- a/rtl/pot_pkg.sv
++++ b/rtl/pot_pkg.sv
+@@ -175,6 +175,7 @@
+   parameter logic [11:0] REG_FLAG_COUNT = 12'h050;
+   parameter logic [11:0] COEF_BASE = 12'h800;
+ 
+-  parameter logic [31:0] BLOCK_ID = 32'h504F_5401;
++  // The low byte counts the steppings.
++  parameter logic [31:0] BLOCK_ID = 32'h504F_5402;
+ 
+ endpackage
 --- a/rtl/track_arbiter.sv
 +++ b/rtl/track_arbiter.sv
 @@ -1,5 +1,6 @@
