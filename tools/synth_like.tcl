@@ -9,3 +9,5 @@ proc synthesize {args} {
   synthesize_alone {*}$args -like $::records/choices.txt -borders $::records/borders.txt
 }
 source tools/synth.tcl
+write_netlist $out/synth_units.v
+report_choices > $out/choices.txt

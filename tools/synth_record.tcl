@@ -4,3 +4,4 @@
 source tools/synth.tcl
 report_choices > $out/choices.txt
 report_borders > $out/borders.txt
+write_netlist $out/synth_units.v

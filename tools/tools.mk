@@ -31,10 +31,10 @@ equivalence_budget := 1200
 drop_scan_outputs := sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);/);/' \
   -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/'
 
-# One set of jobs for each revision: the build folder, the RTL, and the
-# netlist of the layout's last stage. The second stepping's synthesized
-# netlist is that of the patched copy, so the pair of jobs proves its ECO
-# netlist equal to the patched RTL.
+# One set of jobs for each revision: the build folder, the RTL, the target,
+# and the stage folders that guide the first job. The second stepping's
+# reference netlist joins units of the base synthesis and of the patched
+# copy's synthesis, so its first job reads the stages of both runs.
 define equivalence_jobs
 $(1)/equivalence/reference.v: $(2) design.json
 	@mkdir -p $$(@D)
@@ -65,7 +65,7 @@ $(1)/equivalence/synth.yaml: $(1)/equivalence/reference.v $(1)/equivalence/synth
 	  "clock: ['clk', 'axi_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['stages']" \
+	  "hints: [$(4)]" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(equivalence_budget)" \
 	  "report_json: 'equivalence/synth.json'" \
@@ -96,5 +96,5 @@ $(3): $(1)/equivalence/synth.yaml $(1)/equivalence/route.yaml
 endef
 
 .PHONY: equivalence equivalence-stepping
-$(eval $(call equivalence_jobs,$(out),$(rtl),equivalence))
-$(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping))
+$(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages'))
+$(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages'))
