@@ -173,7 +173,8 @@ $(eco_out)/%.stamp: FORCE
 
 $(eco_out)/source.stamp: $(rtl) tb/pot_trigger_tb.sv design.json $(eco_patch) eco/design.py
 $(eco_out)/record.stamp: $(rtl) $(sdc) tools/synth.tcl tools/synth_record.tcl tools/tools.mk
-$(eco_out)/synth.stamp: $(eco_rtl) $(sdc) $(eco_out)/base/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk
+$(eco_out)/like.stamp: $(eco_rtl) $(sdc) $(eco_out)/base/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk
+$(eco_out)/synth.stamp: $(eco_out)/like/synth_units.v $(eco_out)/base/synth_units.v $(out)/synth.v eco/reference.py
 $(eco_out)/cone.stamp: $(eco_out)/synth.v $(out)/synth.v eco/cone.py
 $(eco_out)/route.stamp: $(out)/eco.odb $(eco_out)/cone.tcl $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/round_robin.tcl
 $(eco_out)/eco.stamp: $(eco_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/repair.tcl
@@ -188,20 +189,30 @@ $(eco_rtl): $(eco_out)/design.json
 
 # The base revision's synthesis is repeated with the records of how it built
 # each operator, and must give the frozen netlist again. The patched copy is
-# then built like it, so that the arithmetic outside the arbiter keeps its
-# structure and the ECO's netlist can be proved against this one.
+# then built like it. The reference netlist takes the units that the patch
+# changes from that synthesis and every other unit from the base revision's,
+# so that only the changed logic differs from the layout's netlist.
+changed_units := track_arbiter config_regs
 $(eco_out)/base/choices.txt: $(eco_out)/record.stamp $(out)/synth.v
 	@mkdir -p $(@D)
 	$(SYNTHESIS_RECORD) $(eco_out)/base $(THREADS) $(rtl) > $(eco_out)/base/synth.log 2>&1
 	cmp $(eco_out)/base/synth.v $(out)/synth.v
+$(eco_out)/base/synth_units.v: $(eco_out)/base/choices.txt
+
+$(eco_out)/like/synth_units.v: $(eco_out)/like.stamp
+	@mkdir -p $(@D)
+	$(SYNTHESIS_LIKE) $(eco_out)/base $(eco_out)/like $(THREADS) $(eco_rtl) > $(eco_out)/like/synth.log 2>&1
 
 $(eco_out)/synth.v: $(eco_out)/synth.stamp
-	$(SYNTHESIS_LIKE) $(eco_out)/base $(eco_out) $(THREADS) $(eco_rtl) > $(eco_out)/synth.log 2>&1
+	python3 eco/reference.py $(eco_out)/base/synth_units.v $(eco_out)/like/synth_units.v $(out)/synth.v \
+	  $(addprefix --module ,$(changed_units)) --liberty $(cone_liberty) --out $@ > $(eco_out)/reference.log 2>&1 \
+	  || { cat $(eco_out)/reference.log; exit 1; }
+	cat $(eco_out)/reference.log
 
 $(eco_out)/cone.tcl: $(eco_out)/cone.stamp
 	python3 eco/cone.py $(eco_out)/synth.v $(out)/synth.v --liberty $(cone_liberty) \
 	  --anchor u_arbiter.top_vec --anchor u_arbiter.grant_vec --target u_arbiter.grant_vec \
-	  --unit u_arbiter --prefix eco_rr_ --out $@ > $(eco_out)/cone.log 2>&1 || { cat $(eco_out)/cone.log; exit 1; }
+	  --unit u_arbiter:eco_rr_ --out $@ > $(eco_out)/cone.log 2>&1 || { cat $(eco_out)/cone.log; exit 1; }
 	head -1 $(eco_out)/cone.log
 
 $(eco_out)/route.odb: $(eco_out)/route.stamp

@@ -79,7 +79,7 @@ writes. Values after ``rst_n`` are given.
 ==========  ====================  ====  ===========  ===========================================
 address     register              type  reset        fields
 ==========  ====================  ====  ===========  ===========================================
-0x000       ID                    RO    0x504F5401   block identifier and revision
+0x000       ID                    RO    see below    [31:8] block identifier 0x504F54, [7:0] revision
 0x004       CONTROL               RW    0x00000200   [3:0] tot_min, [10:8] min_hits
 0x010       SEED_WINDOW           RW    0x00004040   [7:0] seed_x, [15:8] seed_y
 0x014       WEIGHTS               RW    0xCD9A6633   [7:0] w1, [15:8] w2, [23:16] w3, [31:24] w4
@@ -97,6 +97,15 @@ address     register              type  reset        fields
 0x050       FLAG_COUNT            RO    0            flag words with any flag set
 0x800-FFF   COEFFICIENTS          RW    undefined    pattern P, word w at 0x800 + 32 P + 4 w
 ==========  ====================  ====  ===========  ===========================================
+
+The revision byte tells software and test which tie rule a chip grants by.
+
+=================  ==========  ==============================
+revision           ID          tie rule in quality
+=================  ==========  ==============================
+base               0x504F5401  lowest lane first
+second stepping    0x504F5402  round-robin from the lane after the last grant
+=================  ==========  ==============================
 
 Counters wrap at 2^32 and are cleared only by ``rst_n``. The event thresholds
 compare the full six-plane sums, not the saturated fields of the flag word,

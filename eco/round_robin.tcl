@@ -90,8 +90,8 @@ set cells_before [cell_places $block]
 global_route -start_incremental
 
 # Old cone
-# The drivers of the grant vector go, with every gate behind them that feeds
-# nothing else, back to the top vector and the registers.
+# The drivers of the grant vector go, with every gate of the arbiter behind
+# them that feeds nothing else, back to the top vector and the registers.
 set removed [dict create]
 foreach name $eco_anchors {
   set net [$block findNet $name]
@@ -118,6 +118,10 @@ while {$growing} {
       }
       set source [net_driver $net]
       if {$source eq "NULL" || [dict exists $removed [$source getName]] || [is_sequential $source]} {
+        continue
+      }
+      if {[lsearch -exact $eco_units [lindex [split [$source getName] .] 0]] < 0 ||
+          [lsearch -exact $eco_keep [$source getName]] >= 0} {
         continue
       }
       set dead 1
@@ -181,7 +185,9 @@ foreach cell $eco_cells {
     set master [dict get $scan_twins $master]
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $group addInst $inst
+  if {[string match u_arbiter.* $name]} {
+    $group addInst $inst
+  }
   lappend new_cells $inst
   if {$register} {
     lappend new_registers $inst
@@ -196,12 +202,18 @@ foreach pin $eco_pins {
       set net [$block findNet $ref]
     }
     pin {
-      lassign [split $ref /] other other_pin
-      set other_inst [$block findInst $other]
-      if {$other_inst eq "NULL"} {
-        error "ECO: $other, which $name/$mterm needs, is missing"
+      set net NULL
+      foreach alternative $ref {
+        lassign [split $alternative /] other other_pin
+        set other_inst [$block findInst $other]
+        if {$other_inst ne "NULL"} {
+          set net [[$other_inst findITerm $other_pin] getNet]
+          break
+        }
       }
-      set net [[$other_inst findITerm $other_pin] getNet]
+      if {$net eq "NULL"} {
+        error "ECO: none of $ref, which $name/$mterm needs, is in the layout"
+      }
     }
     port {
       set net [[$block findBTerm $ref] getNet]
@@ -238,9 +250,15 @@ foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $new_cells {$inst g
     }
   }
   incr buffered
-  set name [string map {[ \\[ ] \\]} "u_arbiter.eco_rr_fanout_$buffered"]
+  set unit [lindex [split [[[lindex $loads 0] getInst] getName] .] 0]
+  set name [string map {[ \\[ ] \\]} "$unit.eco_fanout_$buffered"]
+  if {$unit eq "u_arbiter"} {
+    set name [string map {[ \\[ ] \\]} "u_arbiter.eco_rr_fanout_$buffered"]
+  }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-  $group addInst $buffer
+  if {$unit eq "u_arbiter"} {
+    $group addInst $buffer
+  }
   set branch [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
@@ -253,6 +271,42 @@ foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $new_cells {$inst g
   puts "ECO: [llength $loads] new loads of [$net getName] moved behind $name"
 }
 
+# Revision in the ID register
+# The base netlist folds the ID's revision byte 01 into the read multiplexer.
+# The ID select reaches bit 0 on u_config._2723_/B1, and bit 1 has no term
+# for it. Bit 0 now takes a tie-low cell there, and an OR gate adds the
+# select to bit 1's read value ahead of u_config._2979_/B1.
+proc base_pin {block name mterm} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: $name of the ID's read path is missing"
+  }
+  set iterm [$inst findITerm $mterm]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: $name/$mterm is not connected"
+  }
+  return $iterm
+}
+set bit0_select [base_pin $block u_config._2723_ B1]
+set bit1_value [base_pin $block u_config._2979_ B1]
+set id_select [$bit0_select getNet]
+set read_value [$bit1_value getNet]
+set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] u_config.eco_id_tie]
+set tie_net [odb::dbNet_create $block u_config.eco_id_low]
+[$tie findITerm L_LO] connect $tie_net
+$bit0_select disconnect
+$bit0_select connect $tie_net
+set gate [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] u_config.eco_id_or]
+set gate_net [odb::dbNet_create $block u_config.eco_id_read_1]
+[$gate findITerm A] connect $read_value
+[$gate findITerm B] connect $id_select
+[$gate findITerm X] connect $gate_net
+$bit1_value disconnect
+$bit1_value connect $gate_net
+lappend new_cells $tie $gate
+lappend eco_nets [$tie_net getName] [$gate_net getName]
+puts "ECO: ID select [$id_select getName] moves from bit 0 to bit 1 of the read value"
+
 # First places
 # Each new cell starts at the mean place of the cells that it connects to,
 # repeated so that cells between new ones settle in between. Nets of more
@@ -263,6 +317,7 @@ set location [dict create]
 foreach inst $new_cells {
   dict set location [$inst getName] $fence_centre
 }
+
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_cells {
     set points {}
