@@ -126,13 +126,15 @@ check-clock: $(checked)/clock_insertion.log
 # Sign-off
 # The whole run of each revision, outside CI, and the project's own checks
 # of each layout and its netlist; the verdicts and open items are the next
-# work. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# work. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# STEPPING_SIGNOFF_FLAGS sets the second stepping's run apart.
+STEPPING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds
 	@failed=""; \
 	signoff run $(signoff_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed base-signoff"; \
 	$(MAKE) -k check-floorplan check-slack check-clock check-nets check-unknown check-scan \
 	  check-unknown-fault grant-traces grant-traces-mismatch || failed="$$failed base-checks"; \
-	signoff run $(stepping_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed stepping-signoff"; \
+	signoff run $(stepping_config) -j 8 $(STEPPING_SIGNOFF_FLAGS) || failed="$$failed stepping-signoff"; \
 	$(MAKE) -k check-stepping || failed="$$failed stepping-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both sign-off runs ended and every own check passed"

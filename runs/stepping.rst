@@ -174,3 +174,101 @@ beside it kept its memory). They had not finished when these records were
 written; the base revision's run of the same rules took 3 h 36 min on four
 cores. A first start with four cores was stopped when the machine ran out of
 memory with S2's sign-off run beside it.
+
+S4: a reference that sign-off decides, and the revision in the ID
+-----------------------------------------------------------------
+
+Sign-off's ``equiv`` compares the ECO's netlist with the resynthesized
+patched netlist. The ECO's netlist keeps the base layout's cells outside the
+cone, so every unit that the patch leaves alone has to be proved equal to
+another synthesis of the same RTL. The patched run's log says that 590 of
+595 operators were built as the base run's records tell, and its register
+names equal the base run's (15,866, plus the six new pointer registers; 90
+of them took another flop size). Its gates, though, are drawn anew in every
+unit, which the unit-level netlists show:
+
+=========================  ==========  ============  ===========
+unit                       base cells  patched run   in the S4
+                                       cells         reference
+=========================  ==========  ============  ===========
+search lanes 0 to 5        3,011 to    2,980 to      base
+                           3,113       3,011
+plane slices 0 to 5        3,619 to    3,611 to      base
+                           3,654       3,670
+line fitter                13,327      13,451        base
+event control              3,828       4,035         base
+seed unit                  10,387      10,445        base
+shower unit                16,036      16,021        base
+cluster broadcast          695         702           base
+trigger output             674         678           base
+AXI slave                  355         350           base
+top level                  289         312           base
+track arbiter              5,444       5,461         patched
+configuration registers    2,202       2,214         patched
+=========================  ==========  ============  ===========
+
+Registers per unit are equal in both runs, but for the arbiter's 1,352 and
+1,358. The fitter's sum registers sit behind adders that the two runs map
+to different gates, which is where the 16 undecided points came from.
+
+``eco/reference.py`` now builds the reference from the unit-level netlists
+of both synthesis runs: the track arbiter and the configuration registers,
+which the patch changes (the package's ID constant is read only in the
+configuration registers), come from the patched run, and every other unit
+from the base run. The script flattens the base run's units alone first and
+stops unless that gives every cell and connection of the frozen netlist;
+with one input pin of the fitter moved to another net in a copy of that
+netlist, it stopped as it should (``2 and 2 nets of their own``).
+
+The cone script now also stops at nets that a unit outside the change
+drives, and takes a net of the base layout where a gate of the same unit
+there gives the same values under random simulation from the same
+registers and ports (3 nets). The old cone's gates keep what the new cone
+still reads.
+
+The ID register's revision byte (0x01 to 0x02) first went in as a cone of
+the read data registers' bits 0 and 1 from the patched run. That cone held
+127 gates for two bits, because the new read multiplexer shares no
+decoded address with the base layout, and its loads on the AXI slave's
+address registers slowed the base layout's configuration writes:
+sign-off's ``slack`` failed at -0.278 ns (56 endpoints, from
+``u_axi.req_addr[11]`` into ``u_config.ack_rdata[0]``). In the base
+netlist the ID select reaches bit 0 of the read multiplexer on one gate
+input (``u_config._2723_/B1``, net ``u_config._0784_``) and bit 1 not at
+all, so the ECO script now moves it with two cells: a tie-low cell on that
+input, and an OR gate that adds the select to bit 1's read value ahead of
+``u_config._2979_/B1``. A random simulation of both read data cones, with
+the address bits biased towards zero, showed the patched base cone equal to
+the reference in all 32 bits and the unpatched one different in bits 0 and
+1, before the equivalence checks proved it.
+
+=============================  ===========  ===========
+figure                         S3           S4
+=============================  ===========  ===========
+cells added                    54           52
+of them registers              6            6
+cells removed                  11           10
+cells moved, resized           0, 0         0, 0
+touched nets, wires removed    95, 42       89, 41
+router markers                 0            0
+setup WNS, slow, flow          +0.26 ns     +0.26 ns
+hold WNS, flow margin          +0.03 ns     +0.03 ns
+repair cells                   0            0
+sign-off ``equiv``             16 undec.    pass, 6 of 6 items
+=============================  ===========  ===========
+
+``make equivalence-stepping`` now proves the patched RTL equal to the
+reference, guided by the stages of both synthesis runs, and the reference
+equal to the ECO's netlist register by register; both ended ``EQUIVALENT
+(exit 0)``. A job from the patched run's own netlist to the reference,
+register by register, left ``u_fitter.sum_part[39]`` undecided after its
+1,200 s budget (exit 2), so that step is not part of the chain.
+
+The arbiter loop lost margin. The patched run draws the round-robin logic
+anew whenever the text around it moves, and the package's new ID constant
+was enough: the new search has seven gates of the cone in a row on the
+worst path, several of them single-drive gates on 0.03 to 0.05 pF of fence
+wiring. The flow reads +0.50 ns there and sign-off +0.193 ns, against
++1.444 ns on S3. The loop still closes in one cycle with no exception. A
+repair of the new cells alone, with every base cell held, gained nothing
+and was not kept.
