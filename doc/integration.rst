@@ -35,7 +35,7 @@ inside the block on its own clock, for both edges.
 
 The block's clock insertion delay, for the top's balancing, is measured on
 the extracted wires of each revision's routed layout by ``make check-clock``
-(base revision: run R6c; second stepping: run S3). The second stepping adds
+(base revision: run R6c; second stepping: run S4). The second stepping adds
 six registers to four leaves of the ``clk`` tree, whose wires are routed
 again, and changes nothing else in it. Where its figure differs, it is given
 after the base revision's:
