@@ -25,6 +25,7 @@ G6b     routing     --         -0.13     --        +0.03     --         --     5
 S1      stepping    114,207    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 S2      stepping    114,203    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 S3      stepping    114,204    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
+S4      stepping    114,203    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -38,6 +39,9 @@ global route, and G6b the tree of R6a with the earlier trial's order; both
 are read on extracted wires and were not kept. S1 and S2 are the second
 stepping's ECO on R6c (commit ff0c5fd for S2), S1 from a plain synthesis of
 the patched copy and S2 from one built like the base revision; S3 (commit
-2368279) adds a buffer where S2 broke the fanout limit. Overflow counts use beyond
+2368279) adds a buffer where S2 broke the fanout limit. S4 (commit 3463fd1)
+takes its cone from a reference of the patched arbiter and configuration
+units joined with the base run's other units, and adds the ID register's
+revision. Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.

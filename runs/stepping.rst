@@ -272,3 +272,47 @@ wiring. The flow reads +0.50 ns there and sign-off +0.193 ns, against
 +1.444 ns on S3. The loop still closes in one cycle with no exception. A
 repair of the new cells alone, with every base cell held, gained nothing
 and was not kept.
+
+Sign-off of S4 and of the base revision
+---------------------------------------
+
+``make signoff STEPPING_SIGNOFF_FLAGS=--record`` in a clean clone of commit
+3463fd1 rebuilt both revisions from the committed files (the base layout's
+DEF came out byte for byte as R6c's), ran the base revision's whole
+sign-off with its record compared, the second stepping's with
+``--record``, and every own check of both layouts, in 103 minutes on 15
+cores beside the deck's extra rules. Both ended **SIGNOFF PASS** with 30
+checks, in both modes at the slow, typical and fast corners, and every own
+check passed. The report lines and the worst paths by class are in
+``runs/excerpts/signoff_release_1_1_base.txt`` and
+``runs/excerpts/signoff_release_1_1_stepping.txt``.
+
+==============================  ================  ================
+figure                          base (R6c)        second (S4)
+==============================  ================  ================
+setup, worst                    +0.058 ns         +0.058 ns
+hold, worst                     +0.020 ns         +0.020 ns
+arbiter loop, ``elig``          +3.006 ns         +0.193 ns
+SRAM read                       +0.414 ns         +0.415 ns
+hold into SRAMs                 +0.115 ns         +0.115 ns
+cells added + moved (goal 300)  --                52 + 0
+cells removed, resized          --                10, 0
+nets rerouted                   --                106
+placed instances                114,144           114,186
+static IR drop                  0.075%            0.075%
+power, typical corner           123.7 mW          123.8 mW
+line, branch coverage           99.32%, 98.17%    99.33%, 98.19%
+mutants, control                28/30, 20/20      28/30, 20/20
+``equiv``                       pass              pass, 6 of 6 items
+``rtl`` random points           598 of 52,804     603 of 52,822
+reference event, spacing        177, 111 cycles   177, 111 cycles
+grants on ties and workload     592 + 1,648       592 + 1,648
+==============================  ================  ================
+
+The base revision's figures all lie within 2% of its record (``record``,
+21 of 21 items). The own checks of S4 gave the same clock insertion as S3
+(``clk`` 2.486 ns at most, 0.527 ns skew at the slow corner), 15,872 scan
+registers in 16 chains that shift 2,116 bits each, the twelve control
+outputs known and held through reset with unknown and with random inputs,
+``top_vec`` and ``grant_vec`` kept, and the grant traces of RTL and
+netlist equal to the model's. The pending list is empty.
