@@ -320,7 +320,9 @@ wraps to lane 0, and lane 1, now dropped, is passed over for lane 2. The pointer
 stays at lane 2 into pass 2, so that pass starts at lane 3. Event B starts at
 lane 0 because the pointer was cleared when event A's last pass was done. Note
 that the tie rule decides which of two conflicting tracklets leaves as a track
-(lane 1 in the base revision, lane 4 in the second stepping).
+(lane 1 in the base revision, lane 4 in the second stepping). Software
+tells the two apart by the ID register's revision byte, 0x01 in the base
+revision and 0x02 in the second stepping (:doc:`interface`, Registers).
 
 The loop holds no timing exception. When the pass is taken, the conflict
 matrix, the order matrix and the initial eligibility are registered, and the

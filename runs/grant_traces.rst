@@ -28,6 +28,12 @@ eco       ``build/pot_trigger_eco/eco.v`` (S2, 15:53)  ties      595     338   s
 eco       ``build/pot_trigger_eco/eco.v`` (S2, 15:53)  workload  1646    1128  same
 ========  ===========================================  ========  ======  ====  ======
 
+The bench of commit 3463fd1 gives each process a random stream of its own
+(:doc:`bench`), so its events changed. ``make signoff`` in a clean clone of
+that commit gave, again with equal traces in every row: base 592 grants and
+348 ties on ``ties`` and 1,648 and 1,122 on ``workload``; second stepping
+(S4) 592 and 343, and 1,648 and 1,119.
+
 "ties" counts the grants made among two or more lanes of the best quality.
 The second stepping's netlist is the one that its ECO wrote (run S2). Each
 netlist run
@@ -61,13 +67,15 @@ first grant, 1 in a third pass, 5 after a drop and 5 events of three passes.
 
 The sign-off bench (``--only design,bench``) passed all eleven runs on both
 revisions, the second one from a copy of the design description that lists
-the patched RTL and bench. ``ties`` took 0.08 s and 0.14 s. The workload's
+the patched RTL and bench. The figures below are those of commit 3463fd1;
+the second stepping's ``event_cycles`` read 175 before the bench's race
+was mended. ``ties`` took 0.08 s and 0.14 s. The workload's
 figures are within their goals:
 
 ==================  ====  ========  ====
 figure              base  stepping  goal
 ==================  ====  ========  ====
-``event_cycles``    177   175       190
+``event_cycles``    177   177       190
 ``event_spacing``   111   111       114
 ``pass_cycles``     37    37        38
 ==================  ====  ========  ====
