@@ -316,3 +316,15 @@ registers in 16 chains that shift 2,116 bits each, the twelve control
 outputs known and held through reset with unknown and with random inputs,
 ``top_vec`` and ``grant_vec`` kept, and the grant traces of RTL and
 netlist equal to the model's. The pending list is empty.
+
+``signoff run signoff/pot_trigger_eco.toml --release`` in the same clone
+then gave **SIGNOFF PASS** with 31 checks, ``record`` 22 of 22 items
+(``runs/excerpts/signoff_release_1_1_stepping_release.txt``).
+
+The deck's extra rules ran once to completion on S4's GDS, with
+``extra_rules = true`` in a copy of the configuration and ``--only drc``
+in its own folder, three jobs beside the runs above: **PASS**, no marker,
+in 2 h 19 min (``runs/excerpts/drc_extra_stepping_s4.txt``). The GDS was
+streamed from the DEF that the clean clone rebuilt byte for byte
+(``eco.def``, sha256 84c2102a...). The runs on S3's GDS at release 1.0 had
+not finished.
