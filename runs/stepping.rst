@@ -319,7 +319,10 @@ netlist equal to the model's. The pending list is empty.
 
 ``signoff run signoff/pot_trigger_eco.toml --release`` in the same clone
 then gave **SIGNOFF PASS** with 31 checks, ``record`` 22 of 22 items
-(``runs/excerpts/signoff_release_1_1_stepping_release.txt``).
+(``runs/excerpts/signoff_release_1_1_stepping_release.txt``). The base
+revision's ``--release`` run there gave **SIGNOFF PASS** with 30 checks,
+``record`` 21 of 21 items
+(``runs/excerpts/signoff_release_1_1_base_release.txt``).
 
 The deck's extra rules ran once to completion on S4's GDS, with
 ``extra_rules = true`` in a copy of the configuration and ``--only drc``

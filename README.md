@@ -25,94 +25,116 @@ the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0** is commit 2368279 for the design and its scripts. A clean
-clone of commit 518510d rebuilt both revisions to GDS with `make signoff`;
-it was then advanced to 2368279, which changes only the second stepping's
-ECO script among the files that build a layout, and the second stepping was
-rebuilt and signed off again there. Later commits add run records, these
-notes and two make targets that build nothing of the design.
+**Release 1.1** is commit 3463fd1 for the design, its scripts and its
+bench. A clean clone of that commit rebuilt both revisions to GDS with
+`make signoff STEPPING_SIGNOFF_FLAGS=--record` (the base layout's DEF came
+out byte for byte as R6c's) and signed both off. Later commits add run
+records and these notes, and build nothing of the design.
 
 | revision | layout | sign-off verdict | open |
 |---|---|---|---|
-| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 29 checks, both modes, slow, typical and fast corners; `--release` **SIGNOFF PASS**, 30 checks | nothing |
-| second stepping | S3, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF OPEN**, 29 checks passed | `equiv` (below) |
+| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 30 checks, both modes, slow, typical and fast corners, record compared | nothing |
+| second stepping | S4, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners (`--record`) | nothing |
 
-The base revision is signed off. The second stepping is **not signed off**:
-sign-off's `equiv` check leaves 16 of the fitter's sum registers
-(`u_fitter.sum_part[24]` to `[39]`) undecided at its solver's limit when it
-compares the ECO's netlist with the resynthesized patched netlist. The
-project's equivalence check proves the same pair equal register by
-register, and the patched RTL equal to that netlist (`make
-equivalence-stepping`, exit 0), and sign-off's `rtl` check passes on the
-layout. The item stands in [signoff/pending](signoff/pending) with a reason
-that starts with `tool:`. Every own check passes on both layouts.
+Both revisions are signed off, and every own check passes on both layouts.
+`signoff/pending` is empty. The second stepping's `equiv` check, open at
+release 1.0, now passes: its reference netlist takes the arbiter and the
+configuration registers from the synthesis of the patched RTL and every
+other unit from the base synthesis, so only the changed logic differs from
+the layout's netlist ([runs/stepping.rst](runs/stepping.rst), S4).
 
-`signoff run signoff/pot_trigger.toml --release` on the base revision, in
-the same clone after the record runs, gave **SIGNOFF PASS** with 30 checks,
-its figures within 2% of the record. The second stepping's release run was
-not made: a release run fails on any open item, so it would fail on the
-`equiv` row above. The deck's extra DRC rules, which release
-sign-off leaves out at this size, passed on the base GDS with no marker
-after 3 h 36 min (`make drc-extra`); on the second stepping's GDS they were
-started once and had not finished when this was written. Density was not
-checked, because the block has no metal fill. CI from a clean clone with an
-empty `HOME` passed in 32 to 40 minutes, on a machine shared with sign-off
-runs.
+`signoff run signoff/pot_trigger_eco.toml --release`, in the same clone
+after the record run, gave **SIGNOFF PASS** with 31 checks, its figures
+within 2% of the record
+([runs/excerpts/signoff_release_1_1_stepping_release.txt](runs/excerpts/signoff_release_1_1_stepping_release.txt)).
+The base revision's release run in the same clone gave **SIGNOFF PASS**
+with 30 checks, record 21 of 21 items
+([runs/excerpts/signoff_release_1_1_base_release.txt](runs/excerpts/signoff_release_1_1_base_release.txt)).
+The deck's extra DRC rules, which release sign-off leaves out at
+this size, passed with no marker on the second stepping's GDS of S4 in
+2 h 19 min (three jobs,
+[runs/excerpts/drc_extra_stepping_s4.txt](runs/excerpts/drc_extra_stepping_s4.txt)),
+and on the base GDS in 3 h 36 min at release 1.0. Density was not checked,
+because the block has no metal fill. CI from a clean clone of commit
+3cee12e with an empty `HOME`, with nothing else on the machine, passed in
+1,658 s (27.6 min): the base bench with coverage and mutants took 12.0 min,
+both flows with the patched copy's synthesis and bench beside them 10.0 min
+(the patched copy's bench, 600 s, is the longest part), and the own checks,
+the early sign-off and both equivalence chains 5.6 min
+([runs/excerpts/ci_timing.txt](runs/excerpts/ci_timing.txt)).
 
 The base revision's RTL is frozen as of commit c508471 and the outline with
 it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of 2895.36 x
 1806.84 um from (20.16, 22.68) um. The second stepping changes the RTL only
-through `eco/round_robin.patch`.
+through `eco/round_robin.patch`: the arbiter's tie rule and the ID
+register's revision byte (0x504F5401 in the base revision, 0x504F5402 in the
+second stepping).
 
 ## Targets
 
-Figures of the base revision come from its whole sign-off run on R6c and
-of the second stepping from its run on S3 (both `--record`, commits as
-above, [runs/signoff.rst](runs/signoff.rst),
-[runs/stepping.rst](runs/stepping.rst)); own-check figures from the same
-layouts.
+Figures come from the whole sign-off runs of release 1.1 (`make signoff` in
+a clean clone of commit 3463fd1, base run R6c and second stepping run S4,
+[runs/stepping.rst](runs/stepping.rst)), own-check figures from the same
+layouts, and the arbiter loop from `make path-classes` on those runs.
 
-| target | specification | base revision (R6c) | second stepping (S3) |
+| target | specification | base revision (R6c) | second stepping (S4) |
 |---|---|---|---|
 | core clock, setup | 150 MHz, 5% derate, 0.2 ns uncertainty, every corner | +0.058 ns | +0.058 ns |
 | hold | 0.05 ns uncertainty, every corner | +0.020 ns (fast) | +0.020 ns (fast) |
-| arbiter loop | one cycle, no exception | +3.006 ns, `elig` to `elig`, no exception | +1.444 ns, no exception |
+| arbiter loop | one cycle, no exception | +3.006 ns, `elig` to `elig`, no exception | +0.193 ns, no exception |
 | clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.486 ns max, 0.528 ns skew | 2.486 ns max, 0.527 ns skew |
 | port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | inputs +0.504 ns, outputs +2.350 ns | inputs +0.504 ns, outputs +2.350 ns |
 | shower flag | at most 12 cycles | 11 cycles | 11 cycles |
 | one pass | at most 38 cycles | 37 cycles | 37 cycles |
-| reference event | at most 190 cycles at 6 lanes | 177 cycles | 175 cycles |
+| reference event | at most 190 cycles at 6 lanes | 177 cycles | 177 cycles |
 | event spacing | at most 114 cycles | 111 cycles | 111 cycles |
-| size | about 110,000 placed instances, 17 SRAMs | 114,144, 17 SRAMs | 114,187, 17 SRAMs |
-| outline | at most 5,440,000 um2, about 1.6:1 | 5,438,100 um2, 1.59:1 | the same, frozen |
-| ECO size | at most 300 cells added or moved | -- | 54 added, 0 moved (11 removed, 0 resized) |
-| frozen | SRAMs, pins, grid, clock tree | -- | sign-off `frozen` passes: pins, pin order, outline, clock tree and placement (11 removed cells and 6 added registers listed), TopMetal1 |
+| size | about 110,000 placed instances, 17 SRAMs | 114,144, 17 SRAMs | 114,186, 17 SRAMs |
+| outline | at most 5,440,000 um2, about 1.6:1 | 5,438,059 um2, 1.59:1 | the same, frozen |
+| ECO size | at most 300 cells added or moved | -- | 52 added, 0 moved (10 removed, 0 resized) |
+| frozen | SRAMs, pins, grid, clock tree | -- | sign-off `frozen` passes: pins, pin order, outline, clock tree and placement (10 removed cells and 6 added registers listed), TopMetal1 |
+| ID register | tells the revisions apart | 0x504F5401 | 0x504F5402 |
 | static IR drop | at most 3% per rail | 0.075% (0.90 mV) | 0.075% (0.90 mV) |
-| power | from the workload | 123.7 mW, typical corner | 123.7 mW |
+| power | from the workload | 123.7 mW, typical corner | 123.8 mW |
 | scan | full scan, chains by clock | 15,866 registers in 16 chains, every chain shifts | 15,872, the 6 new ones in chain 9, every chain shifts |
 | control outputs through reset | none unknown | 12 known and held from the first cycle the reset reaches them | the same |
-| grant traces | RTL and netlist equal the model | 2,243 grants on the tie and workload runs, equal | 2,241 grants, equal |
-| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); `rtl` passes, `equiv` open |
+| grant traces | RTL and netlist equal the model | 2,240 grants on the tie and workload runs, equal | 2,240 grants, equal |
+| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `equiv`, `rtl` pass |
 | coverage | 90% lines and branches | 99.32%, 98.17% | 99.33%, 98.19% |
 | mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules not finished |
+| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules passed once |
 | gate-level simulation | the bench on the netlists | `gatesim` passes | `gatesim` passes |
 
-Two mutants survive in both revisions, and we found no test at the ports
-that tells them from the design: an idle coefficient SRAM's registered
-enable held at 1 (the macro reads its last address again, and the fitter
-takes read data only in the cycle after its own read), and a changed
-default position for a plane that a track's pattern leaves out, which the
-fit never reads. The rtl check rests 598 (base) and 592 (second stepping)
-of some 52,800 compare points, the lanes' prediction arithmetic, on 20,000
-random cycles.
+The arbiter loop of the second stepping has little margin. The synthesis of
+the patched copy draws the round-robin logic anew whenever the text around
+it moves, and the new ID constant was enough: the worst path now runs
+through seven gates of the new cone on fence wiring, against +1.444 ns on
+S3 at release 1.0. It closes in one cycle with no exception.
+
+The ID register's patch in the ECO script names two gates of the base
+netlist (`u_config._2723_` and `u_config._2979_`), which the frozen
+synthesis reproduces byte for byte. It stops if either is missing, and the
+equivalence checks would fail if their function moved, but it would have to
+be found again after any change of the base netlist. The fitter's paths
+from the SRAM read data to the sums keep only +0.058 ns in both revisions.
+
+Two mutants survive in both revisions, and no input sequence tells them
+from the design at the ports ([runs/bench.rst](runs/bench.rst)): an idle
+coefficient SRAM's registered enable held at 1 (an extra read of the same
+address, which costs only power), and a changed default position of plane
+5, which the pattern register makes unreachable from the second clock
+edge. The bench now tests the default positions of the middle planes,
+which a fit can read. The rtl check rests 598 (base) and 603 (second
+stepping) of some 52,800 compare points, the lanes' prediction arithmetic,
+on 20,000 random cycles. The bench measures the same figures in Verilator
+and in the four-state simulator since a race in it was mended
+([runs/bench.rst](runs/bench.rst)).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file; `pot_pkg.sv` holds the sizes and word formats |
-| `eco/` | the second stepping: its RTL and bench patch, the cone extraction and the ECO's layout scripts |
+| `eco/` | the second stepping: its RTL and bench patch, the reference netlist, the cone extraction and the ECO's layout scripts |
 | `model/` | reference model, the testbench's scoreboard, with the tie rule as a setting |
 | `tb/` | self-checking testbench with eleven runs (`+test=...`) |
 | `constraints/` | one SDC for the `func` and `shift` modes and the layout flow |
@@ -126,7 +148,8 @@ random cycles.
 ## Tools
 
 The build needs the IHP SG13G2 kit (`PDK_ROOT`), the OpenROAD flow scripts'
-platform files (`FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, Tcl,
+platform files (`FLOW_HOME`), OpenROAD, KLayout, Verilator, Yosys (to
+flatten the second stepping's reference netlist), Python 3, Tcl,
 GNU make, patch, and the team's synthesis, layout, simulation and
 equivalence tools, which are listed with their versions and steps in
 [tools/README.rst](tools/README.rst). Sign-off is the `signoff` command;
