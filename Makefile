@@ -258,6 +258,58 @@ $(eval $(call drc_extra_rules,drc-extra-stepping,pot_trigger_eco,build/pot_trigg
 stepping-bench: $(eco_out)/design.json
 	signoff run $(stepping_config) --only lock,design,bench --out build/signoff/ci_stepping
 
+# Low-power derivative
+# The derivative's changed modules are their own files in lp/rtl, and every
+# other file is the base revision's. Its layout runs the base stages in a
+# folder of its own, with its own clock tree stage and a power recovery
+# stage on the routed, hold-repaired database.
+lp_out := build/pot_trigger_lp
+lp_rtl := $(foreach file,$(rtl),$(if $(wildcard lp/$(file)),lp/$(file),$(file)))
+lp_config := signoff/pot_trigger_lp.toml
+lp_stage_scripts := floorplan:flow/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:flow/place.tcl \
+  cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
+lp_script = $(patsubst $(1):%,%,$(filter $(1):%,$(lp_stage_scripts)))
+
+.PHONY: lp lp-synth lp-place lp-cts lp-route lp-gds lp-bench
+lp: $(lp_out)/final.odb
+lp-synth: $(lp_out)/synth.v
+lp-place: $(lp_out)/place.odb
+lp-cts: $(lp_out)/cts.odb
+lp-route: $(lp_out)/route.odb
+lp-gds: $(lp_out)/final.gds
+
+$(lp_out)/%.stamp: FORCE
+	@mkdir -p $(lp_out)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(lp_out)/design.stamp: design.json eco/design.py $(lp_rtl)
+$(lp_out)/synth.stamp: $(lp_rtl) $(sdc) tools/synth.tcl tools/tools.mk
+$(lp_out)/floorplan.stamp: $(lp_out)/synth.v $(sdc) $(settings) flow/floorplan.tcl
+$(lp_out)/scan.stamp: $(lp_out)/floorplan.odb $(settings) flow/scan.tcl
+$(lp_out)/pdn.stamp: $(lp_out)/scan.odb $(settings) flow/pdn.tcl
+$(lp_out)/place.stamp: $(lp_out)/pdn.odb $(sdc) $(settings) flow/place.tcl flow/scan_chains.tcl
+$(lp_out)/cts.stamp: $(lp_out)/place.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/cts.tcl
+$(lp_out)/route.stamp: $(lp_out)/cts.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/route.tcl
+$(lp_out)/eco.stamp: $(lp_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/eco.tcl
+$(lp_out)/final.stamp: $(lp_out)/eco.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/recover.tcl
+
+$(lp_out)/design.json: $(lp_out)/design.stamp
+	python3 eco/design.py design.json lp > $@
+
+$(lp_out)/synth.v: $(lp_out)/synth.stamp
+	$(SYNTHESIS) $(lp_out) $(THREADS) $(lp_rtl) > $(lp_out)/synth.log 2>&1
+
+$(addprefix $(lp_out)/,floorplan.odb scan.odb pdn.odb place.odb cts.odb route.odb eco.odb final.odb): $(lp_out)/%.odb: $(lp_out)/%.stamp
+	FLOW_RESULTS=$(lp_out) $(LAYOUT) $(call lp_script,$*) > $(lp_out)/$*.log 2>&1
+
+$(lp_out)/final.gds: $(lp_out)/final.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(lp_out)/final.def -rd target=$@ -rd design=$(design) \
+	  -r flow/gds.py > $(lp_out)/gds.log 2>&1
+
+lp-bench: $(lp_out)/design.json
+	signoff run $(lp_config) --only lock,design,bench --out build/signoff/ci_lp
+
 # Continuous integration
 # The base bench with its coverage and mutants and the locked limits, then
 # the flow through the hold ECO on the routed database with the second

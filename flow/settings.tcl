@@ -5,6 +5,11 @@
 # as sign-off reads them. The 2P SRAM is in the kit alone.
 set design pot_trigger
 set results build/pot_trigger
+
+# The low-power derivative runs the same stages in a folder of its own.
+if {[info exists ::env(FLOW_RESULTS)]} {
+  set results $::env(FLOW_RESULTS)
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef

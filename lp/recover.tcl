@@ -1,0 +1,178 @@
+# Power recovery on the routed database
+# Cells with slack beyond the margin below are downsized on extracted wires.
+# The clock tree, the clock gates and the hold ECO's delay cells stay as
+# they are, only resized cells are legalized again, and the touched nets are
+# routed again around the rest.
+source flow/settings.tcl
+source flow/settings_route.tcl
+read_db $results/eco.odb
+source flow/libraries.tcl
+source flow/timing.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $upper_clock_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts "$label, $corner:"
+    report_checks -scenes $corner -path_delay min -format end -group_path_count 5
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+
+# Connectivity and placement of every cell before the edit
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_slack "before recovery"
+
+remove_fillers
+set nets_before [net_pins $block]
+set cells_before [cell_places $block]
+
+# Recovery
+# Without the 5% on-chip variation of sign-off the flow reads long paths
+# 0.2 to 0.35 ns early, and a recovery with a plain margin of 0.25 ns left
+# a clock gate's enable 0.03 ns short at sign-off. The recovery therefore
+# times with sign-off's derates and keeps a small margin beyond them.
+set recovery_setup_margin 0.03
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+report_slack "with sign-off's derates"
+set kept {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp* $master]} {
+    lappend kept [$inst getName]
+  }
+}
+set_dont_touch [get_cells $kept]
+puts "recovery: [llength $kept] clock and delay cells kept"
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $recovery_setup_margin -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_timing_derate
+set status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    dict set status $name [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
+
+# Touched nets
+# A net whose pins changed, or that reaches a cell that was resized or
+# moved, loses its wires and is routed again.
+set nets_after [net_pins $block]
+set cells_after [cell_places $block]
+set changed_cells {}
+dict for {name place} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+    lappend changed_cells $name
+  }
+}
+set touched [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "recovery: [llength $changed_cells] new or changed cells, [dict size $touched] touched nets, $destroyed wires removed"
+global_route -end_incremental
+
+# Detailed routing of the touched nets
+detailed_route -output_drc $results/final_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+check_antennas
+
+# Reports
+report_design_area
+foreach corner $corners {
+  puts "after recovery, $corner:"
+  report_clock_latency -scenes $corner
+  report_checks -scenes $corner -path_delay max -format end -group_path_count 5
+}
+report_slack "after recovery"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+# Result
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "unrouted nets: $unrouted"
+if {$unrouted > 0} {
+  error "recovery left $unrouted nets without wires"
+}
+set report [open $results/final_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "router markers: $markers"
+if {$markers > 0} {
+  error "recovery's detailed route left $markers markers"
+}
