@@ -32,7 +32,7 @@ drop_scan_outputs := sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);/);/' \
   -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/'
 
 # One set of jobs for each revision: the build folder, the RTL, the target,
-# and the stage folders that guide the first job. The second stepping's
+# the stage folders that guide the first job, and the last layout stage. The second stepping's
 # reference netlist joins units of the base synthesis and of the patched
 # copy's synthesis, so its first job reads the stages of both runs.
 define equivalence_jobs
@@ -46,9 +46,9 @@ $(1)/equivalence/synth.v: $(1)/synth.v
 	$$(drop_scan_outputs) $$< > $$@
 	! grep -q 'output .*scan_out' $$@
 
-$(1)/equivalence/route.v: $(1)/eco.odb
+$(1)/equivalence/route.v: $(1)/$(5).odb
 	@mkdir -p $$(@D)
-	$$(drop_scan_outputs) $(1)/eco.v > $$@
+	$$(drop_scan_outputs) $(1)/$(5).v > $$@
 	! grep -q 'output .*scan_out' $$@
 
 $(1)/equivalence/synth.yaml: $(1)/equivalence/reference.v $(1)/equivalence/synth.v tools/tools.mk
@@ -95,6 +95,45 @@ $(3): $(1)/equivalence/synth.yaml $(1)/equivalence/route.yaml
 	  status=$$$$?; grep -h Verdict equivalence/route.out; exit $$$$status
 endef
 
-.PHONY: equivalence equivalence-stepping
-$(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages'))
-$(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages'))
+.PHONY: equivalence equivalence-stepping equivalence-lp
+$(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages',eco))
+$(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages',eco))
+$(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final))
+
+# The derivative against the base revision's RTL
+# The base RTL's reference is compared with the derivative's synthesized
+# netlist, guided by the derivative's synthesis stages, since eqcheck takes no reference as the
+# candidate. The derivative's gated registers load through their clock
+# gates, which the job reads as the enables of the base revision's
+# registers (clock_gates: as_enables). With the derivative's own job from
+# its RTL to that netlist this ties the derivative's RTL to the base RTL.
+$(lp_out)/equivalence/base_reference.v: $(out)/equivalence/reference.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(lp_out)/equivalence/rtl.yaml: $(lp_out)/equivalence/base_reference.v $(lp_out)/equivalence/synth.v tools/tools.mk
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['equivalence/base_reference.v', 'equivalence/base_reference.v.boxes']" \
+	  "  - ['equivalence/synth.v', 'equivalence/base_reference.v.boxes']" \
+	  "verilog_design1_top: '$(design)'" \
+	  "verilog_design2_top: '$(design)'" \
+	  "liberty_files: $(equivalence_liberty_list)" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "clock_gates: as_enables" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'axi_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(equivalence_budget)" \
+	  "report_json: 'equivalence/rtl.json'" \
+	  "log_file: 'equivalence/rtl.log'" > $@
+
+.PHONY: equivalence-lp-rtl
+equivalence-lp-rtl: $(lp_out)/equivalence/rtl.yaml
+	cd "$$(realpath $(lp_out))" && eqcheck --config equivalence/rtl.yaml > equivalence/rtl.out 2>&1; \
+	  status=$$?; grep -h Verdict equivalence/rtl.out; exit $$status
