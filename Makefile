@@ -150,6 +150,23 @@ path-classes:
 	  sed -n '/^corner /,$$p' $(SIGNOFF_OUT)/path_classes_$$corner.log; \
 	done
 
+# Clock tree by branch
+# Levels and arrivals of free, gated and SRAM sinks at the slow corner, and
+# each SRAM clock pin against its capture registers, of any saved layout.
+CLOCK_LAYOUT ?= $(out)/eco.odb
+.PHONY: clock-tree power-breakdown
+clock-tree:
+	CLOCK_LAYOUT=$(CLOCK_LAYOUT) openroad -no_splash -exit checks/clock_tree_report.tcl \
+	  > $(basename $(CLOCK_LAYOUT))_tree.log 2>&1 || { echo "FAIL  clock tree of $(CLOCK_LAYOUT)"; exit 1; }
+	@sed -n '/^free/,$$p' $(basename $(CLOCK_LAYOUT))_tree.log
+
+# Power by unit, group and clock branch
+# Read from a sign-off run's power folder and the layout it measured.
+POWER_RUN ?= build/signoff/pot_trigger
+POWER_DEF ?= $(out)/eco.def
+power-breakdown:
+	python3 -B checks/power_breakdown.py $(POWER_RUN) $(POWER_DEF)
+
 # Second stepping
 # The round-robin tie rule is a patch on a copy of the RTL and testbench. The
 # copy is resynthesized, and the changed cone goes into the base revision's
@@ -332,4 +349,5 @@ FORCE:
 # Tool commands, the equivalence check and the netlist simulations
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 check-unknown check-scan: $(if $(filter $(out)/eco.v,$(NETLIST)),$(out)/eco.odb)
