@@ -156,7 +156,7 @@ path-classes:
 CLOCK_LAYOUT ?= $(out)/eco.odb
 .PHONY: clock-tree power-breakdown
 clock-tree:
-	CLOCK_LAYOUT=$(CLOCK_LAYOUT) openroad -no_splash -exit checks/clock_tree_report.tcl \
+	CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(LAYOUT) checks/clock_tree_report.tcl \
 	  > $(basename $(CLOCK_LAYOUT))_tree.log 2>&1 || { echo "FAIL  clock tree of $(CLOCK_LAYOUT)"; exit 1; }
 	@sed -n '/^free/,$$p' $(basename $(CLOCK_LAYOUT))_tree.log
 
