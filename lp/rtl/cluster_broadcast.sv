@@ -126,14 +126,11 @@ module cluster_broadcast
   end
 
   // pass setup, on a gated clock
-  logic setup_load;
   logic setup_clk;
-
-  assign setup_load = pass_load;
 
   clock_gate u_setup_gate (
     .clk(clk),
-    .enable(setup_load),
+    .enable(pass_load),
     .test_enable(scan_en),
     .gated_clk(setup_clk)
   );

@@ -103,14 +103,11 @@ module event_control
   end
 
   // chosen key and excess, on a gated clock
-  logic chosen_load;
   logic chosen_clk;
-
-  assign chosen_load = choose;
 
   clock_gate u_chosen_gate (
     .clk(clk),
-    .enable(chosen_load),
+    .enable(choose),
     .test_enable(scan_en),
     .gated_clk(chosen_clk)
   );
@@ -157,14 +154,11 @@ module event_control
   end
 
   // event word and unsearched count, on a gated clock
-  logic event_load;
   logic event_clk;
-
-  assign event_load = form;
 
   clock_gate u_event_gate (
     .clk(clk),
-    .enable(event_load),
+    .enable(form),
     .test_enable(scan_en),
     .gated_clk(event_clk)
   );

@@ -141,14 +141,11 @@ module seed_unit
   assign start_count0 = searched_count(event_data.present[0], event_data.clusters[0]);
   assign start_count5 = searched_count(event_data.present[LAST_PLANE], event_data.clusters[LAST_PLANE]);
 
-  logic intake_load;
   logic intake_clk;
-
-  assign intake_load = load_start;
 
   clock_gate u_intake_gate (
     .clk(clk),
-    .enable(intake_load),
+    .enable(load_start),
     .test_enable(scan_en),
     .gated_clk(intake_clk)
   );
@@ -298,14 +295,11 @@ module seed_unit
     end
   end
 
-  logic pass_event_load;
   logic pass_event_clk;
-
-  assign pass_event_load = emit_start;
 
   clock_gate u_pass_event_gate (
     .clk(clk),
-    .enable(pass_event_load),
+    .enable(emit_start),
     .test_enable(scan_en),
     .gated_clk(pass_event_clk)
   );
@@ -319,12 +313,21 @@ module seed_unit
   // read is not in series with the compare.
   assign next_row = row + 1'b1;
 
-  always_ff @(posedge clk) begin
+  logic row_position_clk;
+
+  clock_gate u_row_position_gate (
+    .clk(clk),
+    .enable(emit_start || row_fetch),
+    .test_enable(scan_en),
+    .gated_clk(row_position_clk)
+  );
+
+  always_ff @(posedge row_position_clk) begin
     if (emit_start) begin
       row_x0 <= bank_x0[0];
       row_y0 <= bank_y0[0];
     end
-    else if (row_fetch) begin
+    else begin
       row_x0 <= bank_x0[next_row[INDEX_W-1:0]];
       row_y0 <= bank_y0[next_row[INDEX_W-1:0]];
     end
@@ -387,12 +390,20 @@ module seed_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_fetch) begin
-      current_row <= row[INDEX_W-1:0];
-      current_x0 <= row_x0;
-      current_y0 <= row_y0;
-    end
+  // current row, on a gated clock
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk(clk),
+    .enable(row_fetch),
+    .test_enable(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_row <= row[INDEX_W-1:0];
+    current_x0 <= row_x0;
+    current_y0 <= row_y0;
   end
 
   // pass buffer
@@ -463,14 +474,11 @@ module seed_unit
   end
 
   // seed count, on a gated clock
-  logic seed_count_load;
   logic seed_count_clk;
-
-  assign seed_count_load = emit_start || (emit && seed_count != '1);
 
   clock_gate u_seed_count_gate (
     .clk(clk),
-    .enable(seed_count_load),
+    .enable(emit_start || (emit && seed_count != '1)),
     .test_enable(scan_en),
     .gated_clk(seed_count_clk)
   );

@@ -179,21 +179,32 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      s1_key <= first_key;
-      s1_damaged <= part != '1;
-      for (int p = 0; p < PLANES; p++) begin
-        s1_hits[p] <= part[p] ? head_hits[p] : '0;
-        s1_clusters[p] <= part[p] ? head_clusters[p] : '0;
-      end
-      s1_setting.event_hits <= cfg.event_hits;
-      s1_setting.event_clusters <= cfg.event_clusters;
-      s1_setting.window_hits <= cfg.window_hits;
-      s1_setting.window_clusters <= cfg.window_clusters;
-      s1_setting.window_low <= cfg.shower_window > 9'd256 ? '0 : cfg.shower_window[SLOT_W-1:0];
-      s1_setting.orbit_length <= cfg.orbit_length < 12'd256 ? 12'd256 : cfg.orbit_length;
+  // stage 1 data, on a gated clock
+  logic stage1_load;
+  logic stage1_clk;
+
+  assign stage1_load = take;
+
+  clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(stage1_load),
+    .test_enable(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    s1_key <= first_key;
+    s1_damaged <= part != '1;
+    for (int p = 0; p < PLANES; p++) begin
+      s1_hits[p] <= part[p] ? head_hits[p] : '0;
+      s1_clusters[p] <= part[p] ? head_clusters[p] : '0;
     end
+    s1_setting.event_hits <= cfg.event_hits;
+    s1_setting.event_clusters <= cfg.event_clusters;
+    s1_setting.window_hits <= cfg.window_hits;
+    s1_setting.window_clusters <= cfg.window_clusters;
+    s1_setting.window_low <= cfg.shower_window > 9'd256 ? '0 : cfg.shower_window[SLOT_W-1:0];
+    s1_setting.orbit_length <= cfg.orbit_length < 12'd256 ? 12'd256 : cfg.orbit_length;
   end
 
   // stage 1: sums and the gap to the last event
@@ -233,14 +244,27 @@ module shower_unit
 
   assign next_crossing = gap_clears ? crossing : crossing + gap[SLOT_W-1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // last event, on a gated clock
+  logic crossing_load;
+  logic crossing_clk;
+
+  assign crossing_load = s1_valid;
+
+  clock_gate u_crossing_gate (
+    .clk(clk),
+    .enable(crossing_load),
+    .test_enable(scan_en),
+    .gated_clk(crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= 1'b0;
       crossing <= '0;
       last_orbit <= '0;
       last_bunch <= '0;
     end
-    else if (s1_valid) begin
+    else begin
       history <= 1'b1;
       crossing <= next_crossing;
       last_orbit <= s1_key[KEY_W-1:BID_W];
@@ -270,22 +294,33 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_info.key <= s1_key;
-      s2_info.damaged <= s1_damaged;
-      s2_info.hit_sum <= hit_sum;
-      s2_info.cluster_sum <= cluster_sum;
-      s2_event_hits <= s1_setting.event_hits;
-      s2_event_clusters <= s1_setting.event_clusters;
-      s2_window_hits <= s1_setting.window_hits;
-      s2_window_clusters <= s1_setting.window_clusters;
-      s2_window_low <= s1_setting.window_low;
-      s2_old_crossing <= crossing;
-      s2_crossing <= next_crossing;
-      s2_clear_all <= gap_clears;
-      s2_same_crossing <= !gap_clears && gap == '0;
-    end
+  // stage 2 data, on a gated clock
+  logic stage2_load;
+  logic stage2_clk;
+
+  assign stage2_load = s1_valid;
+
+  clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage2_load),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    s2_info.key <= s1_key;
+    s2_info.damaged <= s1_damaged;
+    s2_info.hit_sum <= hit_sum;
+    s2_info.cluster_sum <= cluster_sum;
+    s2_event_hits <= s1_setting.event_hits;
+    s2_event_clusters <= s1_setting.event_clusters;
+    s2_window_hits <= s1_setting.window_hits;
+    s2_window_clusters <= s1_setting.window_clusters;
+    s2_window_low <= s1_setting.window_low;
+    s2_old_crossing <= crossing;
+    s2_crossing <= next_crossing;
+    s2_clear_all <= gap_clears;
+    s2_same_crossing <= !gap_clears && gap == '0;
   end
 
   // stage 2: occupancy, history write, running totals, event flags
@@ -322,11 +357,24 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // occupancy, on a gated clock
+  logic occupancy_load;
+  logic occupancy_clk;
+
+  assign occupancy_load = s2_valid;
+
+  clock_gate u_occupancy_gate (
+    .clk(clk),
+    .enable(occupancy_load),
+    .test_enable(scan_en),
+    .gated_clk(occupancy_clk)
+  );
+
+  always_ff @(posedge occupancy_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
     end
-    else if (s2_valid) begin
+    else begin
       occupancy <= (occupancy & ~passed) | (SLOTS'(1) << s2_crossing);
     end
   end
@@ -338,35 +386,80 @@ module shower_unit
   assign hits_low_next = {1'b0, total_hits_low} + (HALF_W + 1)'(s2_info.hit_sum);
   assign clusters_low_next = {1'b0, total_clusters_low} + (HALF_W + 1)'(s2_info.cluster_sum);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // lower halves, on a gated clock
+  logic total_low_load;
+  logic total_low_clk;
+
+  assign total_low_load = s2_valid;
+
+  clock_gate u_total_low_gate (
+    .clk(clk),
+    .enable(total_low_load),
+    .test_enable(scan_en),
+    .gated_clk(total_low_clk)
+  );
+
+  always_ff @(posedge total_low_clk or negedge rst_n) begin
     if (!rst_n) begin
       total_hits_low <= '0;
       total_clusters_low <= '0;
+    end
+    else begin
+      total_hits_low <= hits_low_next[HALF_W-1:0];
+      total_clusters_low <= clusters_low_next[HALF_W-1:0];
+    end
+  end
+
+  // carries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hits_carry <= 1'b0;
       clusters_carry <= 1'b0;
     end
     else begin
-      if (s2_valid) begin
-        total_hits_low <= hits_low_next[HALF_W-1:0];
-        total_clusters_low <= clusters_low_next[HALF_W-1:0];
-      end
       hits_carry <= s2_valid && hits_low_next[HALF_W];
       clusters_carry <= s2_valid && clusters_low_next[HALF_W];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // upper halves, one gated clock each
+  logic hits_high_load;
+  logic hits_high_clk;
+  logic clusters_high_load;
+  logic clusters_high_clk;
+
+  assign hits_high_load = hits_carry;
+  assign clusters_high_load = clusters_carry;
+
+  clock_gate u_hits_high_gate (
+    .clk(clk),
+    .enable(hits_high_load),
+    .test_enable(scan_en),
+    .gated_clk(hits_high_clk)
+  );
+
+  clock_gate u_clusters_high_gate (
+    .clk(clk),
+    .enable(clusters_high_load),
+    .test_enable(scan_en),
+    .gated_clk(clusters_high_clk)
+  );
+
+  always_ff @(posedge hits_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       total_hits_high <= '0;
+    end
+    else begin
+      total_hits_high <= total_hits_high + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clusters_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
       total_clusters_high <= '0;
     end
     else begin
-      if (hits_carry) begin
-        total_hits_high <= total_hits_high + 1'b1;
-      end
-      if (clusters_carry) begin
-        total_clusters_high <= total_clusters_high + 1'b1;
-      end
+      total_clusters_high <= total_clusters_high + 1'b1;
     end
   end
 
@@ -404,17 +497,28 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_info <= s2_info;
-      s3_window_hits <= s2_window_hits;
-      s3_window_clusters <= s2_window_clusters;
-      s3_crossing <= s2_crossing;
-      s3_same_crossing <= s2_same_crossing;
-      s3_start <= s2_crossing + 1'b1 - s2_window_low;
-      s3_event_flags <= event_flags;
-      s3_own_flags <= own_window_flags;
-    end
+  // stage 3 data, on a gated clock
+  logic stage3_load;
+  logic stage3_clk;
+
+  assign stage3_load = s2_valid;
+
+  clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(stage3_load),
+    .test_enable(scan_en),
+    .gated_clk(stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    s3_info <= s2_info;
+    s3_window_hits <= s2_window_hits;
+    s3_window_clusters <= s2_window_clusters;
+    s3_crossing <= s2_crossing;
+    s3_same_crossing <= s2_same_crossing;
+    s3_start <= s2_crossing + 1'b1 - s2_window_low;
+    s3_event_flags <= event_flags;
+    s3_own_flags <= own_window_flags;
   end
 
   // stage 3: oldest occupied slot of the window
@@ -500,17 +604,28 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      s4_info <= s3_info;
-      s4_window_hits <= s3_window_hits;
-      s4_window_clusters <= s3_window_clusters;
-      s4_event_flags <= s3_event_flags;
-      s4_own_flags <= s3_own_flags;
-      s4_oldest <= oldest;
-      s4_crossing <= s3_crossing;
-      s4_same_crossing <= s3_same_crossing;
-    end
+  // stage 4 data, on a gated clock
+  logic stage4_load;
+  logic stage4_clk;
+
+  assign stage4_load = s3_valid;
+
+  clock_gate u_stage4_gate (
+    .clk(clk),
+    .enable(stage4_load),
+    .test_enable(scan_en),
+    .gated_clk(stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    s4_info <= s3_info;
+    s4_window_hits <= s3_window_hits;
+    s4_window_clusters <= s3_window_clusters;
+    s4_event_flags <= s3_event_flags;
+    s4_own_flags <= s3_own_flags;
+    s4_oldest <= oldest;
+    s4_crossing <= s3_crossing;
+    s4_same_crossing <= s3_same_crossing;
   end
 
   // stage 4: lower half of the window limits
@@ -562,27 +677,52 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      s5_info <= s4_info;
-      s5_enables <= {s4_window_clusters != '0, s4_window_hits != '0, 2'b11};
-      s5_event_flags <= s4_event_flags;
-      s5_own_flags <= s4_own_flags;
-      s5_own_slot <= s4_oldest == s4_crossing && !s4_same_crossing;
-      s5_hits_high <= total_hits_high;
-      s5_clusters_high <= total_clusters_high;
-      s5_hit_limit_low <= hit_limit_low;
-      s5_cluster_limit_low <= cluster_limit_low;
-    end
-    if (s5_valid) begin
-      s6_info <= s5_info;
-      s6_enables <= s5_enables;
-      s6_event_flags <= s5_event_flags;
-      s6_own_flags <= s5_own_flags;
-      s6_own_slot <= s5_own_slot;
-      s6_hit_limit <= {hit_limit_high, s5_hit_limit_low[HALF_W-1:0]};
-      s6_cluster_limit <= {cluster_limit_high, s5_cluster_limit_low[HALF_W-1:0]};
-    end
+  // stage 5 data, on a gated clock
+  logic stage5_load;
+  logic stage5_clk;
+
+  assign stage5_load = s4_valid;
+
+  clock_gate u_stage5_gate (
+    .clk(clk),
+    .enable(stage5_load),
+    .test_enable(scan_en),
+    .gated_clk(stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    s5_info <= s4_info;
+    s5_enables <= {s4_window_clusters != '0, s4_window_hits != '0, 2'b11};
+    s5_event_flags <= s4_event_flags;
+    s5_own_flags <= s4_own_flags;
+    s5_own_slot <= s4_oldest == s4_crossing && !s4_same_crossing;
+    s5_hits_high <= total_hits_high;
+    s5_clusters_high <= total_clusters_high;
+    s5_hit_limit_low <= hit_limit_low;
+    s5_cluster_limit_low <= cluster_limit_low;
+  end
+
+  // stage 6 data, on a gated clock
+  logic stage6_load;
+  logic stage6_clk;
+
+  assign stage6_load = s5_valid;
+
+  clock_gate u_stage6_gate (
+    .clk(clk),
+    .enable(stage6_load),
+    .test_enable(scan_en),
+    .gated_clk(stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    s6_info <= s5_info;
+    s6_enables <= s5_enables;
+    s6_event_flags <= s5_event_flags;
+    s6_own_flags <= s5_own_flags;
+    s6_own_slot <= s5_own_slot;
+    s6_hit_limit <= {hit_limit_high, s5_hit_limit_low[HALF_W-1:0]};
+    s6_cluster_limit <= {cluster_limit_high, s5_cluster_limit_low[HALF_W-1:0]};
   end
 
   // stage 6: window flags and the flag word
@@ -649,10 +789,21 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s6_valid) begin
-      out_queue[out_write] <= flag_word;
-    end
+  // queue entries, on a gated clock
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = s6_valid;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_load),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    out_queue[out_write] <= flag_word;
   end
 
 endmodule
