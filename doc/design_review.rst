@@ -111,3 +111,47 @@ The review also recomputed the macro area (1.493 mm2), the arbiter loop depth,
 the size of the late change, the south band's width, the pins per edge, the
 port budgets, the broadcast distance, the SRAM read margin, the scan chain
 length and the sign-off capacity, and found them sound.
+
+Low-power derivative
+--------------------
+
+The plan of the low-power derivative ``pot_trigger_lp`` was read against the
+requirements and the block as released at 1.1, and five serious cases were
+found. Each row gives the test or run that shows the fix holds and, in the
+last column, how far that run has come. The records are in
+``runs/lowpower.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - The chip top balances against the base revision's ``clk`` insertion (mean 2.302, 1.467 and 0.993 ns at slow, typical and fast, maximum 2.486 ns at slow). A tree with a gate ahead of most sinks moved it by 0.26 to 0.36 ns, under the 3.0 ns cap but shifting every boundary path of the top.
+     - ``clk`` and ``axi_clk`` insertion, mean and maximum at each corner, stay within 0.1 ns of the base revision's.
+     - ``make check-clock`` on the derivative's routed layout at all three corners, then ``checks/clock_match.py`` against the base revision's log. Open: not yet run on a routed derivative.
+   * - L2
+     - serious
+     - A local tree under each gate, balanced through the gates, is the build that failed in R6a (gated branches 3.95 to 7.6 ns deep). The kept tree has 0.07 ns of skew margin, and a gate level ahead of most sinks gave about 0.8 ns of skew.
+     - The base tree is kept and each gate takes the place of a buffer of that tree near its flops, driving that buffer's subtree. A trial tree on a partly gated netlist comes first.
+     - Trial tree on the partly gated netlist with ``make clock-tree`` (insertion and levels by branch, each SRAM clock pin against its capture registers), then the clock check on the routed derivative. Open: see the record for the trial's state.
+   * - L3
+     - serious
+     - The worst path (+0.058 ns, a coefficient SRAM's capture register into ``u_fitter.sum_part``) with operand isolation and a gated capture register came to about -0.1 ns.
+     - No operand isolation. The fitter's coefficient capture registers, products and ``sum_part`` stay on plain leaves.
+     - Sign-off's setup slack on the derivative and ``make path-classes`` with the fitter's SRAM-read-to-sum path named. Open: no sign-off run of the derivative yet.
+   * - L4
+     - serious
+     - With the bench locked, every power-only enable adds a mutant (enable held at 1) that no run can catch. The base catches 28 of 30 against a bar of 26.
+     - Gates use only load conditions that the RTL already has, and no enable is added.
+     - Sign-off's ``mutants`` on the first gated units, then on the derivative, survivors argued in the record. Open: see the record.
+   * - L5
+     - serious
+     - A registered enable on ``trig_data`` took the accepted word a cycle late, and a registered grant enable paired one tracklet's pattern with the next one's positions. The enable budget left out the gate's own delay.
+     - Groups that load on ``trig_ready``, a grant, SRAM read data or a port's ``valid`` in the same cycle stay ungated. A registered enable serves only a later stage whose data also comes from a register.
+     - The locked bench's ``backpressure``, ``grants`` and ``workload`` runs on the derivative's RTL and netlist, and sign-off's clock-gating checks. Open: see the record.

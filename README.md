@@ -70,6 +70,17 @@ through `eco/round_robin.patch`: the arbiter's tie rule and the ID
 register's revision byte (0x504F5401 in the base revision, 0x504F5402 in the
 second stepping).
 
+### Low-power derivative (in progress)
+
+`pot_trigger_lp` has its locked limits (the base revision's and at most
+100 mW at the typical corner), its sign-off configuration, its own RTL
+files in `lp/rtl`, its flow targets (`make lp`) and the first gated units
+(shower unit, seed unit, event control, broadcast), each of which passes
+the locked bench alone. It has no layout and no sign-off run yet, and the
+power goal is open. The base revision still rebuilds to the same DEF with
+the shared flow settings. State and runs: [runs/lowpower.rst](runs/lowpower.rst),
+review cases L1 to L5 in [doc/design_review.rst](doc/design_review.rst).
+
 ## Targets
 
 Figures come from the whole sign-off runs of release 1.1 (`make signoff` in
