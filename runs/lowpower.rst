@@ -50,15 +50,23 @@ time 0 in a two-state simulator and a gated group would keep 0.
      - 15 of 15 pass, 919 s; same figures
    * - sign-off ``mutants``, shower unit gated
      - pass (2 of 2 items); survivor 100, the coefficient SRAM's write enable, as in the base revision
-   * - sign-off ``mutants``, seed unit gated
-     - pass (2 of 2 items); survivors 93 (``slot == SLOT_W`` held at 1 in ``u_seed.slot_load``) and 100
+   * - sign-off ``mutants``, seed unit, event control and broadcast gated
+     - pass, 26 of 30 (86.7%, bar 85) and 18 of 20 in control (bar 70); survivors 2, 5, 10, 18, 93 and 100
 
-Survivor 93 is new with the seed unit's gating and has no argument yet.
+Survivor 93 (``slot == SLOT_W`` held at 1 in ``u_seed.slot_load``) is new with the seed unit's gating and has no argument yet.
 The mutant check could not try survivors for equivalence: its prover does
 not model the clock gate cell.
 
 Open
 ----
+
+The gated seed unit gives MULTIDRIVEN lint warnings on ``bank_x0``,
+``bank_y0``, ``bank_x5``, ``bank_y5`` and ``pass_seed``, whose entries are
+written from generate loops, one gate each; the bench's compile accepts
+them. The seed unit's intake gate takes ``event_valid`` from event
+control's register, which is no chip port. The gates' enable timing and
+their activity in the workload are unchecked.
+
 
 Both sets of gated units were tested only separately, not together. No
 trial tree, layout, clock check, equivalence or sign-off run of the
