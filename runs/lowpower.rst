@@ -49,7 +49,7 @@ time 0 in a two-state simulator and a gated group would keep 0.
    * - locked bench, seed unit, event control and broadcast gated
      - 15 of 15 pass, 919 s; same figures
    * - sign-off ``mutants``, shower unit gated
-     - pass (2 of 2 items); survivor 100, the coefficient SRAM's write enable, as in the base revision
+     - pass, 26 of 30 (86.7%) and 18 of 20 in control; no survivor in the shower unit
    * - sign-off ``mutants``, seed unit, event control and broadcast gated
      - pass, 26 of 30 (86.7%, bar 85) and 18 of 20 in control (bar 70); survivors 2, 5, 10, 18, 93 and 100
 
@@ -59,6 +59,11 @@ not model the clock gate cell.
 
 Open
 ----
+
+The shower unit's 12 gates hold 1,907 flops. Its head registers (336
+flops) load on ``cnt_valid`` from the plane slices and stay on the free
+clock, and the history SRAM wrappers' write data and address registers
+are not gated.
 
 The gated seed unit gives MULTIDRIVEN lint warnings on ``bank_x0``,
 ``bank_y0``, ``bank_x5``, ``bank_y5`` and ``pass_seed``, whose entries are
