@@ -210,29 +210,51 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      ack_rdata <= read_value;
-    end
-    if (state == COEFFICIENT && coef_ack) begin
-      ack_rdata <= coef_rdata;
-    end
+  // read data, on a gated clock
+  logic coefficient_answer;
+  logic answer_load;
+  logic answer_clk;
+
+  assign coefficient_answer = state == COEFFICIENT && coef_ack;
+  assign answer_load = start || coefficient_answer;
+
+  clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(answer_load),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ack_rdata <= coefficient_answer ? coef_rdata : read_value;
   end
 
   // coefficient access
   assign coef_req = state == COEFFICIENT;
 
-  always_ff @(posedge clk) begin
-    if (start && coefficient) begin
-      coef_write <= req_write;
-      coef_pattern <= req_addr[10:5];
-      coef_word <= req_addr[4:2];
-      coef_wdata <= req_wdata;
-      coef_wstrb <= req_wstrb;
-    end
+  logic coefficient_load;
+  logic coefficient_clk;
+
+  assign coefficient_load = start && coefficient;
+
+  clock_gate u_coefficient_gate (
+    .clk(clk),
+    .enable(coefficient_load),
+    .test_enable(scan_en),
+    .gated_clk(coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    coef_write <= req_write;
+    coef_pattern <= req_addr[10:5];
+    coef_word <= req_addr[4:2];
+    coef_wdata <= req_wdata;
+    coef_wstrb <= req_wstrb;
   end
 
-  // settings
+  // Settings with a nonzero reset value stay on the free clock. With reset
+  // held low from time 0, a two-state simulation sees no reset edge, and a
+  // gated flop would keep 0 until its first enabled edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tot_min <= '0;
@@ -241,11 +263,6 @@ module config_regs
       weights <= 32'hCD9A_6633;
       window_x <= 32'h1010_1010;
       window_y <= 32'h1010_1010;
-      event_hits <= '0;
-      event_clusters <= '0;
-      window_hits <= '0;
-      window_clusters <= '0;
-      shower_window <= '0;
       orbit_length <= 12'(DEFAULT_ORBIT);
     end
     else if (register_write) begin
@@ -258,17 +275,108 @@ module config_regs
         REG_WEIGHTS: weights <= merged;
         REG_WINDOW_X: window_x <= merged;
         REG_WINDOW_Y: window_y <= merged;
-        REG_EVENT_HITS: event_hits <= merged[19:0];
-        REG_EVENT_CLUSTERS: event_clusters <= merged[19:0];
-        REG_WINDOW_HITS: window_hits <= merged;
-        REG_WINDOW_CLUSTERS: window_clusters <= merged;
-        REG_SHOWER_WINDOW: begin
-          shower_window <= merged[8:0];
-          orbit_length <= merged[27:16];
-        end
+        REG_SHOWER_WINDOW: orbit_length <= merged[27:16];
         default: begin
         end
       endcase
+    end
+  end
+
+  // shower settings, one gated clock each
+  logic event_hits_load;
+  logic event_clusters_load;
+  logic window_hits_load;
+  logic window_clusters_load;
+  logic shower_window_load;
+  logic event_hits_clk;
+  logic event_clusters_clk;
+  logic window_hits_clk;
+  logic window_clusters_clk;
+  logic shower_window_clk;
+
+  assign event_hits_load = register_write && {req_addr[11:2], 2'b00} == REG_EVENT_HITS;
+  assign event_clusters_load = register_write && {req_addr[11:2], 2'b00} == REG_EVENT_CLUSTERS;
+  assign window_hits_load = register_write && {req_addr[11:2], 2'b00} == REG_WINDOW_HITS;
+  assign window_clusters_load = register_write && {req_addr[11:2], 2'b00} == REG_WINDOW_CLUSTERS;
+  assign shower_window_load = register_write && {req_addr[11:2], 2'b00} == REG_SHOWER_WINDOW;
+
+  clock_gate u_event_hits_gate (
+    .clk(clk),
+    .enable(event_hits_load),
+    .test_enable(scan_en),
+    .gated_clk(event_hits_clk)
+  );
+
+  clock_gate u_event_clusters_gate (
+    .clk(clk),
+    .enable(event_clusters_load),
+    .test_enable(scan_en),
+    .gated_clk(event_clusters_clk)
+  );
+
+  clock_gate u_window_hits_gate (
+    .clk(clk),
+    .enable(window_hits_load),
+    .test_enable(scan_en),
+    .gated_clk(window_hits_clk)
+  );
+
+  clock_gate u_window_clusters_gate (
+    .clk(clk),
+    .enable(window_clusters_load),
+    .test_enable(scan_en),
+    .gated_clk(window_clusters_clk)
+  );
+
+  clock_gate u_shower_window_gate (
+    .clk(clk),
+    .enable(shower_window_load),
+    .test_enable(scan_en),
+    .gated_clk(shower_window_clk)
+  );
+
+  always_ff @(posedge event_hits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_hits <= '0;
+    end
+    else begin
+      event_hits <= merged[19:0];
+    end
+  end
+
+  always_ff @(posedge event_clusters_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_clusters <= '0;
+    end
+    else begin
+      event_clusters <= merged[19:0];
+    end
+  end
+
+  always_ff @(posedge window_hits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_hits <= '0;
+    end
+    else begin
+      window_hits <= merged;
+    end
+  end
+
+  always_ff @(posedge window_clusters_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_clusters <= '0;
+    end
+    else begin
+      window_clusters <= merged;
+    end
+  end
+
+  always_ff @(posedge shower_window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shower_window <= '0;
+    end
+    else begin
+      shower_window <= merged[8:0];
     end
   end
 
@@ -288,29 +396,75 @@ module config_regs
     cfg.orbit_length = orbit_length;
   end
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters, one gated clock per count input
+  logic event_count_clk;
+  logic damaged_count_clk;
+  logic track_count_clk;
+  logic flag_count_clk;
+
+  clock_gate u_event_count_gate (
+    .clk(clk),
+    .enable(count_event),
+    .test_enable(scan_en),
+    .gated_clk(event_count_clk)
+  );
+
+  clock_gate u_damaged_count_gate (
+    .clk(clk),
+    .enable(count_damaged),
+    .test_enable(scan_en),
+    .gated_clk(damaged_count_clk)
+  );
+
+  clock_gate u_track_count_gate (
+    .clk(clk),
+    .enable(count_track),
+    .test_enable(scan_en),
+    .gated_clk(track_count_clk)
+  );
+
+  clock_gate u_flag_count_gate (
+    .clk(clk),
+    .enable(count_flag),
+    .test_enable(scan_en),
+    .gated_clk(flag_count_clk)
+  );
+
+  always_ff @(posedge event_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_count <= '0;
-      damaged_count <= '0;
-      track_count <= '0;
       unsearched_count <= '0;
+    end
+    else begin
+      event_count <= event_count + 1'b1;
+      unsearched_count <= unsearched_count + 32'(count_unsearched);
+    end
+  end
+
+  always_ff @(posedge damaged_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      damaged_count <= '0;
+    end
+    else begin
+      damaged_count <= damaged_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge track_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_count <= '0;
+    end
+    else begin
+      track_count <= track_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge flag_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       flag_count <= '0;
     end
     else begin
-      if (count_event) begin
-        event_count <= event_count + 1'b1;
-        unsearched_count <= unsearched_count + 32'(count_unsearched);
-      end
-      if (count_damaged) begin
-        damaged_count <= damaged_count + 1'b1;
-      end
-      if (count_track) begin
-        track_count <= track_count + 1'b1;
-      end
-      if (count_flag) begin
-        flag_count <= flag_count + 1'b1;
-      end
+      flag_count <= flag_count + 1'b1;
     end
   end
 

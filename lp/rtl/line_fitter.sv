@@ -301,10 +301,26 @@ module line_fitter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      queue[write_pointer] <= result;
+  // queue slots, one gated clock each
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_slot
+    logic        slot_load;
+    logic        slot_clk;
+    logic [63:0] slot_word;
+
+    assign slot_load = sum_valid && write_pointer == QUEUE_ADDR_W'(e);
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_load),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_word <= result;
     end
+
+    assign queue[e] = slot_word;
   end
 
   // Credit counts every entry from the fitter's input to the queue's output.
