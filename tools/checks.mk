@@ -105,14 +105,15 @@ TRACE_RUNS ?= ties workload
 TRACE_ROOT ?= build/grant_traces
 trace_out = $(TRACE_ROOT)/$(REVISION)
 trace_source = $(if $(filter eco,$(REVISION)),$(trace_out)/src,.)
-trace_default_netlist = $(if $(filter eco,$(REVISION)),build/$(design)_eco/eco.v,$(out)/eco.v)
+trace_default_netlist = $(if $(filter eco,$(REVISION)),build/$(design)_eco/eco.v,$(if $(filter lp,$(REVISION)),$(lp_out)/final.v,$(out)/eco.v))
+trace_rtl = $(if $(filter lp,$(REVISION)),$(lp_rtl),$(addprefix $(trace_source)/,$(rtl)))
 trace_netlist = $(if $(filter file,$(origin NETLIST)),$(trace_default_netlist),$(NETLIST))
 trace_bench = model/pot_model.sv $(trace_source)/tb/pot_trigger_tb.sv checks/grant_trace.sv
 
 .PHONY: grant-traces grant-traces-mismatch
 
 grant-traces:
-	@case "$(REVISION)" in base|eco) ;; *) echo "FAIL  REVISION is base or eco, not $(REVISION)"; exit 1;; esac
+	@case "$(REVISION)" in base|eco|lp) ;; *) echo "FAIL  REVISION is base, eco or lp, not $(REVISION)"; exit 1;; esac
 	@mkdir -p $(trace_out)
 	@if [ $(REVISION) = eco ]; then \
 	  rm -rf $(trace_out)/src && mkdir -p $(trace_out)/src && cp -r rtl tb $(trace_out)/src/ && \
@@ -126,7 +127,7 @@ grant-traces:
 	  files=$(trace_out)/$$source.f; \
 	  case $$source in \
 	    rtl) defines=""; \
-	      printf '%s\n' $(cell_models) $(addprefix $(trace_source)/,$(rtl)) $(trace_bench) > $$files ;; \
+	      printf '%s\n' $(cell_models) $(trace_rtl) $(trace_bench) > $$files ;; \
 	    netlist) defines=-DNETLIST; \
 	      printf '%s\n' $(cell_models) $(trace_source)/rtl/pot_pkg.sv $(trace_netlist) $(trace_bench) > $$files ;; \
 	    *) echo "FAIL  TRACE_SOURCES holds rtl and netlist, not $$source"; exit 1 ;; \
