@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of a whole sign-off run by unit, group and clock branch."""
+"""Power of a sign-off power run by unit, group and clock branch."""
 
 import argparse
 import collections
@@ -313,8 +313,9 @@ def mw(value):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="folder of a whole sign-off run")
+    parser.add_argument("run", help="folder of a sign-off run with the power check")
     parser.add_argument("layout", help="routed DEF of the same layout")
+    parser.add_argument("--design", default="design.json", help="design description with the clocks")
     args = parser.parse_args()
 
     report_path = need(os.path.join(args.run, "report.json"))
@@ -325,11 +326,16 @@ def main():
     for key in ["power_mw"] + [key for _, _, key in GROUPS]:
         if not isinstance(figures.get(key), (int, float)):
             raise Failure(f"{report_path}: figure {key} is missing")
-    clocks = sorted(key[len("period_"):-len("_ns")] for key in figures
-                    if key.startswith("period_") and key != "period_ns")
-    if not clocks:
-        raise Failure(f"{report_path}: no clock periods")
-    periods = {clock: figures[f"period_{clock}_ns"] for clock in clocks}
+    # Clocks and periods from the design's description, since a run of the
+    # power check alone reports no periods
+    try:
+        described = json.load(open(need(args.design)))["clocks"]
+        periods = {clock["port"]: float(clock["period_ns"]) for clock in described}
+    except (ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{args.design}: no clock periods ({error})")
+    if not periods:
+        raise Failure(f"{args.design}: no clock periods")
+    clocks = sorted(periods)
 
     rows = read_instances(os.path.join(args.run, "power", "instances.tsv"))
     cells = read_liberty(os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), STDCELL_LIBERTY))
