@@ -110,14 +110,15 @@ check-slack: $(out)/$(slack_stage).odb
 # The round-robin tie rule is patched in between the arbiter's top and
 # grant vectors, so every bit of both must survive to the routed netlist.
 checked := $(out)
-check-nets: $(checked)/eco.odb
+checked_stage := eco
+check-nets: $(checked)/$(checked_stage).odb
 	@missing=0; \
 	for lane in $$(seq 0 $$(($(lanes) - 1))); do \
 	  for net in top_vec grant_vec; do \
-	    grep -qF "u_arbiter.$$net[$$lane]" $(checked)/eco.v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
+	    grep -qF "u_arbiter.$$net[$$lane]" $(checked)/$(checked_stage).v || { echo "FAIL  u_arbiter.$$net[$$lane] missing"; missing=1; }; \
 	  done; \
 	done; \
-	[ $$missing = 0 ] && echo "ok    u_arbiter.top_vec and grant_vec, $(lanes) bits each in $(checked)/eco.v"; exit $$missing
+	[ $$missing = 0 ] && echo "ok    u_arbiter.top_vec and grant_vec, $(lanes) bits each in $(checked)/$(checked_stage).v"; exit $$missing
 
 # Clock insertion and skew
 check-clock: $(checked)/clock_insertion.log
@@ -326,6 +327,25 @@ $(lp_out)/final.gds: $(lp_out)/final.odb flow/gds.py
 
 lp-bench: $(lp_out)/design.json
 	signoff run $(lp_config) --only lock,design,bench --out build/signoff/ci_lp
+
+# Own checks of the derivative
+# The base revision's checks on the layout after power recovery, and its
+# clock insertion held to the base revision's at every corner.
+$(lp_out)/clock_insertion.log: $(lp_out)/final.odb checks/clock_insertion.tcl
+	CLOCK_LAYOUT=$< $(LAYOUT) checks/clock_insertion.tcl > $@.new 2>&1; \
+	  status=$$?; mv $@.new $@; exit $$status
+
+.PHONY: lp-checks lp-clock
+lp-checks: $(lp_out)/final.odb
+	python3 checks/floorplan_check.py $(lp_out)/scan.def $(lp_out)/place.def
+	python3 checks/slack_check.py final $(lp_out)/final.log signoff/pending
+	$(MAKE) check-nets checked=$(lp_out) checked_stage=final
+	$(MAKE) check-unknown check-scan NETLIST=$(lp_out)/final.v
+	$(MAKE) grant-traces REVISION=lp
+
+lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
+	@grep -E '^(clk|axi_clk|FAIL|clock)' $<; grep -q '^clock insertion: PASS' $<
+	python3 -B checks/clock_match.py $(out)/clock_insertion.log $<
 
 # Continuous integration
 # The base bench with its coverage and mutants and the locked limits, then

@@ -51,6 +51,69 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_slack "before recovery"
 
 remove_fillers
+
+# AXI clock trim
+# The chip top balances against the base revision's AXI insertion (2.561 ns
+# mean at the slow corner), and the tree stage matches the AXI tree to clk
+# only on placement estimates, which came out 0.15 ns short once routed.
+# One cell at the AXI tree's root closes the gap. Each size is routed and
+# extracted before it is measured, since a net without its wires reads
+# early, and the size nearest the base figure stays.
+set axi_insertion_base 2.561
+set axi_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set axi_trim_tolerance 0.05
+
+proc route_nets {block nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $::route_time_limit -verbose 0
+  global_route -start_incremental
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}
+
+set axi_mean [mean_clock_arrival axi_clk slow]
+puts [format "axi_clk mean insertion %.3f ns against %.3f ns" $axi_mean $axi_insertion_base]
+if {$axi_insertion_base - $axi_mean > $axi_trim_tolerance} {
+  set micron [$block getDbUnitsPerMicron]
+  set axi_root [$block findInst clkbuf_0_axi_clk]
+  lassign [$axi_root getLocation] x y
+  global_route -start_incremental
+  set trim [insert_buffer -net [get_nets [[[$axi_root findITerm A] getNet] getName]] \
+    -buffer_cell [lindex $axi_trim_cells 0] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name axi_clk_trim -net_name axi_clk_trim]
+  detailed_placement
+  set trim_inst [$block findInst [get_name $trim]]
+  set trim_nets {}
+  foreach iterm [$trim_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend trim_nets $net
+    }
+  }
+  set best {}
+  foreach cell $axi_trim_cells {
+    replace_cell $trim $cell
+    route_nets $block $trim_nets
+    set mean [mean_clock_arrival axi_clk slow]
+    puts [format "axi_clk trim %s: mean insertion %.3f ns" $cell $mean]
+    if {$best eq {} || abs($mean - $axi_insertion_base) < [lindex $best 1]} {
+      set best [list $cell [expr {abs($mean - $axi_insertion_base)}]]
+    }
+  }
+  if {[[$trim_inst getMaster] getName] ne [lindex $best 0]} {
+    replace_cell $trim [lindex $best 0]
+    route_nets $block $trim_nets
+  }
+  global_route -end_incremental
+  puts [format "axi_clk trim: %s, mean insertion %.3f ns" [lindex $best 0] [mean_clock_arrival axi_clk slow]]
+}
+
 set nets_before [net_pins $block]
 set cells_before [cell_places $block]
 
