@@ -93,22 +93,25 @@ module cluster_store
   end
 
   // queue entries, one gated clock each
-  logic [1:0]              queue_load;
-  logic [1:0]              queue_clk;
-
   for (genvar entry = 0; entry < 2; entry++) begin : g_queue
-    assign queue_load[entry] = close && write_pointer == 1'(entry);
+    logic               entry_load;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_word;
+
+    assign entry_load = close && write_pointer == 1'(entry);
 
     clock_gate u_queue_gate (
       .clk(clk),
-      .enable(queue_load[entry]),
+      .enable(entry_load),
       .test_enable(scan_en),
-      .gated_clk(queue_clk[entry])
+      .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge queue_clk[entry]) begin
-      queue[entry] <= {close_key, close_clusters, close_total, close_half};
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {close_key, close_clusters, close_total, close_half};
     end
+
+    assign queue[entry] = entry_word;
   end
 
   // storage

@@ -198,22 +198,25 @@ module hit_ingress
   end
 
   // queue entries, one gated clock each
-  logic [QUEUE_DEPTH-1:0]              queue_load;
-  logic [QUEUE_DEPTH-1:0]              queue_clk;
-
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    assign queue_load[entry] = port_eoe && write_pointer == 2'(entry);
+    logic               entry_load;
+    logic               entry_clk;
+    logic [QUEUE_W-1:0] entry_word;
+
+    assign entry_load = port_eoe && write_pointer == 2'(entry);
 
     clock_gate u_queue_gate (
       .clk(clk),
-      .enable(queue_load[entry]),
+      .enable(entry_load),
       .test_enable(scan_en),
-      .gated_clk(queue_clk[entry])
+      .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge queue_clk[entry]) begin
-      queue[entry] <= {port_word[KEY_W-1:0], hits, clusters};
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {port_word[KEY_W-1:0], hits, clusters};
     end
+
+    assign queue[entry] = entry_word;
   end
 
 endmodule
