@@ -74,14 +74,31 @@ module shower_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PLANES; p++) begin
-      if (cnt_pop[p]) begin
-        head_key[p] <= cnt_key[p];
-        head_hits[p] <= cnt_hits[p];
-        head_clusters[p] <= cnt_clusters[p];
-      end
+  // Each plane's head word takes a gated clock. The pop is formed from the
+  // slices' queue counters and head_valid, all of them registers, so it
+  // settles early enough to serve as the gate's enable.
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_head
+    logic               head_clk;
+    logic [KEY_W-1:0]   key;
+    logic [COUNT_W-1:0] hit_count;
+    logic [COUNT_W-1:0] cluster_count;
+
+    clock_gate u_head_gate (
+      .clk(clk),
+      .enable(cnt_pop[plane]),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      key <= cnt_key[plane];
+      hit_count <= cnt_hits[plane];
+      cluster_count <= cnt_clusters[plane];
     end
+
+    assign head_key[plane] = key;
+    assign head_hits[plane] = hit_count;
+    assign head_clusters[plane] = cluster_count;
   end
 
   // earliest key
