@@ -267,14 +267,15 @@ $(1): $(3)
 	  > build/signoff/drc_extra_$(2).log 2>&1; \
 	  status=$$$$?; tail -5 build/signoff/drc_extra_$(2).log; exit $$$$status
 endef
-.PHONY: drc-extra drc-extra-stepping
+.PHONY: drc-extra drc-extra-stepping drc-extra-lp
 $(eval $(call drc_extra_rules,drc-extra,pot_trigger,$(out)/eco.gds))
 $(eval $(call drc_extra_rules,drc-extra-stepping,pot_trigger_eco,build/pot_trigger_eco/eco.gds))
+$(eval $(call drc_extra_rules,drc-extra-lp,pot_trigger_lp,build/pot_trigger_lp/final.gds))
 
 # The second stepping's bench on the patched copy
 .PHONY: stepping-bench
 stepping-bench: $(eco_out)/design.json
-	signoff run $(stepping_config) --only lock,design,bench --out build/signoff/ci_stepping
+	signoff run $(stepping_config) --only lock,design,bench -j 3 --out build/signoff/ci_stepping
 
 # Low-power derivative
 # The derivative's changed modules are their own files in lp/rtl, and every
@@ -284,7 +285,7 @@ stepping-bench: $(eco_out)/design.json
 lp_out := build/pot_trigger_lp
 lp_rtl := $(foreach file,$(rtl),$(if $(wildcard lp/$(file)),lp/$(file),$(file)))
 lp_config := signoff/pot_trigger_lp.toml
-lp_stage_scripts := floorplan:flow/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:flow/place.tcl \
+lp_stage_scripts := floorplan:lp/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:flow/place.tcl \
   cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
 lp_script = $(patsubst $(1):%,%,$(filter $(1):%,$(lp_stage_scripts)))
 
@@ -303,7 +304,7 @@ $(lp_out)/%.stamp: FORCE
 
 $(lp_out)/design.stamp: design.json eco/design.py $(lp_rtl)
 $(lp_out)/synth.stamp: $(lp_rtl) $(sdc) tools/synth.tcl tools/tools.mk
-$(lp_out)/floorplan.stamp: $(lp_out)/synth.v $(sdc) $(settings) flow/floorplan.tcl
+$(lp_out)/floorplan.stamp: $(lp_out)/synth.v $(sdc) $(settings) flow/floorplan.tcl lp/floorplan.tcl lp/base_pins.txt
 $(lp_out)/scan.stamp: $(lp_out)/floorplan.odb $(settings) flow/scan.tcl
 $(lp_out)/pdn.stamp: $(lp_out)/scan.odb $(settings) flow/pdn.tcl
 $(lp_out)/place.stamp: $(lp_out)/pdn.odb $(sdc) $(settings) flow/place.tcl flow/scan_chains.tcl
@@ -326,7 +327,7 @@ $(lp_out)/final.gds: $(lp_out)/final.odb flow/gds.py
 	  -r flow/gds.py > $(lp_out)/gds.log 2>&1
 
 lp-bench: $(lp_out)/design.json
-	signoff run $(lp_config) --only lock,design,bench --out build/signoff/ci_lp
+	signoff run $(lp_config) --only lock,design,bench -j 3 --out build/signoff/ci_lp
 
 # Own checks of the derivative
 # The base revision's checks on the layout after power recovery, and its
@@ -348,13 +349,22 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 	python3 -B checks/clock_match.py $(out)/clock_insertion.log $<
 
 # Continuous integration
-# The base bench with its coverage and mutants and the locked limits, then
-# the flow through the hold ECO on the routed database with the second
-# stepping's synthesis and bench beside it, the own checks, the early
-# sign-off of the placed design and the equivalence of the last netlist with
-# the RTL, and the same for the second stepping's ECO.
+# Two streams side by side. The base revision's: its bench with coverage and
+# mutants and the locked limits, then the flow through the hold ECO on the
+# routed database with the second stepping's synthesis and bench beside it,
+# the own checks, the early sign-off of the placed design and the
+# equivalence of the last netlist with the RTL, and the same for the second
+# stepping's ECO. The derivative's: its bench beside its flow through power
+# recovery, its own checks and its equivalence. Its clock insertion is then
+# held to the base revision's.
+CI_JOBS ?= 6
 ci:
-	signoff run $(signoff_config) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) -j 2 --output-sync=recurse ci-base ci-lp
+	$(MAKE) lp-clock
+
+.PHONY: ci-base ci-lp
+ci-base:
+	signoff run $(signoff_config) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 	$(MAKE) -j 3 eco stepping-synth stepping-bench
 	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
 	$(MAKE) check-unknown-fault grant-traces grant-traces-mismatch
@@ -363,6 +373,11 @@ ci:
 	$(MAKE) stepping
 	$(MAKE) check-stepping
 	$(MAKE) equivalence-stepping
+
+ci-lp:
+	$(MAKE) -j 2 lp-bench lp
+	$(MAKE) lp-checks
+	$(MAKE) equivalence-lp
 
 FORCE:
 
