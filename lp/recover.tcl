@@ -118,14 +118,13 @@ set nets_before [net_pins $block]
 set cells_before [cell_places $block]
 
 # Recovery
-# Without the 5% on-chip variation of sign-off the flow reads long paths
-# 0.2 to 0.35 ns early, and a recovery with a plain margin of 0.25 ns left
-# a clock gate's enable 0.03 ns short at sign-off. The recovery therefore
-# times with sign-off's derates and keeps a small margin beyond them.
-set recovery_setup_margin 0.03
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-report_slack "with sign-off's derates"
+# Sign-off's 5% on-chip variation takes 0.2 to 0.4 ns off the long paths
+# against the flow's timing, and the layout tool's derates left its slack
+# unchanged. A first recovery with a margin of 0.03 ns under derates read
+# 0.24 ns before and 0.02 ns after on the fitter's SRAM read into sum_part,
+# which sign-off then failed by 0.15 ns. The margin below covers the
+# variation without derates.
+set recovery_setup_margin 0.4
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -144,7 +143,6 @@ puts "recovery: [llength $kept] clock and delay cells kept"
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recovery_setup_margin -skip_cell_moves -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-unset_timing_derate
 set status [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
