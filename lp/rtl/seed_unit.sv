@@ -256,15 +256,27 @@ module seed_unit
       .gated_clk(bank5_clk[entry])
     );
 
+    // One register per entry and clock, read back into the banks, so that
+    // the banks stay plain registers and are not taken for a memory
+    logic [POS_W-1:0] entry_x0;
+    logic [POS_W-1:0] entry_y0;
+    logic [POS_W-1:0] entry_x5;
+    logic [POS_W-1:0] entry_y5;
+
     always_ff @(posedge bank0_clk[entry]) begin
-      bank_x0[entry] <= word0.x;
-      bank_y0[entry] <= word0.y;
+      entry_x0 <= word0.x;
+      entry_y0 <= word0.y;
     end
 
     always_ff @(posedge bank5_clk[entry]) begin
-      bank_x5[entry] <= word5.x;
-      bank_y5[entry] <= word5.y;
+      entry_x5 <= word5.x;
+      entry_y5 <= word5.y;
     end
+
+    assign bank_x0[entry] = entry_x0;
+    assign bank_y0[entry] = entry_y0;
+    assign bank_x5[entry] = entry_x5;
+    assign bank_y5[entry] = entry_y5;
   end
 
   // bank hand-over
