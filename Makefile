@@ -68,22 +68,23 @@ $(out)/eco.gds: $(out)/eco.odb flow/gds.py
 view_corners := slow typ fast
 define view_rules
 $(1)_views := $$(addprefix $(2)/views/$(design),.lef .v .spef .sdc .gds $$(foreach corner,$(view_corners),_$$(corner).lib))
-$(2)/views/$(design).lef: $(2)/eco.odb $(2)/clock_insertion.log $(sdc) $(settings) flow/views.tcl flow/abstract_clock.py
-	VIEW_RESULTS=$(2) $$(LAYOUT) flow/views.tcl > $(2)/views.log 2>&1
+$(2)/views/$(design).lef: $(2)/$(3).odb $(2)/clock_insertion.log $(sdc) $(settings) flow/views.tcl flow/abstract_clock.py
+	VIEW_RESULTS=$(2) VIEW_STAGE=$(3) $$(LAYOUT) flow/views.tcl > $(2)/views.log 2>&1
 	python3 flow/abstract_clock.py $(2)/clock_insertion.log $$@
 $(2)/views/$(design).v $(2)/views/$(design).spef $(2)/views/$(design).sdc: $(2)/views/$(design).lef
-$(2)/views/$(design)_%.lib: $(2)/eco.odb $(sdc) $(settings) flow/views.tcl
-	VIEW_RESULTS=$(2) VIEW_CORNER=$$* $$(LAYOUT) flow/views.tcl > $(2)/views_$$*.log 2>&1
-$(2)/views/$(design).gds: $(2)/eco.gds
+$(2)/views/$(design)_%.lib: $(2)/$(3).odb $(sdc) $(settings) flow/views.tcl
+	VIEW_RESULTS=$(2) VIEW_STAGE=$(3) VIEW_CORNER=$$* $$(LAYOUT) flow/views.tcl > $(2)/views_$$*.log 2>&1
+$(2)/views/$(design).gds: $(2)/$(3).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(2)/clock_insertion.log: $(2)/eco.odb checks/clock_insertion.tcl
-	CLOCK_LAYOUT=$(2)/eco.odb $$(LAYOUT) checks/clock_insertion.tcl > $$@.new 2>&1; \
+$(2)/clock_insertion.log: $(2)/$(3).odb checks/clock_insertion.tcl
+	CLOCK_LAYOUT=$(2)/$(3).odb $$(LAYOUT) checks/clock_insertion.tcl > $$@.new 2>&1; \
 	  status=$$$$?; mv $$@.new $$@; exit $$$$status
 endef
-$(eval $(call view_rules,base,$(out)))
-$(eval $(call view_rules,stepping,build/pot_trigger_eco))
-views: $(base_views) $(stepping_views)
+$(eval $(call view_rules,base,$(out),eco))
+$(eval $(call view_rules,stepping,build/pot_trigger_eco,eco))
+$(eval $(call view_rules,lp,build/pot_trigger_lp,final))
+views: $(base_views) $(stepping_views) $(lp_views)
 
 # Pictures
 $(out)/place.png: $(out)/place.odb
@@ -285,7 +286,7 @@ stepping-bench: $(eco_out)/design.json
 lp_out := build/pot_trigger_lp
 lp_rtl := $(foreach file,$(rtl),$(if $(wildcard lp/$(file)),lp/$(file),$(file)))
 lp_config := signoff/pot_trigger_lp.toml
-lp_stage_scripts := floorplan:lp/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:flow/place.tcl \
+lp_stage_scripts := floorplan:lp/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:lp/place.tcl \
   cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
 lp_script = $(patsubst $(1):%,%,$(filter $(1):%,$(lp_stage_scripts)))
 
@@ -307,7 +308,7 @@ $(lp_out)/synth.stamp: $(lp_rtl) $(sdc) tools/synth.tcl tools/tools.mk
 $(lp_out)/floorplan.stamp: $(lp_out)/synth.v $(sdc) $(settings) flow/floorplan.tcl lp/floorplan.tcl lp/base_pins.txt
 $(lp_out)/scan.stamp: $(lp_out)/floorplan.odb $(settings) flow/scan.tcl
 $(lp_out)/pdn.stamp: $(lp_out)/scan.odb $(settings) flow/pdn.tcl
-$(lp_out)/place.stamp: $(lp_out)/pdn.odb $(sdc) $(settings) flow/place.tcl flow/scan_chains.tcl
+$(lp_out)/place.stamp: $(lp_out)/pdn.odb $(sdc) $(settings) flow/place.tcl lp/place.tcl flow/scan_chains.tcl
 $(lp_out)/cts.stamp: $(lp_out)/place.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/cts.tcl
 $(lp_out)/route.stamp: $(lp_out)/cts.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/route.tcl
 $(lp_out)/eco.stamp: $(lp_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/eco.tcl
@@ -331,11 +332,8 @@ lp-bench: $(lp_out)/design.json
 
 # Own checks of the derivative
 # The base revision's checks on the layout after power recovery, and its
-# clock insertion held to the base revision's at every corner.
-$(lp_out)/clock_insertion.log: $(lp_out)/final.odb checks/clock_insertion.tcl
-	CLOCK_LAYOUT=$< $(LAYOUT) checks/clock_insertion.tcl > $@.new 2>&1; \
-	  status=$$?; mv $@.new $@; exit $$status
-
+# clock insertion held to the base revision's at every corner. Its clock
+# insertion log comes with its views above.
 .PHONY: lp-checks lp-clock
 lp-checks: $(lp_out)/final.odb
 	python3 checks/floorplan_check.py $(lp_out)/scan.def $(lp_out)/place.def

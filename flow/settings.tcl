@@ -59,6 +59,9 @@ set axi_scan_chain 15
 # Repair uses no scan flop or clock gate of its own, and none of the cells
 # that the scan and synthesis steps keep out.
 set place_density 0.70
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set place_density $::env(PLACE_DENSITY)
+}
 set arbiter_density 0.60
 set layer_adjustment 0.3
 set dont_use {

@@ -9,7 +9,7 @@ if {[info exists ::env(VIEW_RESULTS)]} {
 }
 set views $results/views
 file mkdir $views
-read_db $results/eco.odb
+read_db $results/[expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "eco"}].odb
 
 # Corner
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "typ"}]

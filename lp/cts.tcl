@@ -64,12 +64,19 @@ foreach trunk_net [concat clk [lmap name [lrange $trunk 0 end-1] { get_name [get
 # The builder takes the net that leaves the trunk as the root of the tree
 # and keeps the trunk's fixed buffers. Trees built on that net and on each
 # clock gate's output by name came out unbalanced, with the gated branches
-# up to 3.7 ns apart, so the builder follows the gates itself.
+# up to 3.7 ns apart, so the builder follows the gates itself. With three
+# quarters of the flops behind gates, the base revision's skew limit of
+# 0.3 ns let the builder pad every branch to the slowest gated one, 0.13 ns
+# above the base revision's mean insertion once routed. A limit of 0.15 ns
+# keeps the mean and the maximum near the base revision's. Local trees of
+# our own under each gate kept the gated flops at the free flops' levels but
+# added 2,120 leaf buffers, and global routing then overflowed.
+set lp_clock_skew_limit 0.15
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_size $leaf_sinks \
   -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_skew_limit \
+  -max_skew $lp_clock_skew_limit \
   -apply_ndr none
 report_cts
 

@@ -58,10 +58,11 @@ remove_fillers
 # only on placement estimates, which came out 0.15 ns short once routed.
 # One cell at the AXI tree's root closes the gap. Each size is routed and
 # extracted before it is measured, since a net without its wires reads
-# early, and the size nearest the base figure stays.
+# early, and the size nearest the base figure stays. The smallest adds
+# about 0.14 ns, so a gap under half of that is left as it is.
 set axi_insertion_base 2.561
 set axi_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set axi_trim_tolerance 0.05
+set axi_trim_tolerance 0.07
 
 proc route_nets {block nets} {
   foreach net $nets {
@@ -141,6 +142,13 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $kept]
 puts "recovery: [llength $kept] clock and delay cells kept"
 global_route -start_incremental
+
+# Setup closure
+# Paths under the same margin are repaired first, on extracted wires. The
+# seed unit's row compare read 0.26 ns better here than at sign-off, which
+# failed it by 0.08 ns.
+repair_timing -setup -setup_margin $recovery_setup_margin -verbose
+report_slack "after setup repair"
 repair_timing -recover_power 100 -setup_margin $recovery_setup_margin -skip_cell_moves -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set status [dict create]
