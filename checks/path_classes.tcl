@@ -54,6 +54,12 @@ foreach port [all_outputs] {
   }
 }
 
+# Clock gates' enables, and the fitter's path from its coefficient SRAMs'
+# capture registers into sum_part
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == GATE"]
+set coefficient_reads [get_cells -quiet u_fitter.g_bank*.u_sram.read_data*]
+set sums [get_cells -quiet u_fitter.sum_part*]
+
 puts "corner $corner ($name), $run"
 if {$corner eq "slow"} {
   worst "SRAM read" -path_delay max -from $sram_outputs
@@ -61,10 +67,13 @@ if {$corner eq "slow"} {
   worst "input ports" -path_delay max -from $inputs
   worst "output ports" -path_delay max -to $outputs
   worst "reset recovery" -path_delay max -path_group asynchronous
+  worst "fitter read to sum" -path_delay max -from $coefficient_reads -to $sums
+  worst "gate enables" -path_delay max -to $gate_enables
   worst "any setup" -path_delay max -to [concat [all_registers -data_pins] $sram_inputs $outputs]
 } else {
   worst "hold into SRAMs" -path_delay min -to $sram_inputs
   worst "hold, input ports" -path_delay min -from $inputs
   worst "reset removal" -path_delay min -path_group asynchronous
+  worst "hold, gate enables" -path_delay min -to $gate_enables
   worst "any hold" -path_delay min
 }

@@ -67,11 +67,14 @@ foreach trunk_net [concat clk [lmap name [lrange $trunk 0 end-1] { get_name [get
 # up to 3.7 ns apart, so the builder follows the gates itself. With three
 # quarters of the flops behind gates, the base revision's skew limit of
 # 0.3 ns let the builder pad every branch to the slowest gated one, 0.13 ns
-# above the base revision's mean insertion once routed. A limit of 0.15 ns
-# keeps the mean and the maximum near the base revision's. Local trees of
+# above the base revision's mean insertion once routed. The builder's
+# padding follows the limit unevenly: on the placement at a density of
+# 0.65, limits of 0.10, 0.12, 0.15, 0.20 and 0.30 ns gave mean arrivals of
+# 2.84, 2.36, 2.54, 2.45 and 2.55 ns on placement estimates, against 2.31 ns
+# for the base revision's tree. The limit is 0.12 ns. Local trees of
 # our own under each gate kept the gated flops at the free flops' levels but
 # added 2,120 leaf buffers, and global routing then overflowed.
-set lp_clock_skew_limit 0.15
+set lp_clock_skew_limit 0.12
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_size $leaf_sinks \
