@@ -93,8 +93,15 @@ $(out)/place.png $(out)/layout.png: flow/picture.tcl
 	LAYOUT_DEF=$(basename $(filter %.odb,$^)).def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(basename $@)_picture.log 2>&1
 
+build/pot_trigger_lp/layout.png: build/pot_trigger_lp/final.odb flow/picture.tcl
+	LAYOUT_DEF=build/pot_trigger_lp/final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > build/pot_trigger_lp/layout_picture.log 2>&1
+
 # Pictures for the documents
 doc/place.png doc/layout.png: doc/%.png: $(out)/%.png flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -rd width=800 \
+	  -r flow/shrink_picture.py
+doc/layout_lp.png: build/pot_trigger_lp/layout.png flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -rd width=800 \
 	  -r flow/shrink_picture.py
 
@@ -126,20 +133,23 @@ check-clock: $(checked)/clock_insertion.log
 	@grep -E '^(clk|axi_clk|FAIL|clock)' $<; grep -q '^clock insertion: PASS' $<
 
 # Sign-off
-# The whole run of each revision, outside CI, and the project's own checks
+# The whole run of each revision and of the derivative, outside CI, and the project's own checks
 # of each layout and its netlist; the verdicts and open items are the next
 # work. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
 # STEPPING_SIGNOFF_FLAGS sets the second stepping's run apart.
 STEPPING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final.gds build/pot_trigger_lp/design.json
 	@failed=""; \
 	signoff run $(signoff_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed base-signoff"; \
 	$(MAKE) -k check-floorplan check-slack check-clock check-nets check-unknown check-scan \
 	  check-unknown-fault grant-traces grant-traces-mismatch || failed="$$failed base-checks"; \
 	signoff run $(stepping_config) -j 8 $(STEPPING_SIGNOFF_FLAGS) || failed="$$failed stepping-signoff"; \
 	$(MAKE) -k check-stepping || failed="$$failed stepping-checks"; \
+	signoff run signoff/pot_trigger_lp.toml -j 8 $(LP_SIGNOFF_FLAGS) || failed="$$failed lp-signoff"; \
+	$(MAKE) -k lp-checks lp-clock || failed="$$failed lp-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both sign-off runs ended and every own check passed"
+	echo "make signoff: the three sign-off runs ended and every own check passed"
 
 # Worst paths by class
 # Read from a whole sign-off run's own layout, parasitics and constraints.

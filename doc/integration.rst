@@ -51,6 +51,22 @@ axi_clk, typ.   1.621         1.625      1.619         0.006         95
 axi_clk, fast   1.099         1.101      1.097         0.004         95
 ==============  ============  =========  ============  ============  ================
 
+The low-power derivative ``pot_trigger_lp`` (run D6) drops in for the base
+revision with the same outline, pins and pin order. Its tree is held to
+within 0.1 ns of the base revision's mean and maximum at every corner, so a
+top balanced for the base revision takes it unchanged:
+
+==============  =========  ========  ========  =========  ======
+clock, corner   mean (ns)  max (ns)  min (ns)  skew (ns)  sinks
+==============  =========  ========  ========  =========  ======
+clk, slow       2.381      2.575     2.162     0.413      15,800
+clk, typical    1.517      1.638     1.380     0.258      15,800
+clk, fast       1.027      1.094     0.938     0.156      15,800
+axi_clk, slow   2.633      2.638     2.629     0.009      95
+axi_clk, typ.   1.662      1.663     1.659     0.004      95
+axi_clk, fast   1.123      1.124     1.120     0.004      95
+==============  =========  ========  ========  =========  ======
+
 The ``axi_clk`` tree ends about 0.26 ns after the mean of the ``clk`` tree at
 the slow corner, and sign-off times every path between them. Each
 revision's abstract carries its own table of these figures in its header,
@@ -72,8 +88,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the base revision into
-``build/pot_trigger/views/`` and those of the second stepping into
-``build/pot_trigger_eco/views/``, under the same file names:
+``build/pot_trigger/views/``, those of the second stepping into
+``build/pot_trigger_eco/views/`` and those of the low-power derivative into
+``build/pot_trigger_lp/views/``, under the same file names:
 
 =========================  =================================================
 file                       content
