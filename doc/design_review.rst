@@ -134,24 +134,24 @@ last column, how far that run has come. The records are in
      - serious
      - The chip top balances against the base revision's ``clk`` insertion (mean 2.302, 1.467 and 0.993 ns at slow, typical and fast, maximum 2.486 ns at slow). A tree with a gate ahead of most sinks moved it by 0.26 to 0.36 ns, under the 3.0 ns cap but shifting every boundary path of the top.
      - ``clk`` and ``axi_clk`` insertion, mean and maximum at each corner, stay within 0.1 ns of the base revision's.
-     - ``make check-clock`` on the derivative's routed layout at all three corners, then ``checks/clock_match.py`` against the base revision's log. Open: not yet run on a routed derivative.
+     - ``make lp-clock``: the clock check on the derivative's routed layout at all three corners, then ``checks/clock_match.py`` against the base revision's log. D6 passes, ``clk`` +0.079 ns in mean and +0.089 ns in maximum at the slow corner, the margins thin. D2 and D5 failed it (+0.128 and +0.278 ns).
    * - L2
      - serious
      - A local tree under each gate, balanced through the gates, is the build that failed in R6a (gated branches 3.95 to 7.6 ns deep). The kept tree has 0.07 ns of skew margin, and a gate level ahead of most sinks gave about 0.8 ns of skew.
      - The base tree is kept and each gate takes the place of a buffer of that tree near its flops, driving that buffer's subtree. A trial tree on a partly gated netlist comes first.
-     - Trial tree on the partly gated netlist with ``make clock-tree`` (insertion and levels by branch, each SRAM clock pin against its capture registers), then the clock check on the routed derivative. Open: see the record for the trial's state.
+     - Trial tree on the partly gated netlist with ``make clock-tree``: gated branch 2.242 ns mean against 2.319 ns in the base tree, every SRAM clock pin ahead of its capture registers. Then the clock check on the routed derivative (L1). The fix itself was not built: the tree builder places each gate as a leaf sink, and a gated flop sits up to 19 levels deep in D6 against 16 for a free one. Open, see the record.
    * - L3
      - serious
      - The worst path (+0.058 ns, a coefficient SRAM's capture register into ``u_fitter.sum_part``) with operand isolation and a gated capture register came to about -0.1 ns.
      - No operand isolation. The fitter's coefficient capture registers, products and ``sum_part`` stay on plain leaves.
-     - Sign-off's setup slack on the derivative and ``make path-classes`` with the fitter's SRAM-read-to-sum path named. Open: no sign-off run of the derivative yet.
+     - Sign-off's setup slack on the derivative and ``make path-classes`` with the fitter's SRAM-read-to-sum path named. D1 failed on that path (-0.150 ns after recovery), D6 passes sign-off's setup (+0.089 ns), and ``make path-classes`` gives the fitter's coefficient read into ``sum_part`` +0.211 ns (+0.058 ns in R6c) and the gates' enables +0.318 ns.
    * - L4
      - serious
      - With the bench locked, every power-only enable adds a mutant (enable held at 1) that no run can catch. The base catches 28 of 30 against a bar of 26.
      - Gates use only load conditions that the RTL already has, and no enable is added.
-     - Sign-off's ``mutants`` on the first gated units, then on the derivative, survivors argued in the record. Open: see the record.
+     - Sign-off's ``mutants`` on the first gated units (26 of 30, 18 of 20 in control), then on D6 (27 of 30, 19 of 20 in control, two more proved equivalent), survivors argued in the record.
    * - L5
      - serious
      - A registered enable on ``trig_data`` took the accepted word a cycle late, and a registered grant enable paired one tracklet's pattern with the next one's positions. The enable budget left out the gate's own delay.
      - Groups that load on ``trig_ready``, a grant, SRAM read data or a port's ``valid`` in the same cycle stay ungated. A registered enable serves only a later stage whose data also comes from a register.
-     - The locked bench's ``backpressure``, ``grants`` and ``workload`` runs on the derivative's RTL and netlist, and sign-off's clock-gating checks. Open: see the record.
+     - The locked bench's ``backpressure``, ``grants`` and ``workload`` runs on the derivative's RTL (``bench``) and netlist (``gatesim``), and sign-off's clock-gating checks in ``slack``. D6: all 15 runs pass on the RTL and ``gatesim`` on the netlist; the clock-gating setup and hold checks pass in ``slack`` at every corner (enables +0.318 ns setup, +0.286 ns hold).

@@ -26,6 +26,12 @@ S1      stepping    114,207    +0.26     0         +0.03     --         0      5
 S2      stepping    114,203    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 S3      stepping    114,204    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
 S4      stepping    114,203    +0.26     0         +0.03     --         0      5.44        :doc:`stepping`
+D1      recovery    --         -0.150    -2.61     +0.03     0          0      5.44        :doc:`lowpower`
+D2      recovery    --         -0.083    --        +0.04     0          0      5.44        :doc:`lowpower`
+D3      routing     --         -2.50     --        --        32         --     5.44        :doc:`lowpower`
+D4      routing     --         -3.70     --        -0.10     16         --     5.44        :doc:`lowpower`
+D5      recovery    --         +0.206    0         +0.03     0          0      5.44        :doc:`lowpower`
+D6      recovery    102,021    +0.089    0         +0.034    0          0      5.44        :doc:`lowpower`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -42,6 +48,10 @@ the patched copy and S2 from one built like the base revision; S3 (commit
 2368279) adds a buffer where S2 broke the fanout limit. S4 (commit 3463fd1)
 takes its cone from a reference of the patched arbiter and configuration
 units joined with the base run's other units, and adds the ID register's
-revision. Overflow counts use beyond
+revision. D1 to D6 are the low-power derivative's layouts (D6 of commit
+fc1174b, signed off); the instance count is the DEF's less its fill cells; their WNS,
+TNS and hold are sign-off's on extracted wires where sign-off ran (D1, D2,
+D5, D6) and the route stage's at global route where it stopped (D3, D4).
+Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.
