@@ -365,7 +365,7 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 # stepping's ECO. The derivative's: its bench beside its flow through power
 # recovery, its own checks and its equivalence. Its clock insertion is then
 # held to the base revision's.
-CI_JOBS ?= 6
+CI_JOBS ?= 8
 ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-base ci-lp
 	$(MAKE) lp-clock

@@ -34,7 +34,7 @@ the block is in [doc/integration.rst](doc/integration.rst).
 **Release 1.2** adds the low-power derivative `pot_trigger_lp`. Its design,
 scripts and layout are those of commit 88e212e (layout D6 from the flow of
 commit fc1174b, unchanged since); later commits add records and these
-notes. The base revision and the second stepping are as released at 1.1
+notes and raise CI's bench job count. The base revision and the second stepping are as released at 1.1
 (commit 3463fd1): with this commit's shared flow settings the base layout's
 DEF still comes out byte for byte as R6c's (sha256 782c539e...) and the
 second stepping's as S4's (84c2102a...).
@@ -120,7 +120,13 @@ this size, passed with no marker on the second stepping's GDS of S4 in
 and on the base GDS in 3 h 36 min at release 1.0. Density was not checked,
 because the block has no metal fill.
 
-CI_PARAGRAPH
+CI from a clean clone of commit 28021c6 with an empty `HOME` passed in
+2,175 s (36 min), with the deck's extra DRC rules running beside it on two
+cores. The derivative's stream (bench, flow through the closing stage, own
+checks and equivalence) ended after about 10 minutes and rebuilt D6's DEF
+byte for byte (sha256 c5c5f411...); the base stream took the rest, its
+bench with coverage and mutants 21 minutes at six jobs. The bench's job
+count was then raised to eight, which has not been timed in CI.
 
 The base revision's RTL is frozen as of commit c508471 and the outline with
 it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of 2895.36 x
