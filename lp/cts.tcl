@@ -60,26 +60,20 @@ foreach trunk_net [concat clk [lmap name [lrange $trunk 0 end-1] { get_name [get
   assign_ndr -ndr clock_trunk -net $trunk_net
 }
 
+source lp/gate_copies.tcl
+detailed_placement
+
 # Tree
-# The builder takes the net that leaves the trunk as the root of the tree
-# and keeps the trunk's fixed buffers. Trees built on that net and on each
-# clock gate's output by name came out unbalanced, with the gated branches
-# up to 3.7 ns apart, so the builder follows the gates itself. With three
-# quarters of the flops behind gates, the base revision's skew limit of
-# 0.3 ns let the builder pad every branch to the slowest gated one, 0.13 ns
-# above the base revision's mean insertion once routed. The builder's
-# padding follows the limit unevenly: on the placement at a density of
-# 0.65, limits of 0.10, 0.12, 0.15, 0.20 and 0.30 ns gave mean arrivals of
-# 2.84, 2.36, 2.54, 2.45 and 2.55 ns on placement estimates, against 2.31 ns
-# for the base revision's tree. The limit is 0.12 ns. Local trees of
-# our own under each gate kept the gated flops at the free flops' levels but
-# added 2,120 leaf buffers, and global routing then overflowed.
-set lp_clock_skew_limit 0.12
+# The builder takes the net that leaves the trunk as the root of the tree,
+# keeps the trunk's fixed buffers, follows the gates and their copies, and
+# balances each gated branch against the free ones by its own delay. With
+# one gate for each enable, the gated branches were three to eight levels
+# deep, and the builder padded the rest of the tree to them.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_size $leaf_sinks \
   -distance_between_buffers $clock_buffer_distance \
-  -max_skew $lp_clock_skew_limit \
+  -max_skew $clock_skew_limit \
   -apply_ndr none
 report_cts
 
