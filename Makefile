@@ -353,8 +353,9 @@ lp-checks: $(lp_out)/final.odb
 	$(MAKE) grant-traces REVISION=lp
 
 lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
-	@grep -E '^(clk|axi_clk|FAIL|clock)' $<; grep -q '^clock insertion: PASS' $<
-	python3 -B checks/clock_match.py $(out)/clock_insertion.log $<
+	@grep -E '^(clk|axi_clk|FAIL|clock|SRAM)|^sram late' $<; grep -q '^clock insertion: PASS' $<
+	@grep -q '^SRAM clock order: PASS' $<
+	python3 -B checks/clock_match.py $(out)/clock_insertion.log $< --aim 0.05
 
 # Continuous integration
 # Two streams side by side. The base revision's: its bench with coverage and

@@ -87,6 +87,60 @@ foreach clock {clk axi_clk} {
   }
 }
 
+# SRAM clock pins against their capture registers
+# The SRAM read paths are timed on the macro's clock coming no later than
+# the registers that capture its read data, so each clock pin must reach the
+# earliest of them first. The derivative's check holds its layout to this
+# order. The base revision's released tree has it on all but the shower's
+# history SRAMs, so its own verdict stays with the insertion and skew.
+set late_srams 0
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set name [get_full_name $cell]
+  foreach port {A B} {
+    set clock_pin [get_pins -quiet $name/${port}_CLK]
+    set outputs [get_pins -quiet $name/${port}_DOUT*]
+    if {![llength $clock_pin] || ![llength $outputs]} {
+      continue
+    }
+    set captures {}
+    foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+      lappend captures {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    }
+    if {![llength $captures]} {
+      continue
+    }
+    foreach corner $corners {
+      set clock_delay ""
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $clock_pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set clock_delay [expr {($early + $late) / 2}]
+      }
+      set earliest ""
+      foreach pin $captures {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          set delay [expr {($early + $late) / 2}]
+          if {$earliest eq "" || $delay < $earliest} {
+            set earliest $delay
+          }
+        }
+      }
+      if {$clock_delay eq "" || $earliest eq ""} {
+        puts "sram late $name $port $corner: no propagated arrival"
+        incr late_srams
+        continue
+      }
+      puts [format "sram %-4s %-40s %s %-4s clock %.3f ns, earliest of %d capture registers %.3f ns" \
+        [expr {$clock_delay <= $earliest ? "ok" : "late"}] $name $port $corner $clock_delay [llength $captures] $earliest]
+      if {$clock_delay > $earliest} {
+        incr late_srams
+      }
+    }
+  }
+}
+
+puts "SRAM clock order: [expr {$late_srams ? "FAIL, $late_srams late" : "PASS"}]"
+
 if {$failed} {
   puts "clock insertion: FAIL"
   exit 1

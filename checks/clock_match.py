@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Hold a layout's clock insertion to the base revision's.
 
-usage: clock_match.py BASE_LOG LAYOUT_LOG [--tolerance NS]
+usage: clock_match.py BASE_LOG LAYOUT_LOG [--tolerance NS] [--aim NS]
 
 Both logs come from checks/clock_insertion.tcl. The chip top balances the
 block against the base revision's figures, so the mean and the maximum
 insertion of clk and axi_clk must each stay within the tolerance at every
-corner, and both logs must have passed their own limits.
+corner, and both logs must have passed their own limits. The aim, tighter
+than the tolerance, is reported and does not fail the check.
 """
 
 import argparse
@@ -49,10 +50,12 @@ def main():
     parser.add_argument("base")
     parser.add_argument("layout")
     parser.add_argument("--tolerance", type=float, default=0.1)
+    parser.add_argument("--aim", type=float)
     args = parser.parse_args()
     base = read(args.base)
     layout = read(args.layout)
     failed = False
+    missed_aim = 0
     for clock in ("clk", "axi_clk"):
         for corner in ("slow", "typ", "fast"):
             for figure in ("mean", "max"):
@@ -60,8 +63,12 @@ def main():
                 have = layout[(clock, corner)][figure]
                 ok = abs(have - want) <= args.tolerance + 1e-9
                 failed |= not ok
+                if args.aim is not None and abs(have - want) > args.aim + 1e-9:
+                    missed_aim += 1
                 print(f"{'ok  ' if ok else 'FAIL'}  {clock:7s} {corner:4s} {figure:4s} {have:.3f} ns against "
                       f"{want:.3f} ns ({have - want:+.3f}, within {args.tolerance:.3f})")
+    if args.aim is not None:
+        print(f"aim of {args.aim:.3f} ns: {'met' if not missed_aim else f'missed on {missed_aim} of 12 figures'}")
     print(f"clock match: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
