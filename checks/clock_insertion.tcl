@@ -34,16 +34,42 @@ if {$routed} {
 }
 
 # A sink's insertion delay is the midpoint of its early and late arrival of
-# the rising edge, as the port budgets count it. Clock gates are no sinks.
+# the rising edge, as the port budgets count it. Clock gates are no sinks,
+# and neither are the spare registers, whose clock pins are tied low.
 set sinks {}
+set spares {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[llength [get_pins -quiet -of_objects [$pin instance] -filter "name == GCLK"]]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
+    lappend spares $pin
     continue
   }
   lappend sinks $pin
 }
 
+# Spare registers
+# A register named as a spare that has a clock is a design register.
 set failed 0
+set clocked_spares 0
+foreach pin $spares {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {[regexp {\((\S+) \^\) r [-0-9.]+:[-0-9.]+} $text -> clock]} {
+    if {$clocked_spares < 5} {
+      puts "FAIL [get_full_name $pin] is named as a spare but has the clock $clock"
+    }
+    incr clocked_spares
+  }
+}
+if {$clocked_spares} {
+  puts "FAIL $clocked_spares of [llength $spares] spare registers have a clock"
+  set failed 1
+}
+puts "clock sinks: [llength $sinks] registers and SRAM clock pins, [llength $spares] spare registers (spare_*)\
+  left out with their clock pins tied low"
+
+set clocked {}
 foreach clock {clk axi_clk} {
   foreach corner $corners {
     set delays {}
@@ -55,6 +81,7 @@ foreach clock {clk axi_clk} {
       }
       set delay [expr {($early + $late) / 2}]
       lappend delays $delay
+      dict set clocked $pin 1
       if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
         lappend srams $delay
       }
@@ -85,6 +112,21 @@ foreach clock {clk axi_clk} {
       }
     }
   }
+}
+
+# Every sink but the spares has a clock
+set unclocked 0
+foreach pin $sinks {
+  if {![dict exists $clocked $pin]} {
+    if {$unclocked < 5} {
+      puts "FAIL [get_full_name $pin] has no clock and is not named as a spare"
+    }
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  puts "FAIL $unclocked of [llength $sinks] sinks have no clock"
+  set failed 1
 }
 
 if {$failed} {

@@ -306,10 +306,32 @@ def driven_by_port(layout, net, ports):
     return False
 
 
+def spare_fault(layout, cell):
+    """Why a flop named as a spare is not one, or None."""
+    net = layout.net_of.get((cell, "CLK"))
+    drivers = [(other, pin) for other, pin in layout.loads.get(net, [])
+               if other == "PIN" or pin in ("X", "Y", "GCLK", "L_LO", "L_HI")]
+    if not drivers or drivers[0][0] == "PIN" or not layout.cells[drivers[0][0]][0].startswith("sg13g2_tie"):
+        return f"its clock comes from {clock_of(layout, cell) or net or 'no net'}, not from a tie cell"
+    for pin in ("Q", "Q_N"):
+        if (cell, pin) in layout.net_of:
+            return f"its output {pin} drives {layout.net_of[(cell, pin)]}"
+    return None
+
+
 def check_chains(layout, values):
     count = int(values["scan_chains"])
     axi_chain = int(values["axi_scan_chain"])
     scan_cells = {name for name, (master, box) in layout.cells.items() if master.startswith("sg13g2_sdf")}
+
+    # Spare flops have their clock tied low and their outputs open, and stay
+    # off the chains. One that is clocked or drives a net is a design flop.
+    spares = {name for name in scan_cells if name.startswith("spare_")}
+    wrong = sorted((name, reason) for name in spares for reason in [spare_fault(layout, name)] if reason)
+    check(not wrong, f"{len(spares)} spare flops (spare_*) left out of the chains, each with its clock "
+          "tied low and its outputs open" + (": " + "; ".join(f"{name}: {reason}" for name, reason in wrong[:3])
+                                             if wrong else ""))
+    scan_cells -= spares
     plain = [name for name, (master, box) in layout.cells.items() if re.match(r"sg13g2_df", master)]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
     on_chain = set()

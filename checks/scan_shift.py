@@ -6,6 +6,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+TIE = re.compile(r"sg13g2_tie")
+SPARE = re.compile(r"spare_")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
@@ -218,6 +220,8 @@ def trace_chain(netlist, chain):
         cell, pins = netlist.instances[instance]
         if not SCAN_FLOP.match(cell) or pin != "Q":
             raise TraceError(f"{cell} {instance} pin {pin} drives {place}")
+        if SPARE.match(instance):
+            raise TraceError(f"spare register {instance} is on the chain")
         if instance in seen:
             raise TraceError(f"register {instance} comes twice")
         seen.add(instance)
@@ -226,6 +230,21 @@ def trace_chain(netlist, chain):
         place = f"pin SCD of {instance}, register {len(registers)} counted from scan_out"
     registers.reverse()
     return registers, inversions % 2 == 1
+
+
+def spare_fault(netlist, instance):
+    """Why a register named as a spare is not one, or None."""
+    pins = netlist.instances[instance][1]
+    try:
+        source, _ = trace_back(netlist, pins["CLK"][0] if pins.get("CLK") else "unconnected", through_gates=True)
+    except TraceError as error:
+        return f"its clock is {error}"
+    if source[0] == "port" or not TIE.match(netlist.instances[source[1]][0]):
+        return f"its clock comes from {clock_of(netlist, instance)}, not from a tie cell"
+    loads = [name for name in pins if name in ("Q", "Q_N") and pins[name]]
+    if loads:
+        return f"its output {loads[0]} is connected"
+    return None
 
 
 def clock_of(netlist, instance):
@@ -400,7 +419,22 @@ def main():
         print(f"ok    chain {chain:2d}  {len(registers):5d} registers on {clocks[0]}"
               f"{', inverted' if inverts else ''}")
 
+    # Spare registers
+    # A spare has its clock tied low and its outputs open, so it stays off
+    # the chains. A register named as a spare that is clocked or read is a
+    # design register, and fails.
     registers = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
+    spares = [name for name in registers if SPARE.match(name)]
+    wrong = [(name, spare_fault(netlist, name)) for name in spares]
+    wrong = [(name, reason) for name, reason in wrong if reason]
+    for name, reason in wrong[:5]:
+        print(f"FAIL  {name} is named as a spare, but {reason}")
+    if wrong:
+        print(f"FAIL  {len(wrong)} of {len(spares)} registers named spare_* are not spares")
+        failed += 1
+    elif spares:
+        print(f"      {len(spares)} spare registers (spare_*) left out: clock tied low, outputs open, on no chain")
+    registers = [name for name in registers if not SPARE.match(name)]
     unchained = [name for name in registers if name not in chained]
     if unchained and failed == 0:
         print(f"FAIL  {len(unchained)} of {len(registers)} scan registers on no chain, first {unchained[0]}")

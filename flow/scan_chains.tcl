@@ -41,6 +41,11 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # A spare flop has its clock tied low, so a chain through it would not shift.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $by_clock $root]} {
     error "[$inst getName] is clocked from '$root'"
