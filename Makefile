@@ -291,19 +291,21 @@ stepping-bench: $(eco_out)/design.json
 # Low-power derivative
 # The derivative's changed modules are their own files in lp/rtl, and every
 # other file is the base revision's. Its layout runs the base stages in a
-# folder of its own, with its own clock tree stage and a power recovery
-# stage on the routed, hold-repaired database.
+# folder of its own, with spare cell islands after placement, its own clock
+# tree stage and a power recovery stage on the routed, hold-repaired
+# database.
 lp_out := build/pot_trigger_lp
 lp_rtl := $(foreach file,$(rtl),$(if $(wildcard lp/$(file)),lp/$(file),$(file)))
 lp_config := signoff/pot_trigger_lp.toml
 lp_stage_scripts := floorplan:lp/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:lp/place.tcl \
-  cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
+  spares:lp/spares.tcl cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
 lp_script = $(patsubst $(1):%,%,$(filter $(1):%,$(lp_stage_scripts)))
 
-.PHONY: lp lp-synth lp-place lp-cts lp-route lp-gds lp-bench
+.PHONY: lp lp-synth lp-place lp-spares lp-cts lp-route lp-gds lp-bench
 lp: $(lp_out)/final.odb
 lp-synth: $(lp_out)/synth.v
 lp-place: $(lp_out)/place.odb
+lp-spares: $(lp_out)/spares.odb
 lp-cts: $(lp_out)/cts.odb
 lp-route: $(lp_out)/route.odb
 lp-gds: $(lp_out)/final.gds
@@ -319,7 +321,8 @@ $(lp_out)/floorplan.stamp: $(lp_out)/synth.v $(sdc) $(settings) flow/floorplan.t
 $(lp_out)/scan.stamp: $(lp_out)/floorplan.odb $(settings) flow/scan.tcl
 $(lp_out)/pdn.stamp: $(lp_out)/scan.odb $(settings) flow/pdn.tcl
 $(lp_out)/place.stamp: $(lp_out)/pdn.odb $(sdc) $(settings) flow/place.tcl lp/place.tcl flow/scan_chains.tcl
-$(lp_out)/cts.stamp: $(lp_out)/place.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/cts.tcl
+$(lp_out)/spares.stamp: $(lp_out)/place.odb $(settings) lp/spares.tcl lp/spare_keepout.tcl
+$(lp_out)/cts.stamp: $(lp_out)/spares.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/cts.tcl
 $(lp_out)/route.stamp: $(lp_out)/cts.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/route.tcl
 $(lp_out)/eco.stamp: $(lp_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/eco.tcl
 $(lp_out)/final.stamp: $(lp_out)/eco.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/recover.tcl
@@ -330,7 +333,7 @@ $(lp_out)/design.json: $(lp_out)/design.stamp
 $(lp_out)/synth.v: $(lp_out)/synth.stamp
 	$(SYNTHESIS) $(lp_out) $(THREADS) $(lp_rtl) > $(lp_out)/synth.log 2>&1
 
-$(addprefix $(lp_out)/,floorplan.odb scan.odb pdn.odb place.odb cts.odb route.odb eco.odb final.odb): $(lp_out)/%.odb: $(lp_out)/%.stamp
+$(addprefix $(lp_out)/,floorplan.odb scan.odb pdn.odb place.odb spares.odb cts.odb route.odb eco.odb final.odb): $(lp_out)/%.odb: $(lp_out)/%.stamp
 	FLOW_RESULTS=$(lp_out) $(LAYOUT) $(call lp_script,$*) > $(lp_out)/$*.log 2>&1
 
 $(lp_out)/final.gds: $(lp_out)/final.odb flow/gds.py
@@ -341,16 +344,27 @@ lp-bench: $(lp_out)/design.json
 	signoff run $(lp_config) --only lock,design,bench -j 3 --out build/signoff/ci_lp
 
 # Own checks of the derivative
-# The base revision's checks on the layout after power recovery, and its
-# clock insertion held to the base revision's at every corner. Its clock
-# insertion log comes with its views above.
+# The base revision's checks on the layout after power recovery, with the
+# placement checked once the spare islands are in, and its clock insertion
+# held to the base revision's at every corner. Its clock insertion log
+# comes with its views above.
 .PHONY: lp-checks lp-clock
 lp-checks: $(lp_out)/final.odb
-	python3 checks/floorplan_check.py $(lp_out)/scan.def $(lp_out)/place.def
-	python3 checks/slack_check.py final $(lp_out)/final.log signoff/pending
+	python3 checks/floorplan_check.py $(lp_out)/scan.def $(lp_out)/spares.def
+	python3 checks/slack_check.py final $(lp_out)/final.log signoff/pending --spares $(lp_out)/final.v
 	$(MAKE) check-nets checked=$(lp_out) checked_stage=final
 	$(MAKE) check-unknown check-scan NETLIST=$(lp_out)/final.v
 	$(MAKE) grant-traces REVISION=lp
+
+# Spare islands
+# The keep-out comes from the congestion of a routed layout's first global
+# route and is committed, since the islands go into that layout. It is
+# written anew by hand once a new layout has routed.
+SPARE_LAYOUT ?= $(error SPARE_LAYOUT must name the run of $(lp_out), such as D6)
+.PHONY: lp-spare-keepout
+lp-spare-keepout:
+	python3 lp/spare_keepout.py $(lp_out)/route_congestion.rpt $(SPARE_LAYOUT) > lp/spare_keepout.tcl.new
+	mv lp/spare_keepout.tcl.new lp/spare_keepout.tcl
 
 lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 	@grep -E '^(clk|axi_clk|FAIL|clock)' $<; grep -q '^clock insertion: PASS' $<

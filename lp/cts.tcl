@@ -1,7 +1,7 @@
 # Clock tree
 source flow/settings.tcl
 source flow/settings_route.tcl
-read_db $results/place.odb
+read_db $results/spares.odb
 source flow/libraries.tcl
 read_sdc constraints/pot_trigger.sdc
 source $platform/setRC.tcl

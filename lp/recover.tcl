@@ -1,8 +1,8 @@
 # Power recovery on the routed database
 # Cells with slack beyond the margin below are downsized on extracted wires.
-# The clock tree, the clock gates and the hold ECO's delay cells stay as
-# they are, only resized cells are legalized again, and the touched nets are
-# routed again around the rest.
+# The clock tree, the clock gates, the hold ECO's delay cells and the spare
+# cells stay as they are, only resized cells are legalized again, and the
+# touched nets are routed again around the rest.
 source flow/settings.tcl
 source flow/settings_route.tcl
 read_db $results/eco.odb
@@ -135,12 +135,13 @@ foreach inst [$block getInsts] {
       set clock 1
     }
   }
-  if {$clock || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp* $master]} {
+  if {$clock || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp* $master]
+      || [string match spare_* [$inst getName]]} {
     lappend kept [$inst getName]
   }
 }
 set_dont_touch [get_cells $kept]
-puts "recovery: [llength $kept] clock and delay cells kept"
+puts "recovery: [llength $kept] clock, delay and spare cells kept"
 global_route -start_incremental
 
 # Setup closure
@@ -222,6 +223,7 @@ foreach corner $corners {
 }
 report_slack "after recovery"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+check_setup -verbose
 
 write_db $results/final.odb
 write_def $results/final.def
