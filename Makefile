@@ -366,6 +366,53 @@ lp-spare-keepout:
 	python3 lp/spare_keepout.py $(lp_out)/route_congestion.rpt $(SPARE_LAYOUT) > lp/spare_keepout.tcl.new
 	mv lp/spare_keepout.tcl.new lp/spare_keepout.tcl
 
+# Spare checks on bad inputs
+# Two copies of the derivative's final layout, one with a spare flop renamed
+# out of spare_* and one with a design flop renamed into it. The floorplan,
+# slack, clock and scan checks must each fail on both, for that flop.
+spare_faults := spare_renamed design_renamed
+spare_fault_out := $(lp_out)/spare_faults
+spare_reason_floorplan_spare_renamed := scan flops on the chains
+spare_reason_floorplan_design_renamed := spare_arbiter9_flop0: its clock comes from clk
+spare_reason_slack_spare_renamed := unclocked registers that are not spares: 1, first arbiter0_flop0
+spare_reason_slack_design_renamed := registers named as spares that have a clock: 1, first spare_arbiter9_flop0
+spare_reason_clock_spare_renamed := arbiter0_flop0/CLK has no clock and is not named as a spare
+spare_reason_clock_design_renamed := spare_arbiter9_flop0/CLK is named as a spare but has the clock clk
+spare_reason_scan_spare_renamed := scan registers on no chain.*arbiter0_flop0
+spare_reason_scan_design_renamed := spare_arbiter9_flop0 is named as a spare.*its clock comes from clk
+
+.PHONY: lp-spare-faults
+lp-spare-faults: $(lp_out)/final.odb
+	@rm -rf $(spare_fault_out)
+	@mkdir -p $(spare_fault_out)
+	@for fault in $(spare_faults); do \
+	  folder=$(spare_fault_out)/$$fault; mkdir -p $$folder; \
+	  FAULT_LAYOUT=$(lp_out)/final.odb FAULT_RESULTS=$(spare_fault_out) SPARE_FAULT=$$fault \
+	    $(LAYOUT) checks/spare_faults.tcl > $(spare_fault_out)/$$fault.log 2>&1 \
+	    || { echo "FAIL  the copy $$fault was not written, see $(spare_fault_out)/$$fault.log"; exit 1; }; \
+	  echo "      $$fault: $$(grep '^renamed' $(spare_fault_out)/$$fault.log)"; \
+	  python3 checks/floorplan_check.py $(lp_out)/scan.def $(spare_fault_out)/$$fault.def > $$folder/floorplan.log 2>&1; \
+	  echo $$? > $$folder/floorplan.status; \
+	  python3 checks/slack_check.py final $(spare_fault_out)/$$fault.log signoff/pending \
+	    --spares $(spare_fault_out)/$$fault.v > $$folder/slack.log 2>&1; \
+	  echo $$? > $$folder/slack.status; \
+	  CLOCK_LAYOUT=$(spare_fault_out)/$$fault.odb $(LAYOUT) checks/clock_insertion.tcl > $$folder/clock.log 2>&1; \
+	  echo $$? > $$folder/clock.status; \
+	  $(MAKE) --no-print-directory check-scan NETLIST=$(spare_fault_out)/$$fault.v > $$folder/scan.log 2>&1; \
+	  echo $$? > $$folder/scan.status; \
+	done
+	@failed=0; \
+	$(foreach fault,$(spare_faults),$(foreach check,floorplan slack clock scan, \
+	  folder=$(spare_fault_out)/$(fault); \
+	  line=$$(grep -E -m 1 'FAIL.*$(spare_reason_$(check)_$(fault))' $$folder/$(check).log); \
+	  if [ "$$(cat $$folder/$(check).status)" != 0 ] && [ -n "$$line" ]; then \
+	    echo "ok    $(check) check fails on $(fault): $$line"; \
+	  else \
+	    echo "FAIL  $(check) check on $(fault): exit $$(cat $$folder/$(check).status), see $$folder/$(check).log"; \
+	    failed=1; \
+	  fi;)) \
+	[ $$failed = 0 ] && echo "PASS  every spare check fails on both bad inputs"; exit $$failed
+
 lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 	@grep -E '^(clk|axi_clk|FAIL|clock)' $<; grep -q '^clock insertion: PASS' $<
 	python3 -B checks/clock_match.py $(out)/clock_insertion.log $<
