@@ -359,12 +359,15 @@ lp-checks: $(lp_out)/final.odb
 # Spare islands
 # The keep-out comes from the congestion of a routed layout's first global
 # route and is committed, since the islands go into that layout. It is
-# written anew by hand once a new layout has routed.
+# written anew by hand once a new layout has routed, as is the table of the
+# islands in the integration notes.
 SPARE_LAYOUT ?= $(error SPARE_LAYOUT must name the run of $(lp_out), such as D6)
-.PHONY: lp-spare-keepout
+.PHONY: lp-spare-keepout lp-spare-table
 lp-spare-keepout:
 	python3 lp/spare_keepout.py $(lp_out)/route_congestion.rpt $(SPARE_LAYOUT) > lp/spare_keepout.tcl.new
 	mv lp/spare_keepout.tcl.new lp/spare_keepout.tcl
+lp-spare-table: $(lp_out)/final.odb
+	python3 lp/spare_table.py $(lp_out)/final.def doc/integration.rst $(SPARE_LAYOUT)
 
 # Spare checks on bad inputs
 # Two copies of the derivative's final layout, one with a spare flop renamed
