@@ -32,6 +32,7 @@ D3      routing     --         -2.50     --        --        32         --     5
 D4      routing     --         -3.70     --        -0.10     16         --     5.44        :doc:`lowpower`
 D5      recovery    --         +0.206    0         +0.03     0          0      5.44        :doc:`lowpower`
 D6      recovery    102,021    +0.089    0         +0.034    0          0      5.44        :doc:`lowpower`
+SP1     recovery    100,376    +0.29     0         +0.04     0          0      5.44        :doc:`spares`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -52,6 +53,9 @@ revision. D1 to D6 are the low-power derivative's layouts (D6 of commit
 fc1174b, signed off); the instance count is the DEF's less its fill cells; their WNS,
 TNS and hold are sign-off's on extracted wires where sign-off ran (D1, D2,
 D5, D6) and the route stage's at global route where it stopped (D3, D4).
-Overflow counts use beyond
+SP1 is D6 with the
+spare cell islands (layout of commit 716c35f), with the flow's setup and
+hold on extracted wires after recovery, since sign-off's timing has not run
+on it. Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.
