@@ -291,19 +291,21 @@ stepping-bench: $(eco_out)/design.json
 # Low-power derivative
 # The derivative's changed modules are their own files in lp/rtl, and every
 # other file is the base revision's. Its layout runs the base stages in a
-# folder of its own, with its own clock tree stage and a power recovery
-# stage on the routed, hold-repaired database.
+# folder of its own, with spare cell islands after placement, its own clock
+# tree stage and a power recovery stage on the routed, hold-repaired
+# database.
 lp_out := build/pot_trigger_lp
 lp_rtl := $(foreach file,$(rtl),$(if $(wildcard lp/$(file)),lp/$(file),$(file)))
 lp_config := signoff/pot_trigger_lp.toml
 lp_stage_scripts := floorplan:lp/floorplan.tcl scan:flow/scan.tcl pdn:flow/pdn.tcl place:lp/place.tcl \
-  cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
+  spares:lp/spares.tcl cts:lp/cts.tcl route:flow/route.tcl eco:flow/eco.tcl final:lp/recover.tcl
 lp_script = $(patsubst $(1):%,%,$(filter $(1):%,$(lp_stage_scripts)))
 
-.PHONY: lp lp-synth lp-place lp-cts lp-route lp-gds lp-bench
+.PHONY: lp lp-synth lp-place lp-spares lp-cts lp-route lp-gds lp-bench
 lp: $(lp_out)/final.odb
 lp-synth: $(lp_out)/synth.v
 lp-place: $(lp_out)/place.odb
+lp-spares: $(lp_out)/spares.odb
 lp-cts: $(lp_out)/cts.odb
 lp-route: $(lp_out)/route.odb
 lp-gds: $(lp_out)/final.gds
@@ -319,7 +321,8 @@ $(lp_out)/floorplan.stamp: $(lp_out)/synth.v $(sdc) $(settings) flow/floorplan.t
 $(lp_out)/scan.stamp: $(lp_out)/floorplan.odb $(settings) flow/scan.tcl
 $(lp_out)/pdn.stamp: $(lp_out)/scan.odb $(settings) flow/pdn.tcl
 $(lp_out)/place.stamp: $(lp_out)/pdn.odb $(sdc) $(settings) flow/place.tcl lp/place.tcl flow/scan_chains.tcl
-$(lp_out)/cts.stamp: $(lp_out)/place.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/cts.tcl
+$(lp_out)/spares.stamp: $(lp_out)/place.odb $(settings) lp/spares.tcl lp/spare_keepout.tcl
+$(lp_out)/cts.stamp: $(lp_out)/spares.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/cts.tcl
 $(lp_out)/route.stamp: $(lp_out)/cts.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/route.tcl
 $(lp_out)/eco.stamp: $(lp_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl flow/eco.tcl
 $(lp_out)/final.stamp: $(lp_out)/eco.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl lp/recover.tcl
@@ -330,7 +333,7 @@ $(lp_out)/design.json: $(lp_out)/design.stamp
 $(lp_out)/synth.v: $(lp_out)/synth.stamp
 	$(SYNTHESIS) $(lp_out) $(THREADS) $(lp_rtl) > $(lp_out)/synth.log 2>&1
 
-$(addprefix $(lp_out)/,floorplan.odb scan.odb pdn.odb place.odb cts.odb route.odb eco.odb final.odb): $(lp_out)/%.odb: $(lp_out)/%.stamp
+$(addprefix $(lp_out)/,floorplan.odb scan.odb pdn.odb place.odb spares.odb cts.odb route.odb eco.odb final.odb): $(lp_out)/%.odb: $(lp_out)/%.stamp
 	FLOW_RESULTS=$(lp_out) $(LAYOUT) $(call lp_script,$*) > $(lp_out)/$*.log 2>&1
 
 $(lp_out)/final.gds: $(lp_out)/final.odb flow/gds.py
@@ -341,16 +344,77 @@ lp-bench: $(lp_out)/design.json
 	signoff run $(lp_config) --only lock,design,bench -j 3 --out build/signoff/ci_lp
 
 # Own checks of the derivative
-# The base revision's checks on the layout after power recovery, and its
-# clock insertion held to the base revision's at every corner. Its clock
-# insertion log comes with its views above.
+# The base revision's checks on the layout after power recovery, with the
+# placement checked once the spare islands are in, and its clock insertion
+# held to the base revision's at every corner. Its clock insertion log
+# comes with its views above.
 .PHONY: lp-checks lp-clock
 lp-checks: $(lp_out)/final.odb
-	python3 checks/floorplan_check.py $(lp_out)/scan.def $(lp_out)/place.def
-	python3 checks/slack_check.py final $(lp_out)/final.log signoff/pending
+	python3 checks/floorplan_check.py $(lp_out)/scan.def $(lp_out)/spares.def
+	python3 checks/slack_check.py final $(lp_out)/final.log signoff/pending --spares $(lp_out)/final.v
 	$(MAKE) check-nets checked=$(lp_out) checked_stage=final
 	$(MAKE) check-unknown check-scan NETLIST=$(lp_out)/final.v
 	$(MAKE) grant-traces REVISION=lp
+
+# Spare islands
+# The keep-out comes from the congestion of a routed layout's first global
+# route and is committed, since the islands go into that layout. It is
+# written anew by hand once a new layout has routed, as is the table of the
+# islands in the integration notes.
+SPARE_LAYOUT ?= $(error SPARE_LAYOUT must name the run of $(lp_out), such as D6)
+.PHONY: lp-spare-keepout lp-spare-table
+lp-spare-keepout:
+	python3 lp/spare_keepout.py $(lp_out)/route_congestion.rpt $(SPARE_LAYOUT) > lp/spare_keepout.tcl.new
+	mv lp/spare_keepout.tcl.new lp/spare_keepout.tcl
+lp-spare-table: $(lp_out)/final.odb
+	python3 lp/spare_table.py $(lp_out)/final.def doc/integration.rst $(SPARE_LAYOUT)
+
+# Spare checks on bad inputs
+# Two copies of the derivative's final layout, one with a spare flop renamed
+# out of spare_* and one with a design flop renamed into it. The floorplan,
+# slack, clock and scan checks must each fail on both, for that flop.
+spare_faults := spare_renamed design_renamed
+spare_fault_out := $(lp_out)/spare_faults
+spare_reason_floorplan_spare_renamed := scan flops on the chains
+spare_reason_floorplan_design_renamed := spare_arbiter9_flop0: its clock comes from clk
+spare_reason_slack_spare_renamed := unclocked registers that are not spares: 1, first arbiter0_flop0
+spare_reason_slack_design_renamed := registers named as spares that have a clock: 1, first spare_arbiter9_flop0
+spare_reason_clock_spare_renamed := arbiter0_flop0/CLK has no clock and is not named as a spare
+spare_reason_clock_design_renamed := spare_arbiter9_flop0/CLK is named as a spare but has the clock clk
+spare_reason_scan_spare_renamed := scan registers on no chain.*arbiter0_flop0
+spare_reason_scan_design_renamed := spare_arbiter9_flop0 is named as a spare.*its clock comes from clk
+
+.PHONY: lp-spare-faults
+lp-spare-faults: $(lp_out)/final.odb
+	@rm -rf $(spare_fault_out)
+	@mkdir -p $(spare_fault_out)
+	@for fault in $(spare_faults); do \
+	  folder=$(spare_fault_out)/$$fault; mkdir -p $$folder; \
+	  FAULT_LAYOUT=$(lp_out)/final.odb FAULT_RESULTS=$(spare_fault_out) SPARE_FAULT=$$fault \
+	    $(LAYOUT) checks/spare_faults.tcl > $(spare_fault_out)/$$fault.log 2>&1 \
+	    || { echo "FAIL  the copy $$fault was not written, see $(spare_fault_out)/$$fault.log"; exit 1; }; \
+	  echo "      $$fault: $$(grep '^renamed' $(spare_fault_out)/$$fault.log)"; \
+	  python3 checks/floorplan_check.py $(lp_out)/scan.def $(spare_fault_out)/$$fault.def > $$folder/floorplan.log 2>&1; \
+	  echo $$? > $$folder/floorplan.status; \
+	  python3 checks/slack_check.py final $(spare_fault_out)/$$fault.log signoff/pending \
+	    --spares $(spare_fault_out)/$$fault.v > $$folder/slack.log 2>&1; \
+	  echo $$? > $$folder/slack.status; \
+	  CLOCK_LAYOUT=$(spare_fault_out)/$$fault.odb $(LAYOUT) checks/clock_insertion.tcl > $$folder/clock.log 2>&1; \
+	  echo $$? > $$folder/clock.status; \
+	  $(MAKE) --no-print-directory check-scan NETLIST=$(spare_fault_out)/$$fault.v > $$folder/scan.log 2>&1; \
+	  echo $$? > $$folder/scan.status; \
+	done
+	@failed=0; \
+	$(foreach fault,$(spare_faults),$(foreach check,floorplan slack clock scan, \
+	  folder=$(spare_fault_out)/$(fault); \
+	  line=$$(grep -E -m 1 'FAIL.*$(spare_reason_$(check)_$(fault))' $$folder/$(check).log); \
+	  if [ "$$(cat $$folder/$(check).status)" != 0 ] && [ -n "$$line" ]; then \
+	    echo "ok    $(check) check fails on $(fault): $$line"; \
+	  else \
+	    echo "FAIL  $(check) check on $(fault): exit $$(cat $$folder/$(check).status), see $$folder/$(check).log"; \
+	    failed=1; \
+	  fi;)) \
+	[ $$failed = 0 ] && echo "PASS  every spare check fails on both bad inputs"; exit $$failed
 
 lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 	@grep -E '^(clk|axi_clk|FAIL|clock|SRAM)|^sram late' $<; grep -q '^clock insertion: PASS' $<
