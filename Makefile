@@ -364,7 +364,7 @@ lp-checks: $(lp_out)/final.odb
 SPARE_LAYOUT ?= $(error SPARE_LAYOUT must name the run of $(lp_out), such as D6)
 .PHONY: lp-spare-keepout lp-spare-table
 lp-spare-keepout:
-	python3 lp/spare_keepout.py $(lp_out)/route_congestion.rpt $(SPARE_LAYOUT) > lp/spare_keepout.tcl.new
+	python3 lp/spare_keepout.py $(lp_out)/route.log $(lp_out)/route_congestion.rpt $(SPARE_LAYOUT) > lp/spare_keepout.tcl.new
 	mv lp/spare_keepout.tcl.new lp/spare_keepout.tcl
 lp-spare-table: $(lp_out)/final.odb
 	python3 lp/spare_table.py $(lp_out)/final.def doc/integration.rst $(SPARE_LAYOUT)

@@ -105,12 +105,70 @@ if {[tcl::mathfunc::max {*}[dict keys $arbiter_leaves]] > $arbiter_leaf_sinks} {
   error "an arbiter clock leaf has more than $arbiter_leaf_sinks sinks"
 }
 
+# SRAM clock pins
+# The SRAM read paths count on each macro's clock coming before the
+# registers that capture its read data. A clock pin that the builder left
+# later than the earliest of them, less a margin for routing, moves up the
+# tree to the net that feeds its buffer, one level at a time.
+source flow/timing.tcl
+estimate_parasitics -placement
+set sram_clock_margin 0.03
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set name [get_full_name $cell]
+  foreach port {A B} {
+    set clock_pin [get_pins -quiet $name/${port}_CLK]
+    set outputs [get_pins -quiet $name/${port}_DOUT*]
+    if {![llength $clock_pin] || ![llength $outputs]} {
+      continue
+    }
+    set captures {}
+    foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+      lappend captures {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    }
+    set iterm [[$block findInst $name] findITerm ${port}_CLK]
+    for {set step 0} {$step < 3} {incr step} {
+      set late 0
+      foreach corner $corners {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $captures { pin_arrival $pin $corner }]]
+        if {[pin_arrival $clock_pin $corner] > $earliest - $sram_clock_margin} {
+          set late 1
+        }
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {!$late || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$upper getITerms]] > $leaf_sinks + 1} {
+        puts "SRAM clock pin $name/${port}_CLK: [$upper getName] is full, left where it is"
+        break
+      }
+      set lower [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      if {[llength [$lower getITerms]] == 1} {
+        set buffer [$driver getInst]
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $lower
+      }
+      estimate_parasitics -placement
+      puts "SRAM clock pin $name/${port}_CLK moved up to [$upper getName]"
+    }
+  }
+}
+
 # AXI clock delay
 # The AXI tree is short, so delay cells at its root bring it up to the clk
 # tree's mean insertion delay. Paths between the two clocks then need no
 # hold padding.
-source flow/timing.tcl
-estimate_parasitics -placement
 set core_latency [mean_clock_arrival clk slow]
 set port [[$block findBTerm axi_clk] getBBox]
 set delay_x [expr {[$core xMax] / double($micron) - 10.0}]

@@ -52,18 +52,6 @@ report_slack "before recovery"
 
 remove_fillers
 
-# AXI clock trim
-# The chip top balances against the base revision's AXI insertion (2.561 ns
-# mean at the slow corner), and the tree stage matches the AXI tree to clk
-# only on placement estimates, which came out 0.15 ns short once routed.
-# One cell at the AXI tree's root closes the gap. Each size is routed and
-# extracted before it is measured, since a net without its wires reads
-# early, and the size nearest the base figure stays. The smallest adds
-# about 0.14 ns, so a gap under half of that is left as it is.
-set axi_insertion_base 2.561
-set axi_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set axi_trim_tolerance 0.07
-
 proc route_nets {block nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -77,9 +65,164 @@ proc route_nets {block nets} {
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 }
 
+# Clock trim
+# The derivative's tree is built to land at or below the base revision's clk
+# insertion, mean and maximum, and a chain of cells between the clk pin and
+# the first trunk buffer then adds the difference. Each candidate cell is
+# routed and measured alone at the first trunk buffer, and the chain of up
+# to three candidates that brings the mean and the maximum at the slow and
+# fast corners nearest the base figures is built, routed and measured.
+set clk_insertion_base {slow {2.302 2.486} fast {0.993 1.131}}
+set clk_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clk_trim_aim 0.05
+
+proc clock_figures {corner} {
+  set delays {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$pin instance]
+    if {[llength [get_pins -quiet -of_objects $inst -filter "name == GCLK"]] ||
+        [string match spare_* [get_full_name $inst]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend delays [expr {($early + $late) / 2}]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] [tcl::mathfunc::max {*}$delays]]
+}
+proc trunk_arrival {corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $::trunk_first/X]]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+proc trim_nets {block names} {
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+set micron [$block getDbUnitsPerMicron]
+set trunk_first [[[lindex [[$block findNet clk] getITerms] 0] getInst] getName]
+lassign [[$block findInst $trunk_first] getLocation] trunk_x trunk_y
+set untrimmed {}
+set trunk_before {}
+foreach corner {slow fast} {
+  dict set untrimmed $corner [clock_figures $corner]
+  dict set trunk_before $corner [trunk_arrival $corner]
+  puts [format "clk untrimmed, %s: mean %.3f max %.3f ns against %.3f %.3f ns" $corner \
+    {*}[dict get $untrimmed $corner] {*}[dict get $clk_insertion_base $corner]]
+}
+set trim_location [list [expr {$trunk_x / double($micron)}] [expr {$trunk_y / double($micron)}]]
+global_route -start_incremental
+set trim [insert_buffer -net [get_nets clk] -buffer_cell [lindex $clk_trim_cells 0] \
+  -location $trim_location -buffer_name clk_trim -net_name clk_trim]
+set trim_name [get_name $trim]
+detailed_placement
+set steps {}
+foreach cell $clk_trim_cells {
+  replace_cell $trim $cell
+  route_nets $block [trim_nets $block [list $trim_name]]
+  set step {}
+  foreach corner {slow fast} {
+    dict set step $corner [expr {[trunk_arrival $corner] - [dict get $trunk_before $corner]}]
+  }
+  dict set steps $cell $step
+  puts [format "clk trim %s: %.3f ns at slow, %.3f ns at fast" $cell [dict get $step slow] [dict get $step fast]]
+}
+
+# Chains of up to three candidates, by their worst distance from the base figures
+proc trim_error {chain} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set added 0.0
+    foreach cell $chain {
+      set added [expr {$added + [dict get $::steps $cell $corner]}]
+    }
+    foreach have [dict get $::untrimmed $corner] want [dict get $::clk_insertion_base $corner] {
+      set worst [expr {max($worst, abs($have + $added - $want))}]
+    }
+  }
+  return $worst
+}
+set chains [list {}]
+foreach first $clk_trim_cells {
+  lappend chains [list $first]
+  foreach second $clk_trim_cells {
+    lappend chains [list $first $second]
+    foreach third $clk_trim_cells {
+      lappend chains [list $first $second $third]
+    }
+  }
+}
+set best_chain {}
+set best_error [trim_error {}]
+foreach chain $chains {
+  if {[trim_error $chain] < $best_error - 1e-6} {
+    set best_chain $chain
+    set best_error [trim_error $chain]
+  }
+}
+puts [format "clk trim chain: {%s}, foreseen worst distance %.3f ns" $best_chain $best_error]
+
+if {![llength $best_chain]} {
+  set trim_inst [$block findInst $trim_name]
+  set trim_output [[$trim_inst findITerm X] getNet]
+  [[$block findInst $trunk_first] findITerm A] connect [$block findNet clk]
+  odb::dbInst_destroy $trim_inst
+  odb::dbNet_destroy $trim_output
+  route_nets $block [list [$block findNet clk]]
+} else {
+  replace_cell $trim [lindex $best_chain 0]
+  set names [list $trim_name]
+  foreach cell [lrange $best_chain 1 end] {
+    set next [insert_buffer -net [get_nets -of_objects [get_pins $trim_name/X]] -buffer_cell $cell \
+      -location $trim_location -buffer_name clk_trim -net_name clk_trim]
+    set trim_name [get_name $next]
+    lappend names $trim_name
+  }
+  detailed_placement
+  route_nets $block [trim_nets $block $names]
+}
+global_route -end_incremental
+source flow/timing.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set trim_error 0.0
+foreach corner {slow fast} {
+  set figures [clock_figures $corner]
+  puts [format "clk trimmed, %s: mean %.3f max %.3f ns against %.3f %.3f ns" $corner \
+    {*}$figures {*}[dict get $clk_insertion_base $corner]]
+  foreach have $figures want [dict get $clk_insertion_base $corner] {
+    set trim_error [expr {max($trim_error, abs($have - $want))}]
+  }
+}
+puts [format "clk trim: worst distance %.3f ns, %s the aim of %.2f ns" $trim_error \
+  [expr {$trim_error <= $clk_trim_aim ? "within" : "outside"}] $clk_trim_aim]
+
+# AXI clock trim
+# The chip top balances against the base revision's AXI insertion (2.561 ns
+# mean at the slow corner), and the tree stage matches the AXI tree to clk
+# only on placement estimates, which came out 0.15 ns short once routed.
+# One cell at the AXI tree's root closes the gap. Each size is routed and
+# extracted before it is measured, since a net without its wires reads
+# early. The first size that lands within the aim of 0.05 ns stays, because
+# routing the same cell again moved its figure by 0.06 ns. Where none does,
+# the nearest is put back.
+set axi_insertion_base 2.561
+set axi_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set axi_trim_aim 0.05
+
+
 set axi_mean [mean_clock_arrival axi_clk slow]
 puts [format "axi_clk mean insertion %.3f ns against %.3f ns" $axi_mean $axi_insertion_base]
-if {$axi_insertion_base - $axi_mean > $axi_trim_tolerance} {
+if {$axi_insertion_base - $axi_mean > $axi_trim_aim} {
   set micron [$block getDbUnitsPerMicron]
   set axi_root [$block findInst clkbuf_0_axi_clk]
   lassign [$axi_root getLocation] x y
@@ -105,6 +248,9 @@ if {$axi_insertion_base - $axi_mean > $axi_trim_tolerance} {
     puts [format "axi_clk trim %s: mean insertion %.3f ns" $cell $mean]
     if {$best eq {} || abs($mean - $axi_insertion_base) < [lindex $best 1]} {
       set best [list $cell [expr {abs($mean - $axi_insertion_base)}]]
+    }
+    if {abs($mean - $axi_insertion_base) <= $axi_trim_aim} {
+      break
     }
   }
   if {[[$trim_inst getMaster] getName] ne [lindex $best 0]} {
@@ -136,7 +282,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$clock || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp* $master]
-      || [string match spare_* [$inst getName]]} {
+      || [string match spare_* [$inst getName]] || [string match *_trim* [$inst getName]]} {
     lappend kept [$inst getName]
   }
 }

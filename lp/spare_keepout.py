@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Keep-out of the derivative's spare islands, from a global route's congestion report.
 
-usage: spare_keepout.py CONGESTION_REPORT LAYOUT_NAME > lp/spare_keepout.tcl
+usage: spare_keepout.py ROUTE_LOG CONGESTION_REPORT LAYOUT_NAME > lp/spare_keepout.tcl
 Every global-route tile that the report lists over its capacity is kept out.
-Neighbouring tiles of one row are joined into one box.
+Neighbouring tiles of one row are joined into one box. The router writes no
+report when its route ends without congestion, so a missing report is taken
+as no tile only where the route log's final congestion total is zero.
 """
 
+import os
 import re
 import sys
 
@@ -13,16 +16,21 @@ BOX = re.compile(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
-    report, layout = sys.argv[1:]
+    log, report, layout = sys.argv[1:]
     tiles = set()
-    for line in open(report):
-        match = BOX.search(line)
-        if match:
-            tiles.add(tuple(round(float(value), 3) for value in match.groups()))
-    if not tiles:
-        sys.exit(f"spare_keepout.py: no tile boxes in {report}")
+    if os.path.exists(report):
+        for line in open(report):
+            match = BOX.search(line)
+            if match:
+                tiles.add(tuple(round(float(value), 3) for value in match.groups()))
+        if not tiles:
+            sys.exit(f"spare_keepout.py: no tile boxes in {report}")
+    else:
+        totals = [line.split() for line in open(log) if line.startswith("Total ")]
+        if not totals or totals[0][-5:] != ["0", "/", "0", "/", "0"]:
+            sys.exit(f"spare_keepout.py: no {report}, and {log} has no final congestion total of zero")
 
     boxes = []
     for x0, y0, x1, y1 in sorted(tiles, key=lambda tile: (tile[1], tile[0])):
