@@ -459,14 +459,20 @@ module seed_unit
       .gated_clk(slot_clk[s])
     );
 
+    // Each slot holds its seed in a register of its own, so that no
+    // variable is written from more than one gated clock.
+    seed_t slot_seed;
+
     always_ff @(posedge slot_clk[s]) begin
-      pass_seed[s].i0 <= current_row;
-      pass_seed[s].x0 <= current_x0;
-      pass_seed[s].y0 <= current_y0;
-      pass_seed[s].i5 <= partner;
-      pass_seed[s].x5 <= bank_x5[partner];
-      pass_seed[s].y5 <= bank_y5[partner];
+      slot_seed.i0 <= current_row;
+      slot_seed.x0 <= current_x0;
+      slot_seed.y0 <= current_y0;
+      slot_seed.i5 <= partner;
+      slot_seed.x5 <= bank_x5[partner];
+      slot_seed.y5 <= bank_y5[partner];
     end
+
+    assign pass_seed[s] = slot_seed;
   end
 
   // pass flags
