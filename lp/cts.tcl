@@ -132,6 +132,9 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
       lappend captures {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
     }
+    if {![llength $captures]} {
+      continue
+    }
     set iterm [[$block findInst $name] findITerm ${port}_CLK]
     for {set step 0} {$step < 3} {incr step} {
       set late 0

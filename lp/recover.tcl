@@ -71,9 +71,12 @@ proc route_nets {block nets} {
 # the first trunk buffer then adds the difference. Each candidate cell is
 # routed and measured alone at the first trunk buffer, and the chain of up
 # to three candidates that brings the mean and the maximum at the slow and
-# fast corners nearest the base figures is built, routed and measured.
+# fast corners nearest the base figures is built, routed and measured. The
+# buffers drive the first trunk buffer's large input with less delay than
+# the delay cells, for the smaller steps: the smallest delay cell alone
+# added 0.18 ns at the slow corner, twice the gap of the mean.
 set clk_insertion_base {slow {2.302 2.486} fast {0.993 1.131}}
-set clk_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clk_trim_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set clk_trim_aim 0.05
 
 proc clock_figures {corner} {
