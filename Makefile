@@ -431,26 +431,28 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 # recovery, its own checks and its equivalence. Its clock insertion is then
 # held to the base revision's.
 CI_JOBS ?= 8
+ci_checks := lock,design,bench,coverage,mutants
+timed = start=$$(date +%s); $(2); status=$$?; echo "ci time: $(1) $$(($$(date +%s) - start)) s"; exit $$status
 ci:
-	$(MAKE) -j 2 --output-sync=recurse ci-base ci-lp
-	$(MAKE) lp-clock
+	@$(call timed,both streams,$(MAKE) -j 2 --output-sync=recurse ci-base ci-lp)
+	@$(call timed,derivative clock match,$(MAKE) lp-clock)
 
 .PHONY: ci-base ci-lp
 ci-base:
-	signoff run $(signoff_config) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
-	$(MAKE) -j 3 eco stepping-synth stepping-bench
-	$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan
-	$(MAKE) check-unknown-fault grant-traces grant-traces-mismatch
-	signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early
-	$(MAKE) equivalence
-	$(MAKE) stepping
-	$(MAKE) check-stepping
-	$(MAKE) equivalence-stepping
+	@$(call timed,base bench coverage and mutants,signoff run $(signoff_config) --only $(ci_checks) -j $(CI_JOBS) --out build/signoff/ci)
+	@$(call timed,base flow and stepping bench,$(MAKE) -j 3 eco stepping-synth stepping-bench)
+	@$(call timed,base own checks,$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan)
+	@$(call timed,base fault checks and grant traces,$(MAKE) check-unknown-fault grant-traces grant-traces-mismatch)
+	@$(call timed,base early sign-off,signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early)
+	@$(call timed,base equivalence,$(MAKE) equivalence)
+	@$(call timed,stepping ECO,$(MAKE) stepping)
+	@$(call timed,stepping checks,$(MAKE) check-stepping)
+	@$(call timed,stepping equivalence,$(MAKE) equivalence-stepping)
 
 ci-lp:
-	$(MAKE) -j 2 lp-bench lp
-	$(MAKE) lp-checks
-	$(MAKE) equivalence-lp
+	@$(call timed,derivative bench and flow,$(MAKE) -j 2 lp-bench lp)
+	@$(call timed,derivative own checks,$(MAKE) lp-checks)
+	@$(call timed,derivative equivalence,$(MAKE) equivalence-lp)
 
 FORCE:
 
