@@ -80,7 +80,8 @@ $(1)/equivalence/route.yaml: $(1)/equivalence/synth.v $(1)/equivalence/route.v t
 	  "verilog_design2_top: '$(design)'" \
 	  "liberty_files: $(equivalence_liberty_list)" \
 	  "mode: strict" \
-	  "clock: ['clk', 'axi_clk']" \
+$(if $(6),	  "$(6)" \
+)	  "clock: ['clk', 'axi_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "threads: $(THREADS)" \
@@ -98,7 +99,7 @@ endef
 .PHONY: equivalence equivalence-stepping equivalence-lp
 $(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages',eco))
 $(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages',eco))
-$(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final))
+$(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final,cloned_gates: allow))
 
 # The derivative against the base revision's RTL
 # The base RTL's reference is compared with the derivative's synthesized
