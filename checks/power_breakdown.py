@@ -392,7 +392,16 @@ def main():
             if instance in flop_clock and flop_clock[instance] != (clock, gate):
                 raise Failure(f"{instance} has two clocks")
             flop_clock[instance] = (clock, gate)
-    unclocked = [name for name, group in group_of.items() if group == "sequential" and name not in flop_clock]
+    # Spare flops take their clock pin from a tie cell, and count as flops
+    # with no clock. A spare that a clock reaches is a design flop.
+    spares = [name for name, group in group_of.items() if group == "sequential" and name.startswith("spare_")]
+    clocked_spares = [name for name in spares if name in flop_clock]
+    if clocked_spares:
+        raise Failure(f"{len(clocked_spares)} flops named as spares have a clock (first {clocked_spares[:3]})")
+    if spares:
+        print(f"\n{len(spares)} spare flops (spare_*) left out of the clock tables: their clock pins are tied low")
+    unclocked = [name for name, group in group_of.items()
+                 if group == "sequential" and name not in flop_clock and not name.startswith("spare_")]
     if unclocked:
         raise Failure(f"{len(unclocked)} flops have no traced clock (first {unclocked[:3]})")
 

@@ -84,7 +84,8 @@ foreach net [$block getNets] {
   set sinks 0
   set arbiter 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm GCLK] ne "NULL" ||
+        [string match spare_* [[$iterm getInst] getName]]} {
       continue
     }
     incr sinks
