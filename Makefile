@@ -423,8 +423,8 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 
 # Continuous integration
 # Two streams side by side. The base revision's: its bench with coverage and
-# mutants and the locked limits, then the flow through the hold ECO on the
-# routed database with the second stepping's synthesis and bench beside it,
+# mutants and the locked limits beside the flow through the hold ECO on the
+# routed database with the second stepping's synthesis and bench, then
 # the own checks, the early sign-off of the placed design and the
 # equivalence of the last netlist with the RTL, and the same for the second
 # stepping's ECO. The derivative's: its bench beside its flow through power
@@ -439,8 +439,7 @@ ci:
 
 .PHONY: ci-base ci-lp
 ci-base:
-	@$(call timed,base bench coverage and mutants,signoff run $(signoff_config) --only $(ci_checks) -j $(CI_JOBS) --out build/signoff/ci)
-	@$(call timed,base flow and stepping bench,$(MAKE) -j 3 eco stepping-synth stepping-bench)
+	@$(MAKE) -j 2 ci-base-bench ci-base-flow
 	@$(call timed,base own checks,$(MAKE) check-floorplan check-slack check-clock check-nets check-unknown check-scan)
 	@$(call timed,base fault checks and grant traces,$(MAKE) check-unknown-fault grant-traces grant-traces-mismatch)
 	@$(call timed,base early sign-off,signoff run $(signoff_config) --early $(out)/place.def --out build/signoff/early)
@@ -448,6 +447,13 @@ ci-base:
 	@$(call timed,stepping ECO,$(MAKE) stepping)
 	@$(call timed,stepping checks,$(MAKE) check-stepping)
 	@$(call timed,stepping equivalence,$(MAKE) equivalence-stepping)
+
+.PHONY: ci-base-bench ci-base-flow
+ci-base-bench:
+	@$(call timed,base bench coverage and mutants,signoff run $(signoff_config) --only $(ci_checks) -j $(CI_JOBS) --out build/signoff/ci)
+
+ci-base-flow:
+	@$(call timed,base flow and stepping bench,$(MAKE) -j 3 eco stepping-synth stepping-bench)
 
 ci-lp:
 	@$(call timed,derivative bench and flow,$(MAKE) -j 2 lp-bench lp)
