@@ -139,7 +139,7 @@ last column, how far that run has come. The records are in
      - serious
      - A local tree under each gate, balanced through the gates, is the build that failed in R6a (gated branches 3.95 to 7.6 ns deep). The kept tree has 0.07 ns of skew margin, and a gate level ahead of most sinks gave about 0.8 ns of skew.
      - The base tree is kept and each gate takes the place of a buffer of that tree near its flops, driving that buffer's subtree. A trial tree on a partly gated netlist comes first.
-     - Trial tree on the partly gated netlist with ``make clock-tree``: gated branch 2.242 ns mean against 2.319 ns in the base tree, every SRAM clock pin ahead of its capture registers. Then the clock check on the routed derivative (L1). The fix itself was not built: the tree builder places each gate as a leaf sink, and a gated flop sits up to 19 levels deep in D6 against 16 for a free one. Open, see the record.
+     - Trial tree on the partly gated netlist with ``make clock-tree``: gated branch 2.242 ns mean against 2.319 ns in the base tree, every SRAM clock pin ahead of its capture registers. Then the clock check on the routed derivative (L1). D6 did not build the fix: its builder placed each gate as a leaf sink, and a gated flop sat up to 18 levels deep against 15 for a free one. D9 builds it as refined under T1: each gate is copied for every cluster of up to 24 of its flops and drives that cluster's leaves, and 11,680 of the 12,129 gated flops sit at the free flops' 15 levels (32 at 17), see ``runs/clock_tree.rst``.
    * - L3
      - serious
      - The worst path (+0.058 ns, a coefficient SRAM's capture register into ``u_fitter.sum_part``) with operand isolation and a gated capture register came to about -0.1 ns.
@@ -155,3 +155,54 @@ last column, how far that run has come. The records are in
      - A registered enable on ``trig_data`` took the accepted word a cycle late, and a registered grant enable paired one tracklet's pattern with the next one's positions. The enable budget left out the gate's own delay.
      - Groups that load on ``trig_ready``, a grant, SRAM read data or a port's ``valid`` in the same cycle stay ungated. A registered enable serves only a later stage whose data also comes from a register.
      - The locked bench's ``backpressure``, ``grants`` and ``workload`` runs on the derivative's RTL (``bench``) and netlist (``gatesim``), and sign-off's clock-gating checks in ``slack``. D6: all 15 runs pass on the RTL and ``gatesim`` on the netlist; the clock-gating setup and hold checks pass in ``slack`` at every corner (enables +0.318 ns setup, +0.286 ns hold).
+
+Derivative's clock tree and spare cells
+---------------------------------------
+
+The plan to rebuild the derivative's tree and to give it spare cells was
+read against the requirements and the rest of the plan, across ordinary
+operation, mode changes, a later metal-only change and the budgets. Five
+cases were found, two serious. The records are ``runs/clock_tree.rst`` and
+``runs/spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - A tree level costs about 0.15 ns at the slow corner and a gate 0.26 to 0.36 ns, so a gate in place of a buffer makes its sinks late. Padding the free branches to match lifts the maximum out of the 0.1 ns window, and a trim at the trunk can only add delay.
+     - The tree is balanced by arrival: the gate's delay is taken back on the gated branch. The untrimmed tree lands at or below the base revision's mean and maximum at every corner, and a trim at the top of the trunk adds the rest.
+     - Trial trees TT1 to TT10 on placement estimates and the clock check on the routed layouts. TT10 (gate copies by placement) was taken on at or below the base figures at the slow corner and 3 and 4 ps above on the typical and fast maxima. D9 untrimmed is below the base revision on all six ``clk`` figures, and trimmed within 0.057 ns (the aim of 0.05 ns missed on the slow and fast maxima by 4 and 7 ps, see the record). The routed layouts' sign-off timing: see the record.
+   * - T2
+     - serious
+     - The plane slices' channels are the crowded tiles, so keeping islands out of overflowing tiles left the slices without a spare within reach, and the arbiter group had the same conflict. D6's congestion map is not the new layout's.
+     - Every slice channel gets an island and the arbiter group stays, whatever the congestion. The other islands keep out of the tiles that overflow at the new layout's own first global route.
+     - The spare table in the integration notes (64 islands, two in each channel, six in the arbiter fence with 60 cells and 12 flops). The first global route of D9 overflowed by 9,964 tracks without the islands and 10,094 with them, and ended with no tile over capacity either way.
+   * - T3
+     - minor
+     - A placement stitcher takes the tied-clock spare flops into a chain, which then does not shift, and the clock and slack checks see registers without a clock.
+     - The stitcher skips ``spare_*``, and the scan, floorplan, clock and slack checks take the spares out by name, with the reason.
+     - ``make lp-checks``: 16 chains shift 2,104 bits each on D9. ``make lp-spare-faults``: each of the four checks fails when a spare is renamed out of ``spare_*`` and when a design flop is renamed into it.
+   * - T4
+     - minor
+     - An island's ten cells have 28 inputs, so two tie cells would drive 14 each, against the fanout limit of 8.
+     - Four tie cells per island, seven inputs each; 896 spare cells.
+     - Sign-off's ``electrical`` fanout items on the derivative with the islands (SP1: 19 of 19).
+   * - T5
+     - minor
+     - Power recovery downsizes on the routed database after the trim, and an SRAM clock pin at the mean of its capture registers still lets the earliest one lead it, as on 14 pins in D6.
+     - Recovery keeps every clock cell, the trim included. Every SRAM clock pin comes at or before the earliest of its own capture registers.
+     - ``make lp-clock``: the clock check's SRAM order at all three corners on the routed layout after recovery. D9 passes on all 17 SRAMs; D6 fails it on 14, and D8 on one at the fast corner. The SRAM read class in the paths by class: see the record.
+
+The review also found sound: the island count, the copies in ``shift``
+through their own ``scan_en`` pins with every functional flop on a chain,
+clock-gating hold at a copy, the enable fanout against the multiplexers
+that the gates replaced, hold into the SRAMs with an early SRAM clock, the
+arbiter loop with the round-robin change routed to the spare group, and the
+power goal.

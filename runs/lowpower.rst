@@ -9,8 +9,10 @@ the changed units in ``lp/rtl``, its layout runs the base stages in
 clock tree and a closing stage, and sign-off holds it to the base
 revision's limits, pins, pin order and outline, and to at most 100 mW.
 
-Runs D1 to D6 below are the derivative's layouts. D6 is the release
-candidate (commit fc1174b for its layout, RTL of commit ceef952).
+Runs D1 to D6 below are the derivative's layouts. D6 is release 1.2's
+(commit fc1174b for its layout, RTL of commit ceef952). The tree built to
+the plan and the spare cells of the next release follow in
+``runs/clock_tree.rst`` (D7 to D9) and ``runs/spares.rst``.
 
 Base power
 ----------
@@ -316,6 +318,9 @@ model's on the tie and workload runs, stand in for it.
 Open
 ----
 
+These were open on D6. The first three are taken up by D9
+(``runs/clock_tree.rst``).
+
 - The architecture's tree, a gate in place of a buffer of the kept base
   tree, was not built (review case L2). The tree builder places each gate
   as a leaf sink, so a gated flop is up to three levels deeper than a free
@@ -324,9 +329,16 @@ Open
 - The SRAM clock pins no longer come early: 2.162 to 2.376 ns against a
   ``clk`` mean of 2.381 ns, where the base tree gave them 0.07 to 0.27 ns
   ahead of their capture registers. The SRAM read class keeps +0.234 ns.
+- The seed unit's pass seeds gave the lint's MULTIDRIVEN warning (six gated
+  processes writing one variable). Each slot now has its own register
+  (RTL of commit f6daa0f), proved equal to the previous netlist register by
+  register, and the derivative's bench, coverage (99.40%, 98.17%) and
+  mutants (27 of 30, 19 of 20, the same survivors) came out as before.
 - The derivative's RTL is not proved equal to the base RTL (inconclusive,
   above).
-- Survivors 10, 18 and 93 rest on arguments, not proofs.
+- Survivors 10, 18 and 93 rest on arguments, not proofs. The mutated
+  netlist shows that survivor 93 drew slot 5, the last slot, which is the
+  case the argument covers.
 - ``count_flag``, the flag counter's gate enable, is formed across three
   units (shower unit queue, output stage skid register, configuration
   registers); sign-off times it and it passes, but it is the longest enable
@@ -335,4 +347,4 @@ Open
   the two-port SRAM wrappers' write and read address and data registers (576
   flops, about 2.6 mW by estimate), because the wrapper has no test enable
   port; none is needed for the power goal.
-- The deck's extra DRC rules were started once on D6's GDS (``make drc-extra-lp``, two jobs, beside the other runs), not finished when this was written; no result yet.
+- The deck's extra DRC rules on D6's GDS: see the README's status.

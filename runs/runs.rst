@@ -33,6 +33,13 @@ D4      routing     --         -3.70     --        -0.10     16         --     5
 D5      recovery    --         +0.206    0         +0.03     0          0      5.44        :doc:`lowpower`
 D6      recovery    102,021    +0.089    0         +0.034    0          0      5.44        :doc:`lowpower`
 SP1     recovery    100,376    +0.29     0         +0.04     0          0      5.44        :doc:`spares`
+TT1     tree        --         --        --        --        not run    --     5.44        :doc:`clock_tree`
+TT2-9   tree        --         --        --        --        not run    --     5.44        :doc:`clock_tree`
+TT10    tree        --         --        --        --        not run    --     5.44        :doc:`clock_tree`
+D3r     tree        --         -0.38     --        -1.00     --         --     5.44        :doc:`clock_tree`
+D7      recovery    102,101    +0.36     0         +0.04     0          0      5.44        :doc:`clock_tree`
+D8      recovery    --         +0.38     0         +0.05     0          0      5.44        :doc:`clock_tree`
+D9      recovery    101,989    +0.34     0         +0.05     0          0      5.44        :doc:`clock_tree`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -56,6 +63,12 @@ D5, D6) and the route stage's at global route where it stopped (D3, D4).
 SP1 is D6 with the
 spare cell islands (layout of commit 716c35f), with the flow's setup and
 hold on extracted wires after recovery, since sign-off's timing has not run
-on it. Overflow counts use beyond
+on it. TT1 to TT10 are trial trees on D6's placement, stopped after the
+tree (``runs/clock_tree.rst``), and D3r is D3's tree rebuilt there through
+the tree stage's repair, with that stage's slack before routing. D7 to D9
+are the derivative's layouts with the gate copies (D9 of commit 0153153,
+with spare islands and the RTL of commit f6daa0f); their figures are the
+flow's on extracted wires after recovery until sign-off runs on them.
+Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.
