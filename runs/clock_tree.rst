@@ -86,10 +86,12 @@ D3's database was not kept. We rebuilt its tree on D6's placement, one gate
 per enable where the placer left it, a buffer for six flops split by place
 and a middle buffer above eight leaves: 2,120 leaf buffers and 207 middle
 ones, as in D3. Through the tree stage's repair, its first global route
-overflowed by 10,128 tracks, against 8,803 for D6 and 10,094 for D9. The
-congestion reports of all three have the same hottest tiles, in the shower
-unit (x 2,100 to 2,700 um, y 900 to 1,200 um), and clock nets are 5.6 to
-6.7% of the nets through the congested edges. D3's own overflow (13,712
+overflowed by 10,128 tracks, against 8,803 for D6 and 10,094 for D9. We
+binned the congestion reports of the global route on this rebuild, on TT1
+(D6's tree) and on TT10 into 300 um tiles. All three have the same hottest
+tiles, in the shower unit (x 2,100 to 2,700 um, y 900 to 1,200 um), the
+rebuild the least congestion of the three (489 against 545 and 715), and
+clock nets are 5.6 to 6.7% of the nets through the congested edges. D3's own overflow (13,712
 tracks without the tree and 17,221 with it) came at a density of 0.70 on
 the netlist before the seed banks became registers, where D4 shows the
 shower unit overflowing with either tree. The crowding of the shower unit
