@@ -145,7 +145,15 @@ and the fast maximum 0.057 ns below the base revision's, and the other eight
 ``clk`` figures within 0.01 ns. The smallest delay cell, the only candidate
 at first, added 0.18 ns, so the buffers were added to the candidates.
 
-The late end of D9's slow spread is the lanes' seed registers and the seed
-unit's slots, behind copies whose flops spread widely. Pulling those copies
-earlier would narrow the slow spread, but it narrows the fast one as well,
-where D9 is already tighter than the base tree, so it was not tried.
+What limits it is where each tree's latest sinks lose their time. The base
+tree's maximum lies 0.138 ns above its mean at the fast corner, three
+quarters of its 0.184 ns at the slow corner, so its latest sinks lag by
+wire, whose delay changes little between corners. D9's lie 0.085 ns above at
+the fast corner against 0.245 ns at the slow one, so they lag by cells: the
+293 gated flops one or two levels below the rest, behind copies on the
+lanes' seed registers and the seed unit's slots, whose flops spread widely.
+Pulling those copies a level earlier would narrow the spread at both
+corners, and at the fast corner D9 is already narrower than the base tree,
+so it was not tried. The aim of 0.05 ns stays missed by 4 and 7 ps on the
+two maxima, and the specification's window of 0.1 ns is kept with 0.043 ns
+to spare.

@@ -18,9 +18,13 @@ made as a functional ECO on the base revision's routed database
 `pot_trigger_lp` is the base revision with clock gates on the register
 groups that already load on a condition, laid out anew, and drops in for it
 with the same ports, pins, outline and SRAMs
-([runs/lowpower.rst](runs/lowpower.rst)).
+([runs/lowpower.rst](runs/lowpower.rst)). Its clock gates are copied by
+placement so that the gated flops sit at the free flops' depth
+([runs/clock_tree.rst](runs/clock_tree.rst)), and it carries 64 islands of
+spare cells for metal-only changes after tapeout
+([runs/spares.rst](runs/spares.rst)).
 
-| base revision (R6c) | low-power derivative (D6) |
+| base revision (R6c) | low-power derivative (D9) |
 |---|---|
 | ![routed layout of the base revision](doc/layout.png) | ![routed layout of the derivative](doc/layout_lp.png) |
 
