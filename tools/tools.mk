@@ -101,39 +101,29 @@ $(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/
 $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final))
 
 # The derivative against the base revision's RTL
-# The base RTL's reference is compared with the derivative's synthesized
-# netlist, guided by the derivative's synthesis stages, since eqcheck takes no reference as the
-# candidate. The derivative's gated registers load through their clock
-# gates, which the job reads as the enables of the base revision's
-# registers (clock_gates: as_enables). With the derivative's own job from
-# its RTL to that netlist this ties the derivative's RTL to the base RTL.
-$(lp_out)/equivalence/base_reference.v: $(out)/equivalence/reference.v
-	@mkdir -p $(@D)
-	cp $< $@
-	cp $<.boxes $@.boxes
-
-$(lp_out)/equivalence/rtl.yaml: $(lp_out)/equivalence/base_reference.v $(lp_out)/equivalence/synth.v tools/tools.mk
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['equivalence/base_reference.v', 'equivalence/base_reference.v.boxes']" \
-	  "  - ['equivalence/synth.v', 'equivalence/base_reference.v.boxes']" \
-	  "verilog_design1_top: '$(design)'" \
-	  "verilog_design2_top: '$(design)'" \
-	  "liberty_files: $(equivalence_liberty_list)" \
-	  "mode: replace" \
-	  "golden_x: dont_care" \
-	  "clock_gates: as_enables" \
-	  "coarse_cells: true" \
-	  "clock: ['clk', 'axi_clk']" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: $(equivalence_budget)" \
-	  "report_json: 'equivalence/rtl.json'" \
-	  "log_file: 'equivalence/rtl.log'" > $@
+# One job from the base reference to the derivative's whole netlist found
+# no relation between the registers within its budget, even with the
+# per-entry registers under the base names, so the comparison goes unit by
+# unit (tools/lp_unit_equivalence.sh). Each unit that the derivative changed
+# is synthesized alone, and its netlist is compared with the base unit's
+# reference after tools/base_names.py has named its per-entry registers as
+# the base registers that hold the same entries, and with the derivative
+# unit's own reference. The top is compared in the same way with those units
+# as black boxes. The plane slice runs once for each plane.
+lp_changed_units := plane_slice event_control seed_unit cluster_broadcast line_fitter shower_unit \
+  trigger_output config_regs
+lp_unit_jobs := top:pot_trigger:- $(foreach plane,0 1 2 3 4 5,plane_slice_$(plane):plane_slice:PLANE=$(plane)) \
+  $(foreach unit,$(filter-out plane_slice,$(lp_changed_units)),$(unit):$(unit):-)
+lp_unit_budget := 600
 
 .PHONY: equivalence-lp-rtl
-equivalence-lp-rtl: $(lp_out)/equivalence/rtl.yaml
-	cd "$$(realpath $(lp_out))" && eqcheck --config equivalence/rtl.yaml > equivalence/rtl.out 2>&1; \
-	  status=$$?; grep -h Verdict equivalence/rtl.out; exit $$status
+equivalence-lp-rtl: $(lp_rtl) $(rtl) tools/lp_unit_equivalence.sh tools/base_names.py
+	@failed=0; \
+	for job in $(lp_unit_jobs); do \
+	  folder=$${job%%:*}; rest=$${job#*:}; unit=$${rest%%:*}; parameter=$${rest#*:}; \
+	  BASE_RTL="$(rtl)" DERIVATIVE_RTL="$(lp_rtl)" LIBERTY="$(equivalence_liberty)" \
+	    TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef UNITS="$(lp_changed_units)" \
+	    bash tools/lp_unit_equivalence.sh $(lp_out)/equivalence/units/$$folder $$unit $$parameter \
+	    $(THREADS) $(lp_unit_budget) || failed=1; \
+	done; \
+	exit $$failed
