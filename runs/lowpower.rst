@@ -296,22 +296,71 @@ mutant     change                                              argument
 93         ``slot == SLOT_W'(s)`` held at 1 in the seed unit's  slots fill in order from 0 (``slot`` is ``fill``), and a buffer is
            ``slot_load``                                       handed over and cleared before slot 0 is written again. On the
                                                                last slot the extra loads all come before its own load, which
-                                                               overwrites them. On any other slot a later seed of the same
-                                                               buffer overwrites it. The report does not say which slot was
-                                                               drawn, so the argument holds only for the last slot, and it
-                                                               is not proved
+                                                               overwrites them. A buffer handed over short leaves the last
+                                                               slot's valid bit clear, so its lane stays inactive
+                                                               (``active <= seed_valid``). The mutated netlist of the run
+                                                               below puts the drawn term on ``g_slot[5].u_slot_gate``, the
+                                                               last of six slots (an argument, not proved)
 =========  ==================================================  ================================================================
 
 ``make equivalence-lp`` proved D6's routed netlist equal to the derivative's
-RTL (both jobs, exit 0). ``make equivalence-lp-rtl`` compares the
-derivative's RTL with the base RTL register by register, and ended
-INCONCLUSIVE (exit 2) within its 1,200 s budget: 7,370 registers had no
-partner by name, because the derivative holds the seed unit's banks, the
-hit queue entries and the fitter's queue slots in per-entry registers of
-their own. The derivative's RTL is therefore not proved equal to the base
-RTL. The locked bench (15 of 15 runs on the RTL, ``gatesim`` on the
-netlist) and the grant traces of the RTL and the netlist, equal to the
-model's on the tie and workload runs, stand in for it.
+RTL (both jobs, exit 0). The first ``make equivalence-lp-rtl``, one job from
+the base RTL to the derivative's whole netlist, ended INCONCLUSIVE (exit 2)
+within its 1,200 s budget, with 7,370 registers without a partner by name,
+because the derivative holds the seed unit's banks, the hit queue entries
+and the fitter's queue slots in per-entry registers of their own.
+
+Seed unit slot registers and the base RTL
+-----------------------------------------
+
+The six pass-seed slots of the seed unit were written by six gated always
+blocks into slices of the one output ``pass_seed``, which the lint reported
+as MULTIDRIVEN. Commit f6daa0f gives each slot its own register
+``g_slot[s].slot_seed``, written only on its own gated clock, with the same
+load condition and gate, and assigns ``pass_seed`` from the six. The lint
+of sign-off's design check, run with ``--lint-only``, is then clean on the
+derivative's units. Synthesis gives the same cells, flops and area in every
+unit, and only the names of the 276 slot flops change
+(``u_seed.pass_seed[k]`` becomes ``u_seed.g_slot[s].slot_seed[b]`` with
+k = 46 s + b). The previous and the new netlist were proved equal register
+by register in 1.4 s, with all 16,125 registers paired, and the previous
+RTL equal to the new netlist in 19 s. D6 was built from the RTL of commit
+ceef952, so a layout from the new RTL differs from D6 in those names.
+
+Sign-off on the new RTL
+(``signoff run signoff/pot_trigger_lp.toml --only lock,design,bench,coverage,mutants -j 3``)
+gives the same figures as D6:
+
+=====================  ===========================  ===========================
+check                  D6                           new RTL
+=====================  ===========================  ===========================
+bench                  15 of 15                     15 of 15
+coverage, lines        99.40%                       99.40% (1,320 of 1,328)
+coverage, branches     98.17%                       98.17% (483 of 492)
+mutants                27 of 30, control 19 of 20   27 of 30, control 19 of 20
+proved equivalent      5, 29                        5, 29
+set aside              99                           99
+survivors              2, 10, 18, 93                2, 10, 18, 93
+=====================  ===========================  ===========================
+
+The second ``make equivalence-lp-rtl`` proves the derivative's RTL equal to
+the base RTL. A copy of each derivative netlist names every per-entry
+register as the base register bit that holds the same entry, so that the
+two designs pair by name (4,208 registers in the whole netlist). Even so a
+job on the whole netlist found no relation between the registers within
+its budget (474 registers still without a partner, 175 of them clock
+gates), so the check runs unit by unit: each changed unit against the base
+unit and against its own RTL, and the top with those units as black boxes.
+All 28 jobs pass in 103 s. Without the base names the fitter's job ended
+INCONCLUSIVE after 779 s, and a copy of the seed unit whose slot gates load
+the wrong slot fails against the base. The jobs hold ``scan_en`` and
+``test_mode`` at 0, glitches and crossings are not checked there, and the
+base units get the derivative's ``scan_en`` input unused. The tools' README
+gives the jobs and the attempts on the whole netlist.
+
+D6's netlist is tied to the base RTL through the RTL of ceef952 (``make
+equivalence-lp``), the equal netlists of ceef952 and f6daa0f, and this
+check.
 
 Open
 ----
@@ -324,8 +373,6 @@ Open
 - The SRAM clock pins no longer come early: 2.162 to 2.376 ns against a
   ``clk`` mean of 2.381 ns, where the base tree gave them 0.07 to 0.27 ns
   ahead of their capture registers. The SRAM read class keeps +0.234 ns.
-- The derivative's RTL is not proved equal to the base RTL (inconclusive,
-  above).
 - Survivors 10, 18 and 93 rest on arguments, not proofs.
 - ``count_flag``, the flag counter's gate enable, is formed across three
   units (shower unit queue, output stage skid register, configuration

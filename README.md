@@ -43,7 +43,7 @@ second stepping's as S4's (84c2102a...).
 |---|---|---|---|
 | base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 30 checks, both modes, slow, typical and fast corners, record compared (release 1.1) | nothing |
 | second stepping | S4, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners (release 1.1) | nothing |
-| low-power derivative | D6, own layout ([runs/lowpower.rst](runs/lowpower.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners, 69.46 mW (`--record`) | review case L2 not built as planned, RTL not proved equal to the base RTL, extra DRC rules (below) |
+| low-power derivative | D6, own layout ([runs/lowpower.rst](runs/lowpower.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners, 69.46 mW (`--record`) | review case L2 not built as planned, extra DRC rules (below) |
 
 The derivative's whole sign-off run
 ([runs/excerpts/signoff_lp_d6.txt](runs/excerpts/signoff_lp_d6.txt)) ran on
@@ -52,16 +52,14 @@ has not been run for release 1.2. Its own checks (`make lp-checks
 lp-clock`) pass on D6: the floorplan and scan targets, 16 chains that shift,
 control outputs through reset, grant traces, and its clock insertion
 within 0.1 ns of the base revision's at every corner (+0.079 ns mean and
-+0.089 ns maximum on `clk` at the slow corner, the closest margins). Open
-for the derivative:
++0.089 ns maximum on `clk` at the slow corner, the closest margins). Its
+RTL is proved equal to the base RTL unit by unit (`make
+equivalence-lp-rtl`, 28 jobs), and its netlist to its own RTL (`make
+equivalence-lp`, sign-off `equiv` and `rtl`). Open for the derivative:
 
 - The plan's tree, each gate in place of a buffer of the kept base tree
   (review case L2), was not built. The tree builder places gates as leaf
   sinks; the match of insertion rests on its skew limit.
-- `make equivalence-lp-rtl` (the derivative's RTL against the base RTL)
-  ended inconclusive on renamed registers; the locked bench, `gatesim` and
-  the grant traces stand in. The netlist is proved equal to the
-  derivative's RTL (`make equivalence-lp`, sign-off `equiv` and `rtl`).
 - Three mutant survivors rest on arguments, not proofs.
 - The deck's extra DRC rules were started once on D6's GDS (`make drc-extra-lp`, two jobs, beside the other runs), not finished when this was written; no result yet.
 
@@ -165,7 +163,7 @@ on those runs.
 | scan | full scan, chains by clock | 15,866 registers in 16 chains, every chain shifts | 15,872, the 6 new ones in chain 9, every chain shifts | 15,866 registers in 16 chains, every chain shifts, every gate open in shift |
 | control outputs through reset | none unknown | 12 known and held from the first cycle the reset reaches them | the same | the same |
 | grant traces | RTL and netlist equal the model | 2,240 grants on the tie and workload runs, equal | 2,240 grants, equal | 2,240 grants, equal |
-| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `equiv`, `rtl` pass | proved against its RTL (`make equivalence-lp`); sign-off `equiv`, `rtl` pass; against the base RTL inconclusive |
+| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `equiv`, `rtl` pass | proved against its RTL (`make equivalence-lp`); sign-off `equiv`, `rtl` pass; RTL proved against the base RTL (`make equivalence-lp-rtl`) |
 | coverage | 90% lines and branches | 99.32%, 98.17% | 99.33%, 98.19% | 99.40%, 98.17% |
 | mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
 | DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules: see Status |
