@@ -325,7 +325,12 @@ unit, and only the names of the 276 slot flops change
 k = 46 s + b). The previous and the new netlist were proved equal register
 by register in 1.4 s, with all 16,125 registers paired, and the previous
 RTL equal to the new netlist in 19 s. D6 was built from the RTL of commit
-ceef952, so a layout from the new RTL differs from D6 in those names.
+ceef952, so a layout from the new RTL is not D6. One such layout (``make
+lp``, 3 minutes) gave a final DEF other than D6's (sha256 1df81d85...),
++0.30 ns setup and +0.03 ns hold in the closing stage's own report, and
+``make lp-checks`` and ``make equivalence-lp`` pass on it. It has not been
+signed off, and its clock insertion was not compared with the base
+revision's.
 
 Sign-off on the new RTL
 (``signoff run signoff/pot_trigger_lp.toml --only lock,design,bench,coverage,mutants -j 3``)
