@@ -428,8 +428,8 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 # the own checks, the early sign-off of the placed design and the
 # equivalence of the last netlist with the RTL, and the same for the second
 # stepping's ECO. The derivative's: its bench beside its flow through power
-# recovery, its own checks and its equivalence. Its clock insertion is then
-# held to the base revision's.
+# recovery, its own checks, its equivalence and that of its RTL with the
+# base RTL. Its clock insertion is then held to the base revision's.
 CI_JOBS ?= 8
 ci_checks := lock,design,bench,coverage,mutants
 timed = start=$$(date +%s); $(2); status=$$?; echo "ci time: $(1) $$(($$(date +%s) - start)) s"; exit $$status
@@ -459,6 +459,7 @@ ci-lp:
 	@$(call timed,derivative bench and flow,$(MAKE) -j 2 lp-bench lp)
 	@$(call timed,derivative own checks,$(MAKE) lp-checks)
 	@$(call timed,derivative equivalence,$(MAKE) equivalence-lp)
+	@$(call timed,derivative RTL against the base RTL,$(MAKE) equivalence-lp-rtl)
 
 FORCE:
 
