@@ -157,3 +157,56 @@ corners, and at the fast corner D9 is already narrower than the base tree,
 so it was not tried. The aim of 0.05 ns stays missed by 4 and 7 ps on the
 two maxima, and the specification's window of 0.1 ns is kept with 0.043 ns
 to spare.
+
+Sign-off of D9
+--------------
+
+``signoff run signoff/pot_trigger_lp.toml -j 8 --record`` on D9 gave
+**SIGNOFF PASS** with 30 checks in 2,402 s, ``lock`` and ``frozen``
+included (``runs/excerpts/signoff_lp_d9.txt``). It ran from a clone of
+commit b6d38e5 with D9's layout copied in, not from a clean ``make
+signoff``. The clock-gating checks of all 622 gates and copies pass in
+``slack`` at every corner, and ``equiv`` and ``rtl`` pass with the copies.
+
+Paths by class (``make path-classes``, ``runs/excerpts/path_classes_lp_d9.txt``):
+
+=====================  ===========  ===========  ===================================
+class                  D6 (ns)      D9 (ns)      D9's worst path
+=====================  ===========  ===========  ===================================
+SRAM read              +0.234       +0.571       plane 2's hit buffer, ``B_DOUT[11]``
+fitter read to sum     +0.211       +0.236       bank 1 into ``sum_part[77]``
+gate enables           +0.318       +0.385       broadcast into a lane's plane gate copy
+arbiter loop           +3.017       +3.119       ``elig`` to ``elig``
+input ports            +0.722       +0.664       ``hit3_valid``
+output ports           +2.160       +2.274       ``trig_data[47]``
+any setup              +0.089       +0.064       AXI address into ``window_clusters``
+hold into SRAMs        +0.124       +0.134       bank 2's enable
+hold, gate enables     +0.286       +0.346       shower stage 4's gate copy
+any hold               +0.034       +0.058       a scan input of the shower unit
+=====================  ===========  ===========  ===================================
+
+The SRAM read class gains 0.34 ns, since every SRAM clock pin again comes
+ahead of its capture registers (T5). Power at the typical corner is
+72.30 mW against 69.46 mW for D6 (``runs/excerpts/power_lp_d9.txt``):
+
+=======================  =======  =======  ==========
+group or part            D6 mW    D9 mW    difference
+=======================  =======  =======  ==========
+clk ungated tree           14.36    16.41       +2.05
+clk clock gates             0.67     1.59       +0.91
+clk gated branches          1.79     1.54       -0.25
+axi_clk tree                0.25     0.25        0.00
+flops                      30.70    30.73       +0.03
+combinational logic         6.90     6.99       +0.09
+SRAMs                      14.79    14.79        0.00
+total                      69.46    72.30       +2.84
+=======================  =======  =======  ==========
+
+The copies cost 2.8 mW: 363 more gate clock pins toggle in every cycle, and
+the ungated tree that reaches them at their clusters' centres is larger.
+That is the price of gated flops at the free flops' depth and early SRAM
+clocks, within the goal of 100 mW. D9 has 101,989 instances without fill
+(D6 102,021), 4,628 clock buffers from the builder (D6 4,551), a cell area
+of 1.850 mm2 (D6 1.847 mm2), a first global route overflow of 10,094
+tracks (D6 8,803), and none at the end of global routing or after
+detailed routing. Its static IR drop is 0.105% (1.26 mV, D6 0.073%).

@@ -44,16 +44,16 @@ pot_trigger_lp,bench_pass_cycles,37
 pot_trigger_lp,bench_shower_cycles,11
 pot_trigger_lp,bench_stream_end_ns,89601
 pot_trigger_lp,bench_stream_start_ns,14675
-pot_trigger_lp,cell_area_um2,1.84679e+06
+pot_trigger_lp,cell_area_um2,1.84999e+06
 pot_trigger_lp,core_area_um2,5.23145e+06
 pot_trigger_lp,die_area_um2,5.43806e+06
 pot_trigger_lp,excepted_endpoints,4004
 pot_trigger_lp,exceptions,4
-pot_trigger_lp,hold_slack_ns,0.034473
+pot_trigger_lp,hold_slack_ns,0.058382
 pot_trigger_lp,max_delays_ns,23.333
 pot_trigger_lp,period_ns,6.666
-pot_trigger_lp,power_mw,69.4614
-pot_trigger_lp,setup_slack_ns,0.088901
+pot_trigger_lp,power_mw,72.3006
+pot_trigger_lp,setup_slack_ns,0.064289
 pot_trigger_lp,synth_cells,77864
-pot_trigger_lp,timed_endpoints,70544
-pot_trigger_lp,wire_length_um,6.40171e+06
+pot_trigger_lp,timed_endpoints,71270
+pot_trigger_lp,wire_length_um,6.39769e+06
