@@ -133,8 +133,28 @@ the four checks failed on both, each for that register
    ok    clock check fails on design_renamed: FAIL spare_arbiter9_flop0/CLK is named as a spare but has the clock clk
    PASS  every spare check fails on both bad inputs
 
-Not checked
------------
+On D9 (``runs/clock_tree.rst``) the same target passed again: every check
+failed on both bad inputs. ``checks/power_breakdown.py`` now takes the
+spare flops out by name as well, and fails on a spare that a clock reaches.
+A copy of D9's DEF with ``spare_arbiter0_flop0``'s clock pin moved onto a
+leaf of the ``clk`` tree gave, on D9's sign-off power run::
+
+   FAIL  1 flops named as spares have a clock (first ['spare_arbiter0_flop0'])
+
+Taken up on D9
+--------------
+
+- Sign-off's whole run on D9, ``constrained`` (19 of 19) and ``power``
+  among its 30 checks, passed with the 128 spare flops in the layout. The
+  spares' leakage is within D9's 72.30 mW.
+- The keep-out was written again from D7, the new tree without islands,
+  whose global route ended with no tile over capacity, so it keeps no tile
+  out. D9's own global route, with the islands, also ended with none.
+- The power breakdown and the tree stage's count of leaves leave the spares
+  out by name.
+
+Not checked on SP1
+------------------
 
 - The spare flops' clock pins are unclocked register pins to the timer, and
   its setup check lists all 128. Sign-off's ``constrained`` item, which
