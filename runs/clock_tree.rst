@@ -48,11 +48,11 @@ trial  tree                                            slow mean/max (ns)   typ 
 TT1    D6's tree, skew limit 0.12 ns                   2.357/2.419          1.517/1.564  1.041/1.082  15; 14 to 18
 TT2    own leaves under 363 copies, ``-clk_nets``      3.798/3.951          2.418/2.544  1.637/1.737  25 to 27; 16 to 27
 TT3    own leaves, copies split to 80 um (3,742)       3.539/3.607          2.253/2.299  1.543/1.581  26 to 27; 24 to 27
-TT4    own leaves, 1,508 copies, no ``-clk_nets``      3.671/3.759          2.332/2.392  1.590/1.636  26 to 29; 26 to 30
+TT4    own leaves, split to 200 um (1,508 copies)      3.671/3.759          2.332/2.392  1.590/1.636  26 to 29; 26 to 30
 TT5    as TT4 with ``-clk_nets``, no insertion delay   3.344/3.800          2.132/2.420  1.453/1.643  20 to 22; 22 to 24
 TT6    as TT4 with ``-clk_nets``, skew limit 0.12 ns   3.447/3.534          2.200/2.264  1.510/1.573  25 to 28; 23 to 28
 TT7    as TT6 without timing, skew limit 0.3 ns        3.141/3.224          2.007/2.069  1.361/1.417  19 to 21; 17 to 21
-TT8    1,508 copies, builder's leaves, limit 0.12 ns   2.908/2.976          1.849/1.900  1.260/1.302  20 to 21; 19 to 21
+TT8    split to 200 um, builder's leaves, 0.12 ns      2.908/2.976          1.849/1.900  1.260/1.302  20 to 21; 19 to 21
 TT9    as TT8 at the limit of 0.3 ns                   2.814/2.888          1.793/1.858  1.229/1.297  21 to 22; 20 to 22
 TT10   363 copies, builder's leaves, limit 0.3 ns      2.274/2.352          1.465/1.529  1.006/1.061  14 to 15; 14 to 17
 =====  ==============================================  ===================  ===========  ===========  ==================

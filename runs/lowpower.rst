@@ -152,16 +152,16 @@ mean arrivals of 2.84, 2.36, 2.54, 2.45 and 2.55 ns on placement estimates
 (the base revision's tree: 2.31 ns), and gate cloning by the builder changed
 nothing. At 0.12 ns the routed tree is within 0.1 ns at every corner:
 
-=========  ======  =====  ===========  ============  =====  =======
-clock      corner  mean   against      max           skew   result
-=========  ======  =====  ===========  ============  =====  =======
-clk        slow    2.381  2.302 +0.079 2.575 +0.089  0.413  ok
-clk        typ     1.517  1.467 +0.050 1.638 +0.023  0.258  ok
-clk        fast    1.027  0.993 +0.034 1.094 -0.037  0.156  ok
-axi_clk    slow    2.633  2.561 +0.072 2.638 +0.071  0.009  ok
-axi_clk    typ     1.662  1.621 +0.041 1.663 +0.038  0.004  ok
-axi_clk    fast    1.123  1.099 +0.024 1.124 +0.023  0.004  ok
-=========  ======  =====  ===========  ============  =====  =======
+=========  ======  =====  ============  =============  =====  =======
+clock      corner  mean   against       max            skew   result
+=========  ======  =====  ============  =============  =====  =======
+clk        slow    2.381  2.302 +0.079  2.575 +0.089   0.413  ok
+clk        typ     1.517  1.467 +0.050  1.638 +0.023   0.258  ok
+clk        fast    1.027  0.993 +0.034  1.094 -0.037   0.156  ok
+axi_clk    slow    2.633  2.561 +0.072  2.638 +0.071   0.009  ok
+axi_clk    typ     1.662  1.621 +0.041  1.663 +0.038   0.004  ok
+axi_clk    fast    1.123  1.099 +0.024  1.124 +0.023   0.004  ok
+=========  ======  =====  ============  =============  =====  =======
 
 The margins are thin (0.079 and 0.089 ns at the slow corner), and the
 builder's response to its skew limit is not monotonic, so a change of the
@@ -285,25 +285,25 @@ Sign-off's ``mutants`` on the first gated units passed with 26 of 30
 because its prover did not model the clock gate cell. The bench is locked,
 so each survivor on D6 gets an argument here instead of a test:
 
-=========  ==================================================  ================================================================
-mutant     change                                              argument
-=========  ==================================================  ================================================================
-2          ``u_fitter.g_bank[1].u_sram.enable_q`` held at 1     the base revision's known survivor: an idle coefficient SRAM
-                                                               reads its last address again, which costs only power
-10         constant bit 7 inverted in the fitter's ``entry``   a plane outside the track's pattern gets position 128 instead
-           multiplexer, ``line_fitter.sv`` line 183            of 0, and the sums weight each plane by the pattern, so that
-                                                               position never reaches a result (an argument, not proved)
-18         clock inverted at the fitter's queue slot 5 gate     slot 5 is written half a cycle early, and a slot is never read in
-                                                               the cycle in which it is written (an argument, not proved)
-93         ``slot == SLOT_W'(s)`` held at 1 in the seed unit's  slots fill in order from 0 (``slot`` is ``fill``), and a buffer is
-           ``slot_load``                                       handed over and cleared before slot 0 is written again. On the
-                                                               last slot the extra loads all come before its own load, which
-                                                               overwrites them. A buffer handed over short leaves the last
-                                                               slot's valid bit clear, so its lane stays inactive
-                                                               (``active <= seed_valid``). The mutated netlist of the run
-                                                               below puts the drawn term on ``g_slot[5].u_slot_gate``, the
-                                                               last of six slots (an argument, not proved)
-=========  ==================================================  ================================================================
+=========  ====================================================  ================================================================
+mutant     change                                                argument
+=========  ====================================================  ================================================================
+2          ``u_fitter.g_bank[1].u_sram.enable_q`` held at 1      the base revision's known survivor: an idle coefficient SRAM
+                                                                 reads its last address again, which costs only power
+10         constant bit 7 inverted in the fitter's ``entry``     a plane outside the track's pattern gets position 128 instead
+           multiplexer, ``line_fitter.sv`` line 183              of 0, and the sums weight each plane by the pattern, so that
+                                                                 position never reaches a result (an argument, not proved)
+18         clock inverted at the fitter's queue slot 5 gate      slot 5 is written half a cycle early, and a slot is never read in
+                                                                 the cycle in which it is written (an argument, not proved)
+93         ``slot == SLOT_W'(s)`` held at 1 in the seed unit's   slots fill in order from 0 (``slot`` is ``fill``), and a buffer is
+           ``slot_load``                                         handed over and cleared before slot 0 is written again. On the
+                                                                 last slot the extra loads all come before its own load, which
+                                                                 overwrites them. A buffer handed over short leaves the last
+                                                                 slot's valid bit clear, so its lane stays inactive
+                                                                 (``active <= seed_valid``). The mutated netlist of the run
+                                                                 below puts the drawn term on ``g_slot[5].u_slot_gate``, the
+                                                                 last of six slots (an argument, not proved)
+=========  ====================================================  ================================================================
 
 ``make equivalence-lp`` proved D6's routed netlist equal to the derivative's
 RTL (both jobs, exit 0). The first ``make equivalence-lp-rtl``, one job from
