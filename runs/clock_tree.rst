@@ -210,3 +210,13 @@ clocks, within the goal of 100 mW. D9 has 101,989 instances without fill
 of 1.850 mm2 (D6 1.847 mm2), a first global route overflow of 10,094
 tracks (D6 8,803), and none at the end of global routing or after
 detailed routing. Its static IR drop is 0.105% (1.26 mV, D6 0.073%).
+
+Not checked
+-----------
+
+- ``make signoff`` from a clean clone of the release 1.3 commit was not run.
+- The deck's extra DRC rules on D9's GDS were started once, after D9's
+  whole sign-off run, and had not ended after 2 h 16 min, with the part
+  ``extra4`` still running. No result.
+- The trial trees were judged on placement estimates. TT10's typical and
+  fast maxima were 3 and 4 ps above the base revision's there.

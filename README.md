@@ -35,66 +35,120 @@ the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.2** adds the low-power derivative `pot_trigger_lp`. Its design,
-scripts and layout are those of commit 88e212e (layout D6 from the flow of
-commit fc1174b, unchanged since); later commits add records and these
-notes and raise CI's bench job count. The base revision and the second stepping are as released at 1.1
-(commit 3463fd1): with this commit's shared flow settings the base layout's
-DEF still comes out byte for byte as R6c's (sha256 782c539e...) and the
-second stepping's as S4's (84c2102a...).
+**Release 1.3** (candidate) rebuilds the low-power derivative's clock tree
+to the plan and gives it spare cells. Its layout is D9 (design, scripts and
+layout of commit b6d38e5, unchanged since): every clock gate copied by placement for each
+cluster of up to 24 of its flops, the tree builder balancing through the
+copies at the base revision's skew limit, late SRAM clock pins moved up the
+tree, a trim at the top of the trunk, and 64 islands of spare cells
+([runs/clock_tree.rst](runs/clock_tree.rst),
+[runs/spares.rst](runs/spares.rst)). Its RTL gives each of the seed unit's
+pass-seed slots its own register, which clears the lint's MULTIDRIVEN
+warning. The base revision and the second stepping are as released at 1.1
+(commit 3463fd1), and their DEFs still come out byte for byte as R6c's
+(sha256 782c539e...) and S4's (84c2102a...).
 
 | revision | layout | sign-off verdict | open |
 |---|---|---|---|
-| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS**, 30 checks, both modes, slow, typical and fast corners, record compared (release 1.1) | nothing |
-| second stepping | S4, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners (release 1.1) | nothing |
-| low-power derivative | D6, own layout ([runs/lowpower.rst](runs/lowpower.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners, 69.46 mW (`--record`) | review case L2 not built as planned, extra DRC rules (below) |
+| base | R6c, from the frozen RTL and flow | **SIGNOFF PASS** in `make signoff` from a clean clone of 38c4c38 (29 checks there, `lock` passed alone) | nothing |
+| second stepping | S4, ECO on R6c ([runs/stepping.rst](runs/stepping.rst)) | **SIGNOFF PASS** in the same run (30 checks, `lock` passed alone) | nothing |
+| low-power derivative, release 1.2 | D6 ([runs/lowpower.rst](runs/lowpower.rst)) | **SIGNOFF PASS** in the same run (30 checks), 69.46 mW | superseded by D9 |
+| low-power derivative, release 1.3 | D9 ([runs/clock_tree.rst](runs/clock_tree.rst)) | **SIGNOFF PASS**, 30 checks, both modes and corners, 72.30 mW (`--record`, run on its own) | the 0.05 ns aim on two figures, `make signoff` from a clean clone, extra DRC rules (below) |
 
-The derivative's whole sign-off run
-([runs/excerpts/signoff_lp_d6.txt](runs/excerpts/signoff_lp_d6.txt)) ran on
-its own, not in a `make signoff` of all three from a clean clone, which
-has not been run for release 1.2. Its own checks (`make lp-checks
-lp-clock`) pass on D6: the floorplan and scan targets, 16 chains that shift,
-control outputs through reset, grant traces, and its clock insertion
-within 0.1 ns of the base revision's at every corner (+0.079 ns mean and
-+0.089 ns maximum on `clk` at the slow corner, the closest margins). Its
-RTL is proved equal to the base RTL unit by unit (`make
-equivalence-lp-rtl`, 28 jobs), and its netlist to its own RTL (`make
-equivalence-lp`, sign-off `equiv` and `rtl`). Open for the derivative:
+D9's whole sign-off run
+([runs/excerpts/signoff_lp_d9.txt](runs/excerpts/signoff_lp_d9.txt)) gives
+setup +0.064 ns and hold +0.058 ns, with the clock-gating checks of all 622
+gates and copies passing at every corner, and the SRAM read class at +0.571
+ns (+0.234 ns on D6). Its own checks pass (`make lp-checks lp-clock`): the
+floorplan and scan targets, 16 chains that shift with every gate and copy
+open in `shift`, control outputs through reset, grant traces, every SRAM
+clock pin ahead of its capture registers at every corner, and its clock
+insertion against the base revision's at every corner, given here as the
+difference and, in brackets, what is left of the 0.1 ns window:
 
-- The plan's tree, each gate in place of a buffer of the kept base tree
-  (review case L2), was not built. The tree builder places gates as leaf
-  sinks; the match of insertion rests on its skew limit.
-- Three mutant survivors rest on arguments, not proofs.
-- The deck's extra DRC rules were started once on D6's GDS (`make drc-extra-lp`, two jobs, beside the other runs), not finished when this was written; no result yet.
+| clock | slow mean | slow max | typical mean | typical max | fast mean | fast max |
+|---|---|---|---|---|---|---|
+| `clk` | -0.008 (0.092) | +0.054 (0.046) | -0.008 (0.092) | -0.006 (0.094) | -0.004 (0.096) | -0.057 (0.043) |
+| `axi_clk` | +0.002 (0.098) | +0.004 (0.096) | +0.002 (0.098) | +0.003 (0.097) | -0.001 (0.099) | +0.000 (0.100) |
+
+11,680 of the 12,129 gated flops sit at the free flops' depth, the rest
+one level above or one or two below. The netlist is proved equal to its RTL
+(`make equivalence-lp`, with the gate copies), and the RTL to the base RTL
+unit by unit (`make equivalence-lp-rtl`, 28 jobs). Coverage (99.40%,
+98.17%) and mutants (27 of 30, 19 of 20) are as on D6. The spare cells'
+checks fail as they must on a spare counted as a design flop and on a
+design flop taken for a spare (`make lp-spare-faults`).
+
+Open for release 1.3:
+
+- The design aim of `clk` within 0.05 ns of the base revision's is missed
+  on two of twelve figures, the maxima at the slow (+0.054 ns) and fast
+  (-0.057 ns) corners. The base tree's latest sinks lag by wire and D9's by
+  cells, so their spreads differ between corners and no trim at the trunk
+  brings both within 0.05 ns. The specification's window of 0.1 ns holds
+  with 0.043 ns to spare.
+- `make signoff` from a clean clone of the release 1.3 commit has not been
+  run; D9's whole sign-off ran on its own, from a clone of that commit with
+  its layout copied in.
+- The deck's extra DRC rules on D9's GDS have no result. Started once
+  (`make drc-extra-lp`, three jobs, after D9's whole sign-off), the run
+  had not ended after 2 h 16 min at this writing, with one of its parts
+  (`extra4`) still running; the parts that had ended wrote no marker, which
+  is not a verdict.
+- Mutant survivors 10, 18 and 93 rest on arguments, not proofs (93 drew
+  the last slot, the case the argument covers).
+- `make equivalence-lp-rtl` proves the derivative's RTL equal to the base
+  RTL unit by unit; a job on the whole netlist stays inconclusive (474
+  registers without a partner), see [tools/README.rst](tools/README.rst).
+- The base revision's released tree has the shower unit's history SRAMs'
+  clock after their earliest capture register by up to 0.088 ns (the
+  project's clock check reports it, and holds only the derivative to that
+  order). The base revision signs off as it is and stays unchanged.
+
+Release 1.2 is confirmed: `make signoff` from a clean clone of commit
+38c4c38 with `build/` empty rebuilt the base revision, the second stepping
+and D6 byte for byte, gave **SIGNOFF PASS** on all three and passed every
+own check, in 8,421 s
+([runs/excerpts/make_signoff_release_1_2.txt](runs/excerpts/make_signoff_release_1_2.txt)).
+`lock` is not applicable in a clone without the specification's lock beside
+it, and passed when run alone on the same limits. The deck's extra DRC rules on D6's GDS,
+started once after that run and not beside a whole sign-off, had not ended
+after 2 h 16 min at this writing either (the same part still running), so
+they have no result on D6.
 
 ### Power
 
 Sign-off's power at the typical corner on the workload run, by group, from
 `make power-breakdown` on each run's own instance table
 ([runs/excerpts/power_base_r6c.txt](runs/excerpts/power_base_r6c.txt),
-[runs/excerpts/power_lp_d6.txt](runs/excerpts/power_lp_d6.txt)):
+[runs/excerpts/power_lp_d6.txt](runs/excerpts/power_lp_d6.txt),
+[runs/excerpts/power_lp_d9.txt](runs/excerpts/power_lp_d9.txt)):
 
-| group | base revision (R6c) | derivative (D6) |
-|---|---|---|
-| clock network | 28.07 mW | 17.07 mW |
-| flops | 73.75 mW | 30.70 mW |
-| combinational logic | 7.12 mW | 6.90 mW |
-| SRAMs | 14.79 mW | 14.79 mW |
-| total | **123.73 mW** | **69.46 mW** (goal at most 100) |
+| group | base revision (R6c) | derivative (D6) | derivative (D9) |
+|---|---|---|---|
+| clock network | 28.07 mW | 17.07 mW | 19.79 mW |
+| flops | 73.75 mW | 30.70 mW | 30.73 mW |
+| combinational logic | 7.12 mW | 6.90 mW | 6.99 mW |
+| SRAMs | 14.79 mW | 14.79 mW | 14.79 mW |
+| total | **123.73 mW** | **69.46 mW** | **72.30 mW** (goal at most 100) |
 
-| unit | base | D6 |
-|---|---|---|
-| plane slices (SRAMs included) | 41.10 mW | 26.68 mW |
-| clock tree | 28.07 mW | 17.07 mW |
-| fitter | 11.07 mW | 8.52 mW |
-| shower unit | 15.87 mW | 2.06 mW |
-| seed unit | 10.00 mW | 1.80 mW |
-| lanes and arbiter | 7.62 mW | 7.58 mW |
-| configuration registers | 3.11 mW | 0.93 mW |
-| event control, broadcast, output stage | 3.92 mW | 1.88 mW |
+| unit | base | D6 | D9 |
+|---|---|---|---|
+| plane slices (SRAMs included) | 41.10 mW | 26.68 mW | 26.72 mW |
+| clock tree | 28.07 mW | 17.07 mW | 19.79 mW |
+| fitter | 11.07 mW | 8.52 mW | 8.52 mW |
+| shower unit | 15.87 mW | 2.06 mW | 2.06 mW |
+| seed unit | 10.00 mW | 1.80 mW | 1.77 mW |
+| lanes and arbiter | 7.62 mW | 7.58 mW | 7.62 mW |
+| configuration registers | 3.11 mW | 0.93 mW | 0.93 mW |
+| event control, broadcast, output stage | 3.92 mW | 1.88 mW | 1.90 mW |
+
+D9's gate copies cost 2.8 mW against D6: 363 more gate clock pins toggle in
+every cycle, and the ungated tree that reaches them is larger
+([runs/clock_tree.rst](runs/clock_tree.rst)).
 
 The derivative has 259 clock gates (84 in the base revision) ahead of
-12,129 of the 15,771 flops on `clk`. A flop on the free clock takes about
+12,129 of the 15,771 flops on `clk`, and D9 adds 363 copies of them. A flop on the free clock takes about
 6.4 uW and one behind a gate about 0.6 uW; the 3,642 left on the free clock
 take a third of the total.
 
@@ -122,13 +176,17 @@ this size, passed with no marker on the second stepping's GDS of S4 in
 and on the base GDS in 3 h 36 min at release 1.0. Density was not checked,
 because the block has no metal fill.
 
-CI from a clean clone of commit 28021c6 with an empty `HOME` passed in
-2,175 s (36 min), with the deck's extra DRC rules running beside it on two
-cores. The derivative's stream (bench, flow through the closing stage, own
-checks and equivalence) ended after about 10 minutes and rebuilt D6's DEF
-byte for byte (sha256 c5c5f411...); the base stream took the rest, its
-bench with coverage and mutants 21 minutes at six jobs. The bench's job
-count was then raised to eight, which has not been timed in CI.
+CI from a clean clone of commit d8a61dd with an empty `HOME` passed in
+1,474 s (25 min), beside the deck's extra DRC rules on two GDS files (six
+cores in all) ([runs/excerpts/ci_timing_1_3.txt](runs/excerpts/ci_timing_1_3.txt)).
+The base stream is the longer one: its bench with coverage and mutants at
+eight jobs takes 1,190 s, with its flow through the hold ECO and the second
+stepping's synthesis and bench (546 s) beside it, and its checks, early
+sign-off, equivalence and the second stepping's ECO another 270 s. The
+derivative's stream ends after 677 s (bench and flow 543 s, its
+equivalence with the base RTL 95 s), and rebuilt D9's DEF byte for byte
+(sha256 2c6f16ad...). At release 1.2 the same CI ran 2,175 s, with the
+base flow after the bench.
 
 The base revision's RTL is frozen as of commit c508471 and the outline with
 it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of 2895.36 x
@@ -142,36 +200,37 @@ second stepping).
 Figures come from the whole sign-off runs of release 1.1 (`make signoff` in
 a clean clone of commit 3463fd1, base run R6c and second stepping run S4,
 [runs/stepping.rst](runs/stepping.rst)) and from the derivative's whole run
-on D6 ([runs/lowpower.rst](runs/lowpower.rst)), own-check figures from the
+on D6 ([runs/lowpower.rst](runs/lowpower.rst)) and D9
+([runs/clock_tree.rst](runs/clock_tree.rst)), own-check figures from the
 same layouts, and the arbiter loop and port budgets from `make path-classes`
 on those runs.
 
-| target | specification | base revision (R6c) | second stepping (S4) | derivative (D6) |
-|---|---|---|---|---|
-| core clock, setup | 150 MHz, 5% derate, 0.2 ns uncertainty, every corner | +0.058 ns | +0.058 ns | +0.089 ns |
-| hold | 0.05 ns uncertainty, every corner | +0.020 ns (fast) | +0.020 ns (fast) | +0.034 ns (fast) |
-| arbiter loop | one cycle, no exception | +3.006 ns, `elig` to `elig`, no exception | +0.193 ns, no exception | +3.017 ns, no exception |
-| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.486 ns max, 0.528 ns skew | 2.486 ns max, 0.527 ns skew | 2.575 ns max, 0.413 ns skew; mean and max within 0.1 ns of R6c at every corner |
-| port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | inputs +0.504 ns, outputs +2.350 ns | inputs +0.504 ns, outputs +2.350 ns | inputs +0.722 ns, outputs +2.160 ns |
-| shower flag | at most 12 cycles | 11 cycles | 11 cycles | 11 cycles |
-| one pass | at most 38 cycles | 37 cycles | 37 cycles | 37 cycles |
-| reference event | at most 190 cycles at 6 lanes | 177 cycles | 177 cycles | 177 cycles |
-| event spacing | at most 114 cycles | 111 cycles | 111 cycles | 111 cycles |
-| size | about 110,000 placed instances, 17 SRAMs | 114,144, 17 SRAMs | 114,186, 17 SRAMs | 102,021, 17 SRAMs (R6c 114,161 counted alike) |
-| outline | at most 5,440,000 um2, about 1.6:1 | 5,438,059 um2, 1.59:1 | the same, frozen | the same, held by sign-off `frozen` |
-| ECO size | at most 300 cells added or moved | -- | 52 added, 0 moved (10 removed, 0 resized) | -- |
-| frozen | SRAMs, pins, grid, clock tree | -- | sign-off `frozen` passes: pins, pin order, outline, clock tree and placement (10 removed cells and 6 added registers listed), TopMetal1 | sign-off `frozen` passes: pins, pin order and outline of R6c |
-| ID register | tells the revisions apart | 0x504F5401 | 0x504F5402 | 0x504F5401, as the base revision |
-| static IR drop | at most 3% per rail | 0.075% (0.90 mV) | 0.075% (0.90 mV) | 0.073% (0.88 mV) |
-| power | from the workload | 123.7 mW, typical corner | 123.8 mW | **69.5 mW** (goal at most 100 mW) |
-| scan | full scan, chains by clock | 15,866 registers in 16 chains, every chain shifts | 15,872, the 6 new ones in chain 9, every chain shifts | 15,866 registers in 16 chains, every chain shifts, every gate open in shift |
-| control outputs through reset | none unknown | 12 known and held from the first cycle the reset reaches them | the same | the same |
-| grant traces | RTL and netlist equal the model | 2,240 grants on the tie and workload runs, equal | 2,240 grants, equal | 2,240 grants, equal |
-| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `equiv`, `rtl` pass | proved against its RTL (`make equivalence-lp`); sign-off `equiv`, `rtl` pass; RTL proved against the base RTL (`make equivalence-lp-rtl`) |
-| coverage | 90% lines and branches | 99.32%, 98.17% | 99.33%, 98.19% | 99.40%, 98.17% |
-| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
-| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules: see Status |
-| gate-level simulation | the bench on the netlists | `gatesim` passes | `gatesim` passes | `gatesim` passes |
+| target | specification | base revision (R6c) | second stepping (S4) | derivative (D6) | derivative (D9) |
+|---|---|---|---|---| ---|
+| core clock, setup | 150 MHz, 5% derate, 0.2 ns uncertainty, every corner | +0.058 ns | +0.058 ns | +0.089 ns | +0.064 ns |
+| hold | 0.05 ns uncertainty, every corner | +0.020 ns (fast) | +0.020 ns (fast) | +0.034 ns (fast) | +0.058 ns (fast) |
+| arbiter loop | one cycle, no exception | +3.006 ns, `elig` to `elig`, no exception | +0.193 ns, no exception | +3.017 ns, no exception | +3.119 ns, no exception |
+| clock insertion, `clk`, slow | at most 3.0 ns, skew within 0.6 ns | 2.486 ns max, 0.528 ns skew | 2.486 ns max, 0.527 ns skew | 2.575 ns max, 0.413 ns skew; mean and max within 0.1 ns of R6c at every corner | 2.540 ns max, 0.541 ns skew; mean and max within 0.057 ns of R6c at every corner |
+| port budgets | hit 2.7 ns, trigger 3.3 ns, AXI 6.0 ns | inputs +0.504 ns, outputs +2.350 ns | inputs +0.504 ns, outputs +2.350 ns | inputs +0.722 ns, outputs +2.160 ns | inputs +0.664 ns, outputs +2.274 ns |
+| shower flag | at most 12 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
+| one pass | at most 38 cycles | 37 cycles | 37 cycles | 37 cycles | 37 cycles |
+| reference event | at most 190 cycles at 6 lanes | 177 cycles | 177 cycles | 177 cycles | 177 cycles |
+| event spacing | at most 114 cycles | 111 cycles | 111 cycles | 111 cycles | 111 cycles |
+| size | about 110,000 placed instances, 17 SRAMs | 114,144, 17 SRAMs | 114,186, 17 SRAMs | 102,021, 17 SRAMs (R6c 114,161 counted alike) | 101,989, 17 SRAMs, 896 of them spare cells |
+| outline | at most 5,440,000 um2, about 1.6:1 | 5,438,059 um2, 1.59:1 | the same, frozen | the same, held by sign-off `frozen` | the same, held by sign-off `frozen` |
+| ECO size | at most 300 cells added or moved | -- | 52 added, 0 moved (10 removed, 0 resized) | -- | -- |
+| frozen | SRAMs, pins, grid, clock tree | -- | sign-off `frozen` passes: pins, pin order, outline, clock tree and placement (10 removed cells and 6 added registers listed), TopMetal1 | sign-off `frozen` passes: pins, pin order and outline of R6c | sign-off `frozen` passes: pins, pin order and outline of R6c |
+| ID register | tells the revisions apart | 0x504F5401 | 0x504F5402 | 0x504F5401, as the base revision | 0x504F5401, as the base revision |
+| static IR drop | at most 3% per rail | 0.075% (0.90 mV) | 0.075% (0.90 mV) | 0.073% (0.88 mV) | 0.105% (1.26 mV) |
+| power | from the workload | 123.7 mW, typical corner | 123.8 mW | **69.5 mW** (goal at most 100 mW) | **72.3 mW** (goal at most 100 mW) |
+| scan | full scan, chains by clock | 15,866 registers in 16 chains, every chain shifts | 15,872, the 6 new ones in chain 9, every chain shifts | 15,866 registers in 16 chains, every chain shifts, every gate open in shift | 15,866 registers in 16 chains, every chain shifts, every gate and copy open in shift, 128 spare flops on no chain |
+| control outputs through reset | none unknown | 12 known and held from the first cycle the reset reaches them | the same | the same | the same |
+| grant traces | RTL and netlist equal the model | 2,240 grants on the tie and workload runs, equal | 2,240 grants, equal | 2,240 grants, equal | 2,240 grants, equal |
+| equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | proved against the patched RTL (`make equivalence-stepping`); sign-off `equiv`, `rtl` pass | proved against its RTL (`make equivalence-lp`); sign-off `equiv`, `rtl` pass; RTL proved against the base RTL (`make equivalence-lp-rtl`) | proved against its RTL with the gate copies (`make equivalence-lp`); sign-off `equiv`, `rtl` pass; RTL against the base RTL proved unit by unit |
+| coverage | 90% lines and branches | 99.32%, 98.17% | 99.33%, 98.19% | 99.40%, 98.17% | 99.40%, 98.17% |
+| mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules passed once | no marker, LVS passes; extra rules: no result yet, see Status | no marker, LVS passes; extra rules: no result yet, see Status |
+| gate-level simulation | the bench on the netlists | `gatesim` passes | `gatesim` passes | `gatesim` passes | `gatesim` passes |
 
 The arbiter loop of the second stepping has little margin. The synthesis of
 the patched copy draws the round-robin logic anew whenever the text around
@@ -204,12 +263,12 @@ and in the four-state simulator since a race in it was mended
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file; `pot_pkg.sv` holds the sizes and word formats |
 | `eco/` | the second stepping: its RTL and bench patch, the reference netlist, the cone extraction and the ECO's layout scripts |
-| `lp/` | the low-power derivative: its gated copies of units (`lp/rtl`), the base layout's pin table and its generator, and its floorplan, placement, clock tree and closing stages |
+| `lp/` | the low-power derivative: its gated copies of units (`lp/rtl`), the base layout's pin table and its generator, and its floorplan, placement, spare islands, gate copies, clock tree and closing stages, with the spare keep-out and table generators |
 | `model/` | reference model, the testbench's scoreboard, with the tie rule as a setting |
 | `tb/` | self-checking testbench with eleven runs (`+test=...`) |
 | `constraints/` | one SDC for the `func` and `shift` modes and the layout flow |
 | `flow/` | layout stages from floorplan to the hold ECO, the views and the GDS, and their settings |
-| `checks/` | the project's own checks: floorplan and scan targets, slack, clock insertion, scan shift, control outputs through reset, grant traces, paths by class |
+| `checks/` | the project's own checks: floorplan and scan targets, slack, clock insertion and SRAM clock order, scan shift, control outputs through reset, grant traces, paths by class, power by group and unit, the spare checks on bad inputs |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the open items |
 | `runs/` | table of runs ([runs/runs.rst](runs/runs.rst)), a record of each run that decided something, and the recorded sign-off figures |
 | `tools/` | everything that names the team's tools: synthesis scripts, make includes, versions |
@@ -241,16 +300,19 @@ only its `SIGNOFF PASS` counts as signed off.
     make ci               # the test command: what CI runs
 
 `make ci` runs two streams side by side. The first runs the sign-off command's `lock`, `design`, `bench`, `coverage`
-and `mutants` checks on the base revision and `lock`, `design` and `bench`
-on the patched copy, both flows through detailed routing and their ECOs,
+and `mutants` checks on the base revision beside its flow through
+detailed routing and the hold ECO and the `lock`, `design` and `bench`
+checks on the patched copy, then the second stepping's ECO,
 the project's own checks on both layouts (`check-floorplan`, `check-slack`,
 `check-clock`, `check-nets`, `check-unknown`, `check-unknown-fault`,
 `check-scan`, `grant-traces`, `grant-traces-mismatch`, `check-stepping`),
 the early sign-off of the placed design and the equivalence of each
 revision's final netlist with its RTL. The second runs the derivative's
 `lock`, `design` and `bench` beside its flow through the closing stage, its
-own checks (`make lp-checks`) and its equivalence (`make equivalence-lp`);
-its clock insertion is then held to the base revision's (`make lp-clock`).
+own checks (`make lp-checks`), its equivalence (`make equivalence-lp`)
+and that of its RTL with the base RTL (`make equivalence-lp-rtl`); its
+clock insertion and SRAM clock order are then held to the base revision's
+(`make lp-clock`). Each step prints its time as a `ci time:` line.
 CI fails on a router marker, an
 unrouted net or a negative slack that `signoff/pending` does not list.
 `doc/layout.png` and `doc/place.png` are made by
