@@ -356,6 +356,41 @@ lp-checks: $(lp_out)/final.odb
 	$(MAKE) check-unknown check-scan NETLIST=$(lp_out)/final.v
 	$(MAKE) grant-traces REVISION=lp
 
+# Derivative's metal-only stepping
+# The round-robin patch of the second stepping goes onto a copy of the
+# derivative's RTL and testbench. Its logic is mapped onto the spare cells of
+# D9's routed database, with the base layers as taped out, and only the
+# touched nets are routed.
+lp_eco_out := build/pot_trigger_lp_eco
+lp_eco_src := $(lp_eco_out)/src
+lp_eco_rtl := $(patsubst rtl/%,$(lp_eco_src)/rtl/%,$(rtl))
+lp_eco_config := signoff/pot_trigger_lp_eco.toml
+
+.PHONY: lp-eco-source
+lp-eco-source: $(lp_eco_out)/design.json
+
+$(lp_eco_out)/%.stamp: FORCE
+	@mkdir -p $(lp_eco_out)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(lp_eco_out)/source.stamp: $(lp_rtl) tb/pot_trigger_tb.sv design.json $(eco_patch) eco/design.py
+
+$(lp_eco_out)/design.json: $(lp_eco_out)/source.stamp
+	rm -rf $(lp_eco_src)
+	mkdir -p $(lp_eco_src)/rtl
+	cp $(lp_rtl) $(lp_eco_src)/rtl/
+	cp -r tb $(lp_eco_src)/
+	patch -s -d $(lp_eco_src) -p1 < $(eco_patch)
+	python3 eco/design.py design.json $(lp_eco_src) > $@
+$(lp_eco_rtl): $(lp_eco_out)/design.json
+
+# Mapping onto the spares and the edit
+
+# Routing of the touched nets, GDS and the layer comparison
+
+# Own checks of the metal-only stepping
+
 # Spare islands
 # The keep-out comes from the congestion of a routed layout's first global
 # route and is committed, since the islands go into that layout. It is
