@@ -97,27 +97,32 @@ check-scan: netlist-inputs
 # The tie-heavy and workload runs write the arbiter's grants and the model's,
 # on the RTL and on a netlist of one revision, and the two traces must be
 # equal line for line. The second stepping's RTL and testbench are patched
-# into a copy. The base revision's netlist is the routed one, the second
-# stepping's the one its ECO writes.
+# into a copy, and the derivative's metal-only stepping takes the patched
+# copy of the derivative that make lp-eco-source writes. The base revision's
+# netlist is the routed one, the second stepping's the one its ECO writes,
+# and the metal-only stepping's the one of its final layout.
 REVISION ?= base
 TRACE_SOURCES ?= rtl netlist
 TRACE_RUNS ?= ties workload
 TRACE_ROOT ?= build/grant_traces
 trace_out = $(TRACE_ROOT)/$(REVISION)
-trace_source = $(if $(filter eco,$(REVISION)),$(trace_out)/src,.)
-trace_default_netlist = $(if $(filter eco,$(REVISION)),build/$(design)_eco/eco.v,$(if $(filter lp,$(REVISION)),$(lp_out)/final.v,$(out)/eco.v))
-trace_rtl = $(if $(filter lp,$(REVISION)),$(lp_rtl),$(addprefix $(trace_source)/,$(rtl)))
+trace_source = $(if $(filter eco,$(REVISION)),$(trace_out)/src,$(if $(filter lp_eco,$(REVISION)),$(lp_eco_src),.))
+trace_default_netlist = $(if $(filter eco,$(REVISION)),build/$(design)_eco/eco.v,$(if $(filter lp,$(REVISION)),$(lp_out)/final.v,$(if $(filter lp_eco,$(REVISION)),$(lp_eco_out)/final.v,$(out)/eco.v)))
+trace_rtl = $(if $(filter lp,$(REVISION)),$(lp_rtl),$(if $(filter lp_eco,$(REVISION)),$(lp_eco_rtl),$(addprefix $(trace_source)/,$(rtl))))
 trace_netlist = $(if $(filter file,$(origin NETLIST)),$(trace_default_netlist),$(NETLIST))
 trace_bench = model/pot_model.sv $(trace_source)/tb/pot_trigger_tb.sv checks/grant_trace.sv
 
 .PHONY: grant-traces grant-traces-mismatch
 
 grant-traces:
-	@case "$(REVISION)" in base|eco|lp) ;; *) echo "FAIL  REVISION is base, eco or lp, not $(REVISION)"; exit 1;; esac
+	@case "$(REVISION)" in base|eco|lp|lp_eco) ;; *) echo "FAIL  REVISION is base, eco, lp or lp_eco, not $(REVISION)"; exit 1;; esac
 	@mkdir -p $(trace_out)
 	@if [ $(REVISION) = eco ]; then \
 	  rm -rf $(trace_out)/src && mkdir -p $(trace_out)/src && cp -r rtl tb $(trace_out)/src/ && \
 	  patch -s -d $(trace_out)/src -p1 < eco/round_robin.patch || { echo "FAIL  eco/round_robin.patch does not apply"; exit 1; }; \
+	fi
+	@if [ $(REVISION) = lp_eco ]; then \
+	  $(MAKE) --no-print-directory lp-eco-source > /dev/null || { echo "FAIL  the patched copy of the derivative was not written"; exit 1; }; \
 	fi
 	@if [ "$(filter netlist,$(TRACE_SOURCES))" ] && [ ! -f $(trace_netlist) ]; then \
 	  echo "FAIL  $(trace_netlist) is missing"; exit 1; \
