@@ -96,10 +96,17 @@ $(3): $(1)/equivalence/synth.yaml $(1)/equivalence/route.yaml
 	  status=$$$$?; grep -h Verdict equivalence/route.out; exit $$$$status
 endef
 
-.PHONY: equivalence equivalence-stepping equivalence-lp
+.PHONY: equivalence equivalence-stepping equivalence-lp equivalence-lp-eco
 $(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages',eco))
 $(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages',eco))
 $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final,cloned_gates: allow))
+
+# The derivative's metal-only stepping
+# Its reference joins units of D9's synthesis and of the patched copy's, as
+# the second stepping's does, so the first job reads the stages of both
+# runs. The final netlist keeps D9's clock gate copies.
+lp_eco_stages := 'like/stages'$(comma) 'base/stages'
+$(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,$(lp_eco_stages),final,cloned_gates: allow))
 
 # The derivative against the base revision's RTL
 # One job from the base reference to the derivative's whole netlist found
