@@ -84,7 +84,11 @@ endef
 $(eval $(call view_rules,base,$(out),eco))
 $(eval $(call view_rules,stepping,build/pot_trigger_eco,eco))
 $(eval $(call view_rules,lp,build/pot_trigger_lp,final))
-views: $(base_views) $(stepping_views) $(lp_views)
+LP_ECO_LAYOUT ?= build/pot_trigger_lp_eco
+$(eval $(call view_rules,lp_eco,$(LP_ECO_LAYOUT),final))
+views: $(base_views) $(stepping_views) $(lp_views) $(lp_eco_views)
+.PHONY: lp-eco-views
+lp-eco-views: $(lp_eco_views)
 
 # Pictures
 $(out)/place.png: $(out)/place.odb
