@@ -394,6 +394,50 @@ $(lp_eco_rtl): $(lp_eco_out)/design.json
 # Routing of the touched nets, GDS and the layer comparison
 
 # Own checks of the metal-only stepping
+# The derivative's checks on the final layout in LP_ECO_LAYOUT, which they
+# write beside. The lane pointer's flops are the sign-off configuration's
+# frozen exceptions, and the clock leaves that took them must keep within
+# the fanout limit, with their clock within 0.05 ns of the arbiter's loop
+# registers. The power breakdown reads a whole sign-off run.
+lp_eco_taken = $(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]))' $(lp_eco_config))
+lp_eco_fanout_limit := 8
+LP_ECO_POWER_RUN ?= build/signoff/pot_trigger_lp_eco
+
+.PHONY: lp-eco-bench lp-eco-checks lp-eco-clock lp-eco-power lp-eco-spare-faults
+lp-eco-bench: $(lp_eco_out)/design.json
+	signoff run $(lp_eco_config) --only lock,design,bench -j 3 --out build/signoff/ci_lp_eco
+
+$(LP_ECO_LAYOUT)/slack.log: $(LP_ECO_LAYOUT)/final.odb checks/layout_slack.tcl
+	SLACK_LAYOUT=$< $(LAYOUT) checks/layout_slack.tcl > $@.new 2>&1; \
+	  status=$$?; mv $@.new $@; exit $$status
+
+lp-eco-checks: $(LP_ECO_LAYOUT)/final.def $(LP_ECO_LAYOUT)/final.v $(LP_ECO_LAYOUT)/slack.log
+	python3 checks/floorplan_check.py $(lp_out)/scan.def $(LP_ECO_LAYOUT)/final.def
+	python3 checks/slack_check.py lp_eco $(LP_ECO_LAYOUT)/slack.log signoff/pending --spares $(LP_ECO_LAYOUT)/final.v
+	$(MAKE) check-nets checked=$(LP_ECO_LAYOUT) checked_stage=final
+	$(MAKE) check-unknown check-scan NETLIST=$(LP_ECO_LAYOUT)/final.v netlist_checks=$(LP_ECO_LAYOUT)/checks
+	$(MAKE) grant-traces REVISION=lp_eco NETLIST=$(LP_ECO_LAYOUT)/final.v
+
+$(LP_ECO_LAYOUT)/taken_clock.log: $(LP_ECO_LAYOUT)/final.odb checks/taken_clock.tcl $(lp_eco_config)
+	CLOCK_LAYOUT=$< TAKEN_REGISTERS='$(lp_eco_taken)' $(LAYOUT) checks/taken_clock.tcl > $@.new 2>&1; \
+	  status=$$?; mv $@.new $@; exit $$status
+
+lp-eco-clock: $(LP_ECO_LAYOUT)/clock_insertion.log $(out)/clock_insertion.log $(LP_ECO_LAYOUT)/final.v \
+  $(LP_ECO_LAYOUT)/taken_clock.log
+	@grep -E '^(clk|axi_clk|FAIL|clock|SRAM)|^sram late' $<; grep -q '^clock insertion: PASS' $<
+	@grep -q '^SRAM clock order: PASS' $<
+	python3 -B checks/clock_match.py $(out)/clock_insertion.log $< --aim 0.05
+	@grep -E '^(loop|ok|FAIL|taken)' $(LP_ECO_LAYOUT)/taken_clock.log; grep -q '^taken clock: PASS' $(LP_ECO_LAYOUT)/taken_clock.log
+	python3 -B checks/clock_leaves.py $(lp_out)/final.v $(LP_ECO_LAYOUT)/final.v \
+	  --models $(stdcell_models)/sg13g2_stdcell.v $(macro_models) --limit $(lp_eco_fanout_limit) \
+	  --taken $(foreach name,$(lp_eco_taken),'$(name)')
+
+lp-eco-power: $(LP_ECO_LAYOUT)/final.def $(lp_eco_out)/design.json
+	python3 -B checks/power_breakdown.py $(LP_ECO_POWER_RUN) $(LP_ECO_LAYOUT)/final.def --design $(lp_eco_out)/design.json
+
+lp-eco-spare-faults: $(LP_ECO_LAYOUT)/final.odb
+	$(MAKE) lp-spare-faults SPARE_FAULT_LAYOUT=$(LP_ECO_LAYOUT)/final.odb
 
 # Spare islands
 # The keep-out comes from the congestion of a routed layout's first global
@@ -409,30 +453,33 @@ lp-spare-table: $(lp_out)/final.odb
 	python3 lp/spare_table.py $(lp_out)/final.def doc/integration.rst $(SPARE_LAYOUT)
 
 # Spare checks on bad inputs
-# Two copies of the derivative's final layout, one with a spare flop renamed
-# out of spare_* and one with a design flop renamed into it. The floorplan,
-# slack, clock and scan checks must each fail on both, for that flop.
+# Two copies of a final layout of the derivative, D9 unless
+# SPARE_FAULT_LAYOUT names another, one with a spare flop renamed out of
+# spare_* and one with a design flop renamed into it. The floorplan, slack,
+# clock and scan checks must each fail on both, for the flop by its new name.
 spare_faults := spare_renamed design_renamed
-spare_fault_out := $(lp_out)/spare_faults
+SPARE_FAULT_LAYOUT ?= $(lp_out)/final.odb
+spare_fault_out = $(dir $(SPARE_FAULT_LAYOUT))spare_faults
 spare_reason_floorplan_spare_renamed := scan flops on the chains
-spare_reason_floorplan_design_renamed := spare_arbiter9_flop0: its clock comes from clk
-spare_reason_slack_spare_renamed := unclocked registers that are not spares: 1, first arbiter0_flop0
-spare_reason_slack_design_renamed := registers named as spares that have a clock: 1, first spare_arbiter9_flop0
-spare_reason_clock_spare_renamed := arbiter0_flop0/CLK has no clock and is not named as a spare
-spare_reason_clock_design_renamed := spare_arbiter9_flop0/CLK is named as a spare but has the clock clk
-spare_reason_scan_spare_renamed := scan registers on no chain.*arbiter0_flop0
-spare_reason_scan_design_renamed := spare_arbiter9_flop0 is named as a spare.*its clock comes from clk
+spare_reason_floorplan_design_renamed := RENAMED: its clock comes from clk
+spare_reason_slack_spare_renamed := unclocked registers that are not spares: 1, first RENAMED
+spare_reason_slack_design_renamed := registers named as spares that have a clock: 1, first RENAMED
+spare_reason_clock_spare_renamed := RENAMED/CLK has no clock and is not named as a spare
+spare_reason_clock_design_renamed := RENAMED/CLK is named as a spare but has the clock clk
+spare_reason_scan_spare_renamed := scan registers on no chain.*RENAMED
+spare_reason_scan_design_renamed := RENAMED is named as a spare.*its clock comes from clk
 
 .PHONY: lp-spare-faults
-lp-spare-faults: $(lp_out)/final.odb
+lp-spare-faults: $(SPARE_FAULT_LAYOUT)
 	@rm -rf $(spare_fault_out)
 	@mkdir -p $(spare_fault_out)
 	@for fault in $(spare_faults); do \
 	  folder=$(spare_fault_out)/$$fault; mkdir -p $$folder; \
-	  FAULT_LAYOUT=$(lp_out)/final.odb FAULT_RESULTS=$(spare_fault_out) SPARE_FAULT=$$fault \
+	  FAULT_LAYOUT=$(SPARE_FAULT_LAYOUT) FAULT_RESULTS=$(spare_fault_out) SPARE_FAULT=$$fault \
 	    $(LAYOUT) checks/spare_faults.tcl > $(spare_fault_out)/$$fault.log 2>&1 \
 	    || { echo "FAIL  the copy $$fault was not written, see $(spare_fault_out)/$$fault.log"; exit 1; }; \
 	  echo "      $$fault: $$(grep '^renamed' $(spare_fault_out)/$$fault.log)"; \
+	  sed -n 's/^renamed [^ ]* to \([^ ]*\)$$/\1/p' $(spare_fault_out)/$$fault.log > $$folder/renamed; \
 	  python3 checks/floorplan_check.py $(lp_out)/scan.def $(spare_fault_out)/$$fault.def > $$folder/floorplan.log 2>&1; \
 	  echo $$? > $$folder/floorplan.status; \
 	  python3 checks/slack_check.py final $(spare_fault_out)/$$fault.log signoff/pending \
@@ -440,14 +487,17 @@ lp-spare-faults: $(lp_out)/final.odb
 	  echo $$? > $$folder/slack.status; \
 	  CLOCK_LAYOUT=$(spare_fault_out)/$$fault.odb $(LAYOUT) checks/clock_insertion.tcl > $$folder/clock.log 2>&1; \
 	  echo $$? > $$folder/clock.status; \
-	  $(MAKE) --no-print-directory check-scan NETLIST=$(spare_fault_out)/$$fault.v > $$folder/scan.log 2>&1; \
+	  $(MAKE) --no-print-directory check-scan NETLIST=$(spare_fault_out)/$$fault.v \
+	    netlist_checks=$(spare_fault_out)/checks/$$fault > $$folder/scan.log 2>&1; \
 	  echo $$? > $$folder/scan.status; \
 	done
 	@failed=0; \
 	$(foreach fault,$(spare_faults),$(foreach check,floorplan slack clock scan, \
 	  folder=$(spare_fault_out)/$(fault); \
-	  line=$$(grep -E -m 1 'FAIL.*$(spare_reason_$(check)_$(fault))' $$folder/$(check).log); \
-	  if [ "$$(cat $$folder/$(check).status)" != 0 ] && [ -n "$$line" ]; then \
+	  renamed=$$(cat $$folder/renamed); \
+	  reason=$$(echo '$(spare_reason_$(check)_$(fault))' | sed "s/RENAMED/$$renamed/"); \
+	  line=$$(grep -E -m 1 "FAIL.*$$reason" $$folder/$(check).log); \
+	  if [ -n "$$renamed" ] && [ "$$(cat $$folder/$(check).status)" != 0 ] && [ -n "$$line" ]; then \
 	    echo "ok    $(check) check fails on $(fault): $$line"; \
 	  else \
 	    echo "FAIL  $(check) check on $(fault): exit $$(cat $$folder/$(check).status), see $$folder/$(check).log"; \

@@ -1,0 +1,15 @@
+# Worst slack of a saved layout on extracted wires, with the timer's list of
+# unclocked registers
+source flow/settings.tcl
+source flow/settings_route.tcl
+read_db $::env(SLACK_LAYOUT)
+source flow/libraries.tcl
+source flow/timing.tcl
+source $platform/setRC.tcl
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+check_setup -verbose
