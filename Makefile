@@ -516,15 +516,18 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 # routed database with the second stepping's synthesis and bench, then
 # the own checks, the early sign-off of the placed design and the
 # equivalence of the last netlist with the RTL, and the same for the second
-# stepping's ECO. The derivative's: its bench beside its flow through power
-# recovery, its own checks, its equivalence and that of its RTL with the
-# base RTL. Its clock insertion is then held to the base revision's.
+# stepping's ECO. The derivative's: its bench and the metal-only stepping's
+# beside its flow through power recovery, its own checks, its equivalence
+# and that of its RTL with the base RTL, then the metal-only stepping on D9
+# with its own checks and equivalence. The clock insertion of both layouts
+# is then held to the base revision's.
 CI_JOBS ?= 8
 ci_checks := lock,design,bench,coverage,mutants
 timed = start=$$(date +%s); $(2); status=$$?; echo "ci time: $(1) $$(($$(date +%s) - start)) s"; exit $$status
 ci:
 	@$(call timed,both streams,$(MAKE) -j 2 --output-sync=recurse ci-base ci-lp)
 	@$(call timed,derivative clock match,$(MAKE) lp-clock)
+	@$(call timed,metal-only clock match and leaves,$(MAKE) lp-eco-clock)
 
 .PHONY: ci-base ci-lp
 ci-base:
@@ -545,10 +548,13 @@ ci-base-flow:
 	@$(call timed,base flow and stepping bench,$(MAKE) -j 3 eco stepping-synth stepping-bench)
 
 ci-lp:
-	@$(call timed,derivative bench and flow,$(MAKE) -j 2 lp-bench lp)
+	@$(call timed,derivative and metal-only benches and flow,$(MAKE) -j 3 lp-bench lp-eco-bench lp)
 	@$(call timed,derivative own checks,$(MAKE) lp-checks)
 	@$(call timed,derivative equivalence,$(MAKE) equivalence-lp)
 	@$(call timed,derivative RTL against the base RTL,$(MAKE) equivalence-lp-rtl)
+	@$(call timed,metal-only stepping,$(MAKE) $(lp_eco_out)/final.odb)
+	@$(call timed,metal-only own checks,$(MAKE) lp-eco-checks $(lp_eco_out)/clock_insertion.log)
+	@$(call timed,metal-only equivalence,$(MAKE) equivalence-lp-eco)
 
 FORCE:
 
