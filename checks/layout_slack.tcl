@@ -7,7 +7,11 @@ source flow/libraries.tcl
 source flow/timing.tcl
 source $platform/setRC.tcl
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(SLACK_LAYOUT)]_slack.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -7,7 +7,11 @@ set ::clock_tree_built 1
 read_sdc constraints/pot_trigger.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(CLOCK_LAYOUT)]_taken_clock.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 set window 0.05
 
