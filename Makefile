@@ -553,7 +553,7 @@ ci-lp:
 	@$(call timed,derivative equivalence,$(MAKE) equivalence-lp)
 	@$(call timed,derivative RTL against the base RTL,$(MAKE) equivalence-lp-rtl)
 	@$(call timed,metal-only stepping,$(MAKE) $(lp_eco_out)/final.odb)
-	@$(call timed,metal-only own checks,$(MAKE) lp-eco-checks $(lp_eco_out)/clock_insertion.log)
+	@$(call timed,metal-only own checks,$(MAKE) lp-eco-checks $(lp_eco_out)/clock_insertion.log $(lp_eco_out)/taken_clock.log)
 	@$(call timed,metal-only equivalence,$(MAKE) equivalence-lp-eco)
 
 FORCE:
