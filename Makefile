@@ -388,6 +388,87 @@ $(lp_eco_rtl): $(lp_eco_out)/design.json
 # Mapping onto the spares and the edit
 
 # Routing of the touched nets, GDS and the layer comparison
+# The edit's DEF (spare pins reconnected, old wires of the touched nets
+# removed) goes into a session of its own in which every other net is held
+# as special wiring, and the touched nets are routed there alone on Metal2
+# and Metal3. Their wiring is then spliced into the edit's DEF, which is read
+# into the final database. Each step's time and memory go to times.txt.
+lp_eco_edit := $(lp_eco_out)/edit.def $(lp_eco_out)/touched_nets.txt
+lp_eco_held_layers := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+lp_eco_timed = /usr/bin/time -a -o $(lp_eco_out)/times.txt -f '$(1): %e s, %M kB'
+
+.PHONY: lp-eco-route lp-eco-held lp-eco-timing lp-eco-gds
+lp-eco-route: $(lp_eco_out)/final.odb
+lp-eco-timing: $(lp_eco_out)/route_timing.txt
+lp-eco-gds: $(lp_eco_out)/final.gds
+
+$(lp_eco_out)/held.def: $(lp_eco_edit) flow/settings.tcl lp_eco/route_held.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,held wiring) $(LAYOUT) lp_eco/route_held.tcl \
+	  > $(lp_eco_out)/route_held.log 2>&1
+$(lp_eco_out)/held_sums.txt: $(lp_eco_out)/held.def
+
+$(lp_eco_out)/routed.def: $(lp_eco_out)/held.def $(lp_eco_out)/held_sums.txt $(sdc) $(settings) \
+  flow/settings_route.tcl flow/timing.tcl lp_eco/route.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) ECO_DETAILED_ROUTE_OPTIONS="$(HELD_ROUTE_OPTIONS)" \
+	  $(call lp_eco_timed,held routing) $(LAYOUT) lp_eco/route.tcl > $(lp_eco_out)/route.log 2>&1 \
+	  || { grep -E '^(Error|router markers|antenna|touched nets|global route)' $(lp_eco_out)/route.log; exit 1; }
+	@grep -E '^(held wiring|global route:|detailed route:|router markers|antenna violations|touched nets)' \
+	  $(lp_eco_out)/route.log
+
+$(lp_eco_out)/final.def: $(lp_eco_out)/routed.def $(lp_eco_edit) lp_eco/splice.py
+	$(call lp_eco_timed,splice) python3 lp_eco/splice.py $(lp_eco_out)/edit.def $(lp_eco_out)/routed.def \
+	  $(lp_eco_out)/touched_nets.txt --out $@
+
+$(lp_eco_out)/final.odb: $(lp_eco_out)/final.def flow/settings.tcl lp_eco/route_final.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,final database) $(LAYOUT) lp_eco/route_final.tcl \
+	  > $(lp_eco_out)/final.log 2>&1 || { grep -E '^(FAIL|Error)' $(lp_eco_out)/final.log; exit 1; }
+	@grep -E '^(touched nets|unrouted nets|antenna violations)' $(lp_eco_out)/final.log
+$(lp_eco_out)/final.v: $(lp_eco_out)/final.odb
+
+# Every net that the change leaves alone must keep D9's wiring and pins.
+lp-eco-held: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
+	python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt
+
+$(lp_eco_out)/route_timing.txt: $(lp_eco_out)/final.odb $(sdc) $(settings) flow/settings_route.tcl \
+  flow/timing.tcl lp_eco/route_timing.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,timing) $(LAYOUT) lp_eco/route_timing.tcl \
+	  > $(lp_eco_out)/route_timing.log 2>&1; status=$$?; cat $@; \
+	  [ $$status = 0 ] || { mv $@ $@.failed; exit $$status; }
+
+# The same merge as D9's, from the change's build folder beside D9's.
+$(lp_eco_out)/final.gds: $(lp_eco_out)/final.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(call lp_eco_timed,GDS) klayout -zz -rd source=$(lp_eco_out)/final.def \
+	  -rd target=$@ -rd design=$(design) -r flow/gds.py > $(lp_eco_out)/gds.log 2>&1
+
+# Checks of this section on bad inputs
+# The held wiring check on a copy of the final DEF with one untouched net's
+# wire moved by a track, and the final database on a copy with one via of a
+# touched net taken out. Each must fail, for that reason.
+lp_eco_fault_out := $(lp_eco_out)/faults
+.PHONY: lp-eco-held-fault lp-eco-open-fault lp-eco-route-faults
+lp-eco-route-faults: lp-eco-held-fault lp-eco-open-fault
+
+lp-eco-held-fault: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
+	@mkdir -p $(lp_eco_fault_out)
+	awk '!done && /^NETS /{nets=1} nets && !done && /^      \+ ROUTED Metal2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ \
+	  {$$5 = $$5 + 480; print "      " $$0; done=1; next} {print}' $(lp_eco_out)/final.def > $(lp_eco_fault_out)/held.def
+	@python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_fault_out)/held.def \
+	  $(lp_eco_out)/touched_nets.txt > $(lp_eco_fault_out)/held.txt 2>&1; status=$$?; \
+	line=$$(grep -m 1 'FAIL  .*: wiring differs' $(lp_eco_fault_out)/held.txt); \
+	if [ $$status = 1 ] && [ -n "$$line" ]; then echo "ok    held wiring check fails on a moved wire: $$line"; \
+	else echo "FAIL  held wiring check on a moved wire: exit $$status, see $(lp_eco_fault_out)/held.txt"; exit 1; fi
+
+lp-eco-open-fault: $(lp_eco_out)/final.def lp_eco/route_final.tcl lp_eco/route_checks.tcl
+	@mkdir -p $(lp_eco_fault_out)/open
+	cp $(lp_eco_out)/touched_nets.txt $(lp_eco_fault_out)/open/
+	python3 lp_eco/splice_fault.py $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt --out $(lp_eco_fault_out)/open/open.def
+	@ECO_RESULTS=$(lp_eco_fault_out)/open ECO_LAYOUT=$(lp_eco_fault_out)/open/open.def $(LAYOUT) lp_eco/route_final.tcl \
+	  > $(lp_eco_fault_out)/open/final.log 2>&1; status=$$?; \
+	line=$$(grep -m 1 '^FAIL  .*: not joined at' $(lp_eco_fault_out)/open/final.log); \
+	if [ $$status != 0 ] && [ -n "$$line" ] && [ ! -e $(lp_eco_fault_out)/open/final.odb ]; then \
+	  echo "ok    final database refused with a via taken out: $$line"; \
+	else echo "FAIL  final database with a via taken out: exit $$status, see $(lp_eco_fault_out)/open/final.log"; exit 1; fi
+
 
 # Own checks of the metal-only stepping
 
