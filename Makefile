@@ -581,6 +581,7 @@ FORCE:
 
 # Tool commands, the equivalence check and the netlist simulations
 include tools/tools.mk
+include tools/lp_eco.mk
 include tools/checks.mk
 include tools/power.mk
 check-unknown check-scan: $(if $(filter $(out)/eco.v,$(NETLIST)),$(out)/eco.odb)
