@@ -397,7 +397,7 @@ lp_eco_edit := $(lp_eco_out)/edit.def $(lp_eco_out)/touched_nets.txt
 lp_eco_held_layers := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 lp_eco_timed = /usr/bin/time -a -o $(lp_eco_out)/times.txt -f '$(1): %e s, %M kB'
 
-.PHONY: lp-eco-route lp-eco-held lp-eco-timing lp-eco-gds
+.PHONY: lp-eco-route lp-eco-held lp-eco-timing lp-eco-gds lp-eco-layers
 lp-eco-route: $(lp_eco_out)/final.odb
 lp-eco-timing: $(lp_eco_out)/route_timing.txt
 lp-eco-gds: $(lp_eco_out)/final.gds
@@ -440,13 +440,42 @@ $(lp_eco_out)/final.gds: $(lp_eco_out)/final.odb flow/gds.py
 	QT_QPA_PLATFORM=offscreen $(call lp_eco_timed,GDS) klayout -zz -rd source=$(lp_eco_out)/final.def \
 	  -rd target=$@ -rd design=$(design) -r flow/gds.py > $(lp_eco_out)/gds.log 2>&1
 
+# Layers that differ from D9's GDS
+# No base layer and no held layer may differ. D9's GDS is read as it was
+# taped out and is never a prerequisite, because an edit of a shared script
+# must not set its layout rebuilding from here.
+lp_eco_base_gds := $(lp_out)/final.gds
+lp-eco-layers: $(lp_eco_out)/final.gds checks/gds_layers.py
+	@test -f $(lp_eco_base_gds) || { echo "FAIL  D9's GDS $(lp_eco_base_gds) is not there"; exit 1; }
+	$(call lp_eco_timed,layer comparison) $(PYTHON_EXE) checks/gds_layers.py $(lp_eco_base_gds) \
+	  $(lp_eco_out)/final.gds --top $(design) --held $(lp_eco_held_layers) --threads $(THREADS) \
+	  > $(lp_eco_out)/layers.txt; status=$$?; cat $(lp_eco_out)/layers.txt; exit $$status
+
 # Checks of this section on bad inputs
-# The held wiring check on a copy of the final DEF with one untouched net's
-# wire moved by a track, and the final database on a copy with one via of a
-# touched net taken out. Each must fail, for that reason.
+# The layer comparison on a copy of D9's GDS with one inverter moved by a
+# site, on a file that is not there and on a cut-off GDS; the held wiring
+# check on a copy of the final DEF with one untouched net's wire moved by a
+# track; the final database on a copy with one via of a touched net taken
+# out. Each must fail, for that reason.
 lp_eco_fault_out := $(lp_eco_out)/faults
-.PHONY: lp-eco-held-fault lp-eco-open-fault lp-eco-route-faults
-lp-eco-route-faults: lp-eco-held-fault lp-eco-open-fault
+.PHONY: lp-eco-layers-fault lp-eco-held-fault lp-eco-open-fault lp-eco-route-faults
+lp-eco-route-faults: lp-eco-layers-fault lp-eco-held-fault lp-eco-open-fault
+
+lp-eco-layers-fault: checks/gds_layers.py checks/gds_moved_cell.py
+	@test -f $(lp_eco_base_gds) || { echo "FAIL  D9's GDS $(lp_eco_base_gds) is not there"; exit 1; }
+	@mkdir -p $(lp_eco_fault_out)
+	$(PYTHON_EXE) checks/gds_moved_cell.py $(lp_eco_base_gds) $(lp_eco_fault_out)/moved_cell.gds --top $(design)
+	head -c 1000000 $(lp_eco_base_gds) > $(lp_eco_fault_out)/cut_off.gds
+	@failed=0; \
+	for case in moved_cell:'FAIL  Activ.drawing (1/0), a base layer, differs' \
+	  missing:'FAIL  $(lp_eco_fault_out)/missing.gds: no such file' cut_off:'FAIL  .*cut_off.gds'; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  $(PYTHON_EXE) checks/gds_layers.py $(lp_eco_base_gds) $(lp_eco_fault_out)/$$name.gds --top $(design) \
+	    --held $(lp_eco_held_layers) --threads $(THREADS) > $(lp_eco_fault_out)/$$name.txt 2>&1; status=$$?; \
+	  line=$$(grep -m 1 -e "$$reason" $(lp_eco_fault_out)/$$name.txt); \
+	  if [ $$status = 1 ] && [ -n "$$line" ]; then echo "ok    layer comparison fails on $$name: $$line"; \
+	  else echo "FAIL  layer comparison on $$name: exit $$status, see $(lp_eco_fault_out)/$$name.txt"; failed=1; fi; \
+	done; exit $$failed
 
 lp-eco-held-fault: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
 	@mkdir -p $(lp_eco_fault_out)
