@@ -45,8 +45,11 @@ if {[llength $regular]} {
 set cells_before [cell_places $block]
 
 # Global routing
+# Metal4 can be opened with ECO_TOP_LAYER for an antenna jumper. Every shape
+# above Metal3 is then listed with its net and place.
 set eco_bottom_layer Metal2
-set eco_top_layer Metal3
+set eco_aim_layer Metal3
+set eco_top_layer $eco_aim_layer
 if {[info exists ::env(ECO_TOP_LAYER)]} {
   set eco_top_layer $::env(ECO_TOP_LAYER)
 }
@@ -111,18 +114,20 @@ if {$cells_after ne $cells_before} {
 
 set opens 0
 set above 0
+set beyond 0
 foreach name $touched {
   set net [$block findNet $name]
-  lassign [wire_layers $net $eco_top_layer] layers places
+  lassign [wire_layers $net $eco_aim_layer] layers places
   set open [net_opens $net]
   puts "touched: $name on [join $layers {, }][expr {[llength $open] ? ", open at [join $open {, }]" : ""}]"
   foreach place $places {
-    puts "  above $eco_top_layer: $name $place"
+    puts "  above $eco_aim_layer: $name $place"
   }
   incr opens [llength $open]
   incr above [llength $places]
+  incr beyond [llength [lindex [wire_layers $net $eco_top_layer] 1]]
 }
-puts "touched nets: [llength $touched], open pins $opens, shapes above $eco_top_layer $above"
+puts "touched nets: [llength $touched], open pins $opens, shapes above $eco_aim_layer $above"
 if {$markers > 0} {
   lappend failures "$markers router markers"
 }
@@ -132,8 +137,8 @@ if {$antennas > 0} {
 if {$opens > 0} {
   lappend failures "$opens pins of touched nets not joined"
 }
-if {$above > 0} {
-  lappend failures "$above shapes of touched nets above $eco_top_layer"
+if {$beyond > 0} {
+  lappend failures "$beyond shapes of touched nets above $eco_top_layer"
 }
 
 # A failed route is written apart, for a look, so that make never takes it
