@@ -51,6 +51,8 @@ def used_layers(layout, top):
     return used
 
 
+# Texts are compared in the top cell alone, which holds the DEF's pin
+# labels. The cells' own labels come with their layout, which the XOR covers.
 def top_texts(layout, top, layer):
     index = layout.find_layer(*layer)
     if index is None:
