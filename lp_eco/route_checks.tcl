@@ -1,4 +1,4 @@
-# Checks shared by the held routing and the final layout
+# Checks of the held routing and the final layout
 
 proc read_touched {block file} {
   set names {}
