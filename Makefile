@@ -392,6 +392,116 @@ $(lp_eco_rtl): $(lp_eco_out)/design.json
 # Mapping onto the spares and the edit
 
 # Routing of the touched nets, GDS and the layer comparison
+# The edit's DEF (spare pins reconnected, old wires of the touched nets
+# removed) goes into a session of its own in which every other net is held
+# as special wiring, and the touched nets are routed there alone on Metal2
+# and Metal3. Their wiring is then spliced into the edit's DEF, which is read
+# into the final database. Each step's time and memory go to times.txt.
+lp_eco_edit := $(lp_eco_out)/edit.def $(lp_eco_out)/touched_nets.txt
+lp_eco_held_layers := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+lp_eco_timed = /usr/bin/time -a -o $(lp_eco_out)/times.txt -f '$(1): %e s, %M kB'
+
+.PHONY: lp-eco-route lp-eco-held lp-eco-timing lp-eco-gds lp-eco-layers
+lp-eco-route: $(lp_eco_out)/final.odb
+lp-eco-timing: $(lp_eco_out)/route_timing.txt
+lp-eco-gds: $(lp_eco_out)/final.gds
+
+$(lp_eco_out)/held.def: $(lp_eco_edit) flow/settings.tcl lp_eco/route_held.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,held wiring) $(LAYOUT) lp_eco/route_held.tcl \
+	  > $(lp_eco_out)/route_held.log 2>&1
+$(lp_eco_out)/held_sums.txt: $(lp_eco_out)/held.def
+
+$(lp_eco_out)/routed.def: $(lp_eco_out)/held.def $(lp_eco_out)/held_sums.txt $(sdc) $(settings) \
+  flow/settings_route.tcl flow/timing.tcl lp_eco/route.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) ECO_DETAILED_ROUTE_OPTIONS="$(HELD_ROUTE_OPTIONS)" \
+	  $(call lp_eco_timed,held routing) $(LAYOUT) lp_eco/route.tcl > $(lp_eco_out)/route.log 2>&1 \
+	  || { grep -E '^(Error|router markers|antenna|touched nets|global route)' $(lp_eco_out)/route.log; exit 1; }
+	@grep -E '^(held wiring|global route:|detailed route:|router markers|antenna violations|touched nets)' \
+	  $(lp_eco_out)/route.log
+
+$(lp_eco_out)/final.def: $(lp_eco_out)/routed.def $(lp_eco_edit) lp_eco/splice.py
+	$(call lp_eco_timed,splice) python3 lp_eco/splice.py $(lp_eco_out)/edit.def $(lp_eco_out)/routed.def \
+	  $(lp_eco_out)/touched_nets.txt --out $@
+
+$(lp_eco_out)/final.odb: $(lp_eco_out)/final.def flow/settings.tcl lp_eco/route_final.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,final database) $(LAYOUT) lp_eco/route_final.tcl \
+	  > $(lp_eco_out)/final.log 2>&1 || { grep -E '^(FAIL|Error)' $(lp_eco_out)/final.log; exit 1; }
+	@grep -E '^(touched nets|unrouted nets|antenna violations)' $(lp_eco_out)/final.log
+$(lp_eco_out)/final.v: $(lp_eco_out)/final.odb
+
+# Every net that the change leaves alone must keep D9's wiring and pins.
+lp-eco-held: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
+	python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt
+
+$(lp_eco_out)/route_timing.txt: $(lp_eco_out)/final.odb $(sdc) $(settings) flow/settings_route.tcl \
+  flow/timing.tcl lp_eco/route_timing.tcl lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,timing) $(LAYOUT) lp_eco/route_timing.tcl \
+	  > $(lp_eco_out)/route_timing.log 2>&1; status=$$?; cat $@; \
+	  [ $$status = 0 ] || { mv $@ $@.failed; exit $$status; }
+
+# The same merge as D9's, from the change's build folder beside D9's.
+$(lp_eco_out)/final.gds: $(lp_eco_out)/final.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(call lp_eco_timed,GDS) klayout -zz -rd source=$(lp_eco_out)/final.def \
+	  -rd target=$@ -rd design=$(design) -r flow/gds.py > $(lp_eco_out)/gds.log 2>&1
+
+# Layers that differ from D9's GDS
+# No base layer and no held layer may differ. D9's GDS is read as it was
+# taped out and is never a prerequisite, because an edit of a shared script
+# must not set its layout rebuilding from here.
+lp_eco_base_gds := $(lp_out)/final.gds
+lp-eco-layers: $(lp_eco_out)/final.gds checks/gds_layers.py
+	@test -f $(lp_eco_base_gds) || { echo "FAIL  D9's GDS $(lp_eco_base_gds) is not there"; exit 1; }
+	$(call lp_eco_timed,layer comparison) $(PYTHON_EXE) checks/gds_layers.py $(lp_eco_base_gds) \
+	  $(lp_eco_out)/final.gds --top $(design) --held $(lp_eco_held_layers) --threads $(THREADS) \
+	  > $(lp_eco_out)/layers.txt; status=$$?; cat $(lp_eco_out)/layers.txt; exit $$status
+
+# Checks of this section on bad inputs
+# The layer comparison on a copy of D9's GDS with one inverter moved by a
+# site, on a file that is not there and on a cut-off GDS; the held wiring
+# check on a copy of the final DEF with one untouched net's wire moved by a
+# track; the final database on a copy with one via of a touched net taken
+# out. Each must fail, for that reason.
+lp_eco_fault_out := $(lp_eco_out)/faults
+.PHONY: lp-eco-layers-fault lp-eco-held-fault lp-eco-open-fault lp-eco-route-faults
+lp-eco-route-faults: lp-eco-layers-fault lp-eco-held-fault lp-eco-open-fault
+
+lp-eco-layers-fault: checks/gds_layers.py checks/gds_moved_cell.py
+	@test -f $(lp_eco_base_gds) || { echo "FAIL  D9's GDS $(lp_eco_base_gds) is not there"; exit 1; }
+	@mkdir -p $(lp_eco_fault_out)
+	$(PYTHON_EXE) checks/gds_moved_cell.py $(lp_eco_base_gds) $(lp_eco_fault_out)/moved_cell.gds --top $(design)
+	head -c 1000000 $(lp_eco_base_gds) > $(lp_eco_fault_out)/cut_off.gds
+	@failed=0; \
+	for case in moved_cell:'FAIL  Activ.drawing (1/0), a base layer, differs' \
+	  missing:'FAIL  $(lp_eco_fault_out)/missing.gds: no such file' cut_off:'FAIL  .*cut_off.gds'; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  $(PYTHON_EXE) checks/gds_layers.py $(lp_eco_base_gds) $(lp_eco_fault_out)/$$name.gds --top $(design) \
+	    --held $(lp_eco_held_layers) --threads $(THREADS) > $(lp_eco_fault_out)/$$name.txt 2>&1; status=$$?; \
+	  line=$$(grep -m 1 -e "$$reason" $(lp_eco_fault_out)/$$name.txt); \
+	  if [ $$status = 1 ] && [ -n "$$line" ]; then echo "ok    layer comparison fails on $$name: $$line"; \
+	  else echo "FAIL  layer comparison on $$name: exit $$status, see $(lp_eco_fault_out)/$$name.txt"; failed=1; fi; \
+	done; exit $$failed
+
+lp-eco-held-fault: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
+	@mkdir -p $(lp_eco_fault_out)
+	awk '!done && /^NETS /{nets=1} nets && !done && /^      \+ ROUTED Metal2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ \
+	  {$$5 = $$5 + 480; print "      " $$0; done=1; next} {print}' $(lp_eco_out)/final.def > $(lp_eco_fault_out)/held.def
+	@python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_fault_out)/held.def \
+	  $(lp_eco_out)/touched_nets.txt > $(lp_eco_fault_out)/held.txt 2>&1; status=$$?; \
+	line=$$(grep -m 1 'FAIL  .*: wiring differs' $(lp_eco_fault_out)/held.txt); \
+	if [ $$status = 1 ] && [ -n "$$line" ]; then echo "ok    held wiring check fails on a moved wire: $$line"; \
+	else echo "FAIL  held wiring check on a moved wire: exit $$status, see $(lp_eco_fault_out)/held.txt"; exit 1; fi
+
+lp-eco-open-fault: $(lp_eco_out)/final.def lp_eco/route_final.tcl lp_eco/route_checks.tcl
+	@mkdir -p $(lp_eco_fault_out)/open
+	cp $(lp_eco_out)/touched_nets.txt $(lp_eco_fault_out)/open/
+	python3 lp_eco/splice_fault.py $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt --out $(lp_eco_fault_out)/open/open.def
+	@ECO_RESULTS=$(lp_eco_fault_out)/open ECO_LAYOUT=$(lp_eco_fault_out)/open/open.def $(LAYOUT) lp_eco/route_final.tcl \
+	  > $(lp_eco_fault_out)/open/final.log 2>&1; status=$$?; \
+	line=$$(grep -m 1 '^FAIL  .*: not joined at' $(lp_eco_fault_out)/open/final.log); \
+	if [ $$status != 0 ] && [ -n "$$line" ] && [ ! -e $(lp_eco_fault_out)/open/final.odb ]; then \
+	  echo "ok    final database refused with a via taken out: $$line"; \
+	else echo "FAIL  final database with a via taken out: exit $$status, see $(lp_eco_fault_out)/open/final.log"; exit 1; fi
+
 
 # Own checks of the metal-only stepping
 # The derivative's checks on the final layout in LP_ECO_LAYOUT, which they
@@ -560,6 +670,7 @@ FORCE:
 
 # Tool commands, the equivalence check and the netlist simulations
 include tools/tools.mk
+include tools/lp_eco.mk
 include tools/checks.mk
 include tools/power.mk
 check-unknown check-scan: $(if $(filter $(out)/eco.v,$(NETLIST)),$(out)/eco.odb)
