@@ -386,6 +386,34 @@ $(lp_eco_out)/design.json: $(lp_eco_out)/source.stamp
 $(lp_eco_rtl): $(lp_eco_out)/design.json
 
 # Mapping onto the spares and the edit
+# The reference netlist is made as for the second stepping: the
+# derivative's synthesis again with its records, which must give D9's
+# synthesized netlist byte for byte, the patched copy built like it, and the
+# changed units of that run joined to every other unit of the derivative's.
+$(lp_eco_out)/record.stamp: $(lp_rtl) $(sdc) tools/synth.tcl tools/synth_record.tcl tools/tools.mk
+$(lp_eco_out)/like.stamp: $(lp_eco_rtl) $(sdc) $(lp_eco_out)/base/choices.txt tools/synth.tcl tools/synth_like.tcl \
+  tools/tools.mk
+$(lp_eco_out)/synth.stamp: $(lp_eco_out)/like/synth_units.v $(lp_eco_out)/base/synth_units.v $(lp_out)/synth.v \
+  eco/reference.py
+
+.PHONY: lp-eco-synth
+lp-eco-synth: $(lp_eco_out)/synth.v
+
+$(lp_eco_out)/base/choices.txt: $(lp_eco_out)/record.stamp $(lp_out)/synth.v
+	@mkdir -p $(@D)
+	$(SYNTHESIS_RECORD) $(lp_eco_out)/base $(THREADS) $(lp_rtl) > $(lp_eco_out)/base/synth.log 2>&1
+	cmp $(lp_eco_out)/base/synth.v $(lp_out)/synth.v
+$(lp_eco_out)/base/synth_units.v: $(lp_eco_out)/base/choices.txt
+
+$(lp_eco_out)/like/synth_units.v: $(lp_eco_out)/like.stamp
+	@mkdir -p $(@D)
+	$(SYNTHESIS_LIKE) $(lp_eco_out)/base $(lp_eco_out)/like $(THREADS) $(lp_eco_rtl) > $(lp_eco_out)/like/synth.log 2>&1
+
+$(lp_eco_out)/synth.v: $(lp_eco_out)/synth.stamp
+	python3 eco/reference.py $(lp_eco_out)/base/synth_units.v $(lp_eco_out)/like/synth_units.v $(lp_out)/synth.v \
+	  $(addprefix --module ,$(changed_units)) --liberty $(cone_liberty) --out $@ > $(lp_eco_out)/reference.log 2>&1 \
+	  || { cat $(lp_eco_out)/reference.log; exit 1; }
+	cat $(lp_eco_out)/reference.log
 
 # Routing of the touched nets, GDS and the layer comparison
 
