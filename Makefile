@@ -415,6 +415,38 @@ $(lp_eco_out)/synth.v: $(lp_eco_out)/synth.stamp
 	  || { cat $(lp_eco_out)/reference.log; exit 1; }
 	cat $(lp_eco_out)/reference.log
 
+# The new logic is mapped onto the arbiter's spare islands and the old
+# cone's cells, checked against the patch and the reference netlist, and
+# assigned to spares for the shortest loop wire. The edit then changes pins,
+# nets and the taken flops' names on D9's routed database, and the loop is
+# timed with estimated wires for the touched nets before any routing.
+lp_eco_map_scripts := lp_eco/map.py lp_eco/netlist.py lp_eco/simulate.py lp_eco/layout.py
+$(lp_eco_out)/map.stamp: $(lp_out)/final.odb $(lp_eco_out)/synth.v $(lp_eco_map_scripts)
+$(lp_eco_out)/edit.stamp: $(lp_out)/final.odb $(lp_eco_out)/map.tcl $(sdc) $(settings) flow/settings_route.tcl \
+  flow/timing.tcl lp_eco/edit.tcl
+$(lp_eco_out)/estimate.stamp: $(lp_eco_out)/edit.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl \
+  lp_eco/estimate.tcl
+
+.PHONY: lp-eco-map lp-eco-edit lp-eco-estimate
+lp-eco-map: $(lp_eco_out)/map.tcl
+lp-eco-edit: $(lp_eco_out)/edit.odb
+lp-eco-estimate: $(lp_eco_out)/estimate.log
+
+$(lp_eco_out)/map.tcl: $(lp_eco_out)/map.stamp
+	python3 -B lp_eco/map.py $(lp_out)/final.v $(lp_out)/final.def $(lp_eco_out)/synth.v --liberty $(cone_liberty) \
+	  --out $@ > $(lp_eco_out)/map.log 2>&1 || { tail -5 $(lp_eco_out)/map.log; exit 1; }
+	grep -E '^(exhaustive|random|assignment|ID register)' $(lp_eco_out)/map.log
+
+$(lp_eco_out)/edit.odb: $(lp_eco_out)/edit.stamp
+	FLOW_RESULTS=$(lp_out) ECO_RESULTS=$(lp_eco_out) $(LAYOUT) lp_eco/edit.tcl > $(lp_eco_out)/edit.log 2>&1
+	grep -E '^(edit|pointer)' $(lp_eco_out)/edit.log
+$(lp_eco_out)/edit.def $(lp_eco_out)/edit.v $(lp_eco_out)/touched_nets.txt: $(lp_eco_out)/edit.odb
+
+$(lp_eco_out)/estimate.log: $(lp_eco_out)/estimate.stamp
+	FLOW_RESULTS=$(lp_out) ECO_RESULTS=$(lp_eco_out) $(LAYOUT) lp_eco/estimate.tcl > $@.new 2>&1; \
+	  status=$$?; grep -A7 '^==' $@.new | grep -v WARNING; grep '^estimate' $@.new; \
+	  if [ $$status = 0 ]; then mv $@.new $@; fi; exit $$status
+
 # Routing of the touched nets, GDS and the layer comparison
 
 # Own checks of the metal-only stepping
