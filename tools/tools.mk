@@ -96,10 +96,15 @@ $(3): $(1)/equivalence/synth.yaml $(1)/equivalence/route.yaml
 	  status=$$$$?; grep -h Verdict equivalence/route.out; exit $$$$status
 endef
 
-.PHONY: equivalence equivalence-stepping equivalence-lp
+.PHONY: equivalence equivalence-stepping equivalence-lp equivalence-lp-eco
 $(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages',eco))
 $(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages',eco))
 $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final,cloned_gates: allow))
+
+# The derivative's metal-only stepping, like the second stepping: the
+# patched RTL against the reference netlist, then the reference against the
+# edit on D9's database, before its touched nets are routed.
+$(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,'like/stages'$(comma) 'base/stages',edit,cloned_gates: allow))
 
 # The derivative against the base revision's RTL
 # One job from the base reference to the derivative's whole netlist found
