@@ -81,6 +81,7 @@ $(1)/equivalence/route.yaml: $(1)/equivalence/synth.v $(1)/equivalence/route.v t
 	  "liberty_files: $(equivalence_liberty_list)" \
 	  "mode: strict" \
 $(if $(6),	  "$(6)" \
+)$(if $(7),	  "$(7)" \
 )	  "clock: ['clk', 'axi_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
@@ -103,8 +104,13 @@ $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final
 
 # The derivative's metal-only stepping, like the second stepping: the
 # patched RTL against the reference netlist, then the reference against the
-# edit on D9's database, before its touched nets are routed.
-$(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,'like/stages'$(comma) 'base/stages',edit,cloned_gates: allow))
+# edit on D9's database, before its touched nets are routed. The edit adds
+# the ID select to the read data alone, and five configuration registers
+# whose write merge shares bit 1's read value keep D inputs without it.
+# They load only under their own addresses through their clock gates, so
+# the second job takes the gates as enables; as cells, the five differ and
+# the job ends INCONCLUSIVE (exit 2) with 485 registers unpaired.
+$(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,'like/stages'$(comma) 'base/stages',edit,cloned_gates: allow,clock_gates: as_enables))
 
 # The derivative against the base revision's RTL
 # One job from the base reference to the derivative's whole netlist found
