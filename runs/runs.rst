@@ -40,6 +40,7 @@ D3r     tree        --         -0.38     --        -1.00     --         --     5
 D7      recovery    102,101    +0.36     0         +0.04     0          0      5.44        :doc:`clock_tree`
 D8      recovery    --         +0.38     0         +0.05     0          0      5.44        :doc:`clock_tree`
 D9      recovery    101,989    +0.34     0         +0.05     0          0      5.44        :doc:`clock_tree`
+LE5     edit        101,989    +0.34     0         +0.05     not run    --     5.44        :doc:`lp_eco`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -69,6 +70,9 @@ the tree stage's repair, with that stage's slack before routing. D7 to D9
 are the derivative's layouts with the gate copies (D9 of commit 0153153,
 with spare islands and the RTL of commit f6daa0f); their figures are the
 flow's on extracted wires after recovery until sign-off runs on them.
+LE5 is the metal-only stepping's edit of D9 before its touched nets are
+routed (``runs/lp_eco.rst``), timed with those nets estimated from the
+places and every other net extracted.
 Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.

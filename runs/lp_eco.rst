@@ -1,0 +1,309 @@
+Derivative's metal-only stepping: mapping and edit
+==================================================
+
+The round-robin tie rule of the second stepping goes into the derivative's
+layout D9 by metal alone. ``make lp-eco-estimate`` maps the patch's logic
+onto the arbiter's six spare islands and the cells of the old lowest-lane
+cone, edits D9's routed database (``build/pot_trigger_lp/final.odb``) by
+pins, nets and names only, and times the result with estimated wires for
+the touched nets. It writes ``build/pot_trigger_lp_eco/edit.odb``,
+``edit.def``, ``edit.v`` and ``touched_nets.txt``, from which the touched
+nets are routed. Every figure below is from run LE5 unless a table says
+otherwise.
+
+Reference netlist
+-----------------
+
+``make lp-eco-synth`` repeats the derivative's synthesis with its records,
+and the result equals ``build/pot_trigger_lp/synth.v`` byte for byte. The
+patched copy built like it has 593 of 596 operators as the records tell.
+The reference (``build/pot_trigger_lp_eco/synth.v``, 77,946 cells) takes
+``track_arbiter`` (5,474 cells, 1,358 registers) and ``config_regs``
+(1,786 cells) from the patched run and every other unit from the
+derivative's, as for the second stepping. It holds the six pointer
+registers ``u_arbiter.after_last[0]`` to ``[5]``. The pointer's lane 0 is
+never set by the patch, but it is a register of the reference, so it is
+mapped like the others.
+
+Mapping
+-------
+
+D9's old cone is 12 cells: ``grant_vec = fit_credit & lowest(top_vec)`` in
+four AND2, three NOR2, a NAND2, a NOR4, an AND4 and two inverters of
+``top_vec``. The mapping keeps that lowest-lane network and feeds it
+candidates in place of ``top_vec``::
+
+   s    = |(top_vec & after_last)
+   c[i] = top_vec[i] & (after_last[i] | ~s)
+   grant_vec = fit_credit & lowest(c)
+
+When a top lane lies after the pointer, the candidates are those lanes,
+and otherwise all top lanes, so the lowest candidate is the patch's pick.
+The ten gates of the old cone are rewired from ``top_vec`` to ``c``, and
+its two inverters of ``top_vec`` go free, since the OAI21 gates that form
+``c`` give ``~c`` too. Lane 2 and lane 5 fold their AND into the AOI21 of
+the ``s`` tree.
+
+The pointer's next value is formed from the candidates. While granting
+(and so with ``fit_credit``), ``after_next[i]`` is the OR of ``c`` below
+lane ``i``. The register loads on ``granting | token_now``, both taken from
+D9's nets (``u_arbiter._01104_``, not granting, and ``u_arbiter._01129_``,
+not token). A token comes only with ``elig == 0``, which makes ``top_vec``,
+``c`` and that OR 0, so the same load clears the pointer. This holds for
+every register value, not only for reachable states. Lane 0 loads 0 on
+either condition and keeps its value otherwise.
+
+``lp_eco/map.py`` checks the mapped network against the patch's function
+on every value of ``top_vec``, the pointer, ``fit_credit``, ``elig != 0``
+and ``held & last``, and then the whole edited netlist against the
+reference by random simulation of every register's next state::
+
+   exhaustive check: grant_vec and the pointer's next value equal the patch's in all 16640 cases of 15 boundary signals
+   random simulation: the next states of all 15872 registers equal the reference's on 256 patterns, and again with the AXI address biased towards REG_ID
+
+Cells by type and island, with the old cone's two inverters as ``freed``
+and the ID change on the grid island ``row5_column8``:
+
+===================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+master               arb0   arb1   arb2   arb3   arb4   arb5   freed  row5_col8   total
+===================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+``sg13g2_nand2_1``   2      2      1      1      2      2      --     --          10
+``sg13g2_nor2_1``    --     1      --     1      1      --     --     --          3
+``sg13g2_inv_1``     1      1      1      1      1      1      2      --          8
+``sg13g2_mux2_1``    1      1      1      1      1      1      --     --          6
+``sg13g2_a21oi_1``   --     1      --     --     1      --     --     --          2
+``sg13g2_o21ai_1``   1      1      1      1      1      1      --     1           7
+``sg13g2_sdfrbpq_1`` 1      --     1      1      2      1      --     --          6
+===================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+
+Of the 35 gates in the arbiter 29 invert, eight are inverters and none is
+an inverter pair, and the ID change takes one OAI21. The six MUX2 are the five pointer selects and
+the AND that forms ``~s`` (its ``A0`` stays on its tie-low net). The ten
+rewired cells of the old cone and the freed ``u_arbiter._05603_`` and
+``u_arbiter._07222_`` keep their masters and places. The gates were assigned
+to spares by simulated annealing on the wire length, the loop's nets
+weighted three times, from 8,108 um for the nearest spares to 5,008 um.
+
+Spares left per island:
+
+==================  =====  ====  ===  ====  =====  =====  =====
+island              NAND2  NOR2  INV  MUX2  AOI21  OAI21  flops
+==================  =====  ====  ===  ====  =====  =====  =====
+``arbiter0``        0      2     0    0     1      0      1
+``arbiter1``        0      1     0    0     0      0      2
+``arbiter2``        1      2     0    0     1      0      1
+``arbiter3``        1      1     0    0     1      0      1
+``arbiter4``        0      1     0    0     0      0      0
+``arbiter5``        0      2     0    0     1      0      1
+``row5_column8``    2      2     1    1     1      0      2
+==================  =====  ====  ===  ====  =====  =====  =====
+
+The fence has no inverter and no MUX2 left. A hold fix would take a NOR2
+with one input on its tie net as an inverter (nine in the fence), or the
+grid islands.
+
+Pointer registers
+-----------------
+
+The six taken spare flops carry the reference's names
+(``u_arbiter.after_last\[i\]$_DFFE_PN0P_`` in the database). Each takes the
+nearest clock leaf of the arbiter that has no clock gate ahead of it, has
+fewer than 8 sinks and arrives within 0.05 ns of the mean of the ``elig``
+registers (2.465 ns at the slow corner on extracted wires, 83 of 311
+leaves qualify), the nearest reset and scan enable nets of the arbiter's
+registers with room, and a place in the chain just ahead of the nearest
+arbiter scan flop. The first run picked a leaf behind the store's clock
+gate by its arrival alone; the script now follows each leaf back to its
+root and refuses gated ones.
+
+==================  ======================  ============  ========  ==========
+register            clock leaf (sinks)      arrival (ns)  reset     scan enable
+==================  ======================  ============  ========  ==========
+``after_last[0]``   ``clknet_leaf_346`` (7)  2.481         net12228  net30420
+``after_last[1]``   ``clknet_leaf_562`` (5)  2.467         net12228  net30781
+``after_last[2]``   ``clknet_leaf_555`` (7)  2.445         net25923  net30775
+``after_last[3]``   ``clknet_leaf_346`` (8)  2.481         net12228  net30771
+``after_last[4]``   ``clknet_leaf_237`` (5)  2.440         net12228  net30355
+``after_last[5]``   ``clknet_leaf_237`` (6)  2.440         net12225  net30395
+==================  ======================  ============  ========  ==========
+
+Sinks are counted after the join. The leaves are ``clknet_leaf_N_clk_trunk_025995``.
+
+ID register
+-----------
+
+The ID changes from 0x504F5401 to 0x504F5402 on the grid island nearest the
+read data registers, ``spare_row5_column8``. The REG_ID select reaches bit
+0 of the read multiplexer at ``u_config._1876_/B1`` (net ``net7421``), which
+now takes that island's tie net ``spare_row5_column8_low3``. Bit 1 gets the
+select at the read data register's own input: the inverter
+``u_config._2340_`` that drove ``u_config.ack_rdata[1]``'s D gives way to
+the island's OAI21, ``~((~select | coefficient answer) & u_config._1063_)``,
+and its input goes onto the tie net. Both pins were found by simulation
+with the AXI address biased towards REG_ID.
+
+Three earlier places for bit 1 cost D9's worst path class, the AXI address
+into ``window_clusters``, which sign-off reads at +0.064 ns and the estimate
+at +0.397 ns. Bit 1's read value ``u_config._0857_`` also feeds the write
+merge of five configuration registers, so an OR on it lies on that path:
+
+=================================================  ===============  ===============
+bit 1's select, estimated with extracted wires     AXI address      ID read
+                                                   (ns)             (ns)
+=================================================  ===============  ===============
+LE1: MUX2 on the read value's net, all loads       +0.058           +0.900
+LE2: MUX2 on a branch of the read multiplexer      -0.920           -0.020
+LE3: MUX2 at ``u_config._2339_/B2``                +0.328           +0.912
+LE5: OAI21 at the register's input                 +0.398           +0.988
+=================================================  ===============  ===============
+
+LE2's branch got its select from a late net of the decode and 240 um of
+wire each way. LE3 still loaded ``u_config._0857_`` with a branch to the
+island. LE5 touches no net of that path. The five registers' D inputs
+then lack the select that the reference's have, where their clock gates
+are closed.
+
+Fanout
+------
+
+Every net that gains a sink, against the limit of 8, after clock, reset
+and scan are joined (``build/pot_trigger_lp_eco/touched_fanout.txt``):
+
+==========================================  ======  =====
+net                                         before  after
+==========================================  ======  =====
+``clknet_leaf_346`` (clock)                 6       8
+``clknet_leaf_555`` (clock)                 6       7
+``clknet_leaf_237`` (clock)                 4       6
+``clknet_leaf_562`` (clock)                 4       5
+``net12228`` (reset)                        4       8
+``net12225`` (reset)                        5       6
+``net25923`` (reset)                        4       5
+``net30395``, ``net30420`` (scan enable)    7       8
+``net30355``, ``net30775`` (scan enable)    6       7
+``net30771``, ``net30781`` (scan enable)    3, 1    4, 2
+``u_arbiter._01104_`` (not granting)        5       6
+``u_arbiter._01129_`` (not token_now)       5       6
+``u_arbiter.top_vec[4]``, ``[5]``           1       2
+``u_config._0529_`` (not REG_ID)            7       8
+``net14758`` (coefficient answer)           6       7
+==========================================  ======  =====
+
+``top_vec[0]`` to ``[3]`` fall from 3 to 2 sinks, and ``grant_vec`` and
+``fit_credit`` keep their pins. Of the new nets, ``u_arbiter.rr_ns`` and
+``u_arbiter.rr_update`` have 6 sinks and the others at most 4. The edit
+stops on a touched net above 8.
+
+Edit
+----
+
+``lp_eco/edit.tcl`` makes 143 connections, renames six flops and creates 41
+nets. The dont_touch marks of the spare gates and tie nets are lifted for
+the edit and set again. The script stops if a cell's master, place,
+orientation or status changed or an input of a used cell floats. 97 nets
+changed pins, the tie nets among them, and lost their wires (56 had
+wires); ``touched_nets.txt`` lists them as the DEF names them. The old
+cone's ``u_arbiter._01542_`` and ``u_arbiter._03158_`` were left without
+pins and are removed. An earlier run listed ``VDD`` and ``VSS`` as touched,
+because it compared pins by cell name and the flops had been renamed; pins
+now go by cell.
+
+Loop estimate
+-------------
+
+``lp_eco/estimate.tcl`` extracts the routed wires of every untouched net,
+estimates the touched nets from the cells' places (``estimate_parasitics
+-placement``), and times the loop at the slow corner with the project's
+constraints and their 5% derates and 0.2 ns uncertainty. A second reading
+estimates every net, as a bound. The script fails below 0.31 ns on
+``elig`` or the pointer.
+
+=================================  =======  ========  ========  ===========
+path (slow corner)                 D9       LE3       LE5       LE5, all
+                                                                estimated
+=================================  =======  ========  ========  ===========
+arbiter loop, ``elig``             +3.189   +0.947    +1.663    +1.672
+arbiter loop, pointer D pins       --       +1.649    +2.294    +2.319
+through ``grant_vec`` (any end)    +2.333   +0.763    +1.063    +1.306
+ID read, from ``u_axi.req_addr``   --       +0.912    +0.988    +1.131
+any path from ``u_axi.req_addr``   +0.397   +0.328    +0.398    +0.582
+hold, pointer D pins (fast)        --       +0.258    +0.253    +0.253
+hold, ``elig`` (fast)              --       +0.261    +0.261    +0.259
+worst setup, worst hold            +0.34,   +0.33,    +0.34,    +0.15,
+                                   +0.05    +0.05     +0.05     +0.04
+=================================  =======  ========  ========  ===========
+
+D9's column is the same extraction on its own database; sign-off read its
+loop at +3.119 ns. The loop's worst path in LE5::
+
+   u_arbiter._07221_/Y (sg13g2_a221oi_1)        3.853   top_vec[3]
+   spare_arbiter1_nand1/Y (sg13g2_nand2_1)      4.057
+   spare_arbiter4_nand1/Y (sg13g2_nand2_1)      4.155
+   spare_arbiter4_aoi/Y (sg13g2_a21oi_1)        4.256
+   spare_arbiter1_mux/X (sg13g2_mux2_1)         4.716   ~s, 6 loads
+   spare_arbiter5_oai/Y (sg13g2_o21ai_1)        4.991
+   spare_arbiter5_inverter/Y (sg13g2_inv_1)     5.211   c
+   u_arbiter._05597_/Y (sg13g2_nor4_1)          5.609
+   u_arbiter._07583_/X (sg13g2_and4_1)          6.152   grant_vec[5]
+   u_arbiter.elig[1]$_DFF_PN0_/D                6.893   required 8.557, slack +1.663
+
+In LE1 to LE3 the pointer's OR terms were taken from the old cone's NOR4
+(three more loads on ``u_arbiter._01537_``), whose output then took 0.83 ns
+and the AND4 behind it 0.68 ns. Forming them from the candidates gained
+0.72 ns on the loop: LE4, the new terms with LE3's place for the ID, read
++1.664 ns on ``elig`` and +0.303 ns from the AXI address.
+
+The estimate leaves 1.35 ns above the 0.31 ns by which the second
+stepping's flow read its loop better than sign-off, so the loop goes on
+to routing.
+
+Equivalence
+-----------
+
+``make equivalence-lp-eco`` runs two equivalence jobs. The second, from
+the reference netlist to ``edit.v`` register by register, passes (exit 0)
+with the clock gates taken as enables (``tools/README.rst`` gives its
+report line).
+
+Taken as cells, the gates leave the five configuration registers above
+unequal (their D inputs differ where their gates are closed), and the job
+gives no answer (exit 2), with 485 registers unpaired. The first job, from
+the patched RTL to the reference netlist, gave no answer (exit 2) after
+its 1,200 s budget with 299 registers of the RTL's reference unpaired and
+nine compare points not decided.
+
+Checks seen failing
+-------------------
+
+Each check of the mapping and the estimate was run once on a bad input, in
+copies of the scripts outside the repository:
+
+- with lane 0's next value taken from the pointer itself in place of its
+  complement, the exhaustive check stopped:
+  ``FAIL  after_last D[0] differs from the patch in 8384 of 16640 cases``;
+- without the tie-low on bit 0's select, the random simulation stopped:
+  ``map: 1 registers differ from the reference, first ['u_config.ack_rdata[0]']``;
+- with a margin of 2.0 ns, the estimate stopped:
+  ``estimate: less than 2.0 ns left on: arbiter loop, elig``.
+
+Open
+----
+
+- The first equivalence job has no answer, so the reference netlist is not
+  yet proved equal to the patched RTL here. Sign-off's ``rtl`` check compares
+  the final netlist with the RTL directly.
+- Sign-off's ``equiv`` proves clock gates as enables; whether it accepts the
+  five configuration registers' D inputs is not yet seen. If it does not,
+  the select has to reach their write merge too, on the path that LE1
+  timed at +0.058 ns against D9's +0.397 ns, which sign-off would miss.
+- The touched nets are not routed yet, so no figure here rests on routed
+  wires for them. Hold is read on the estimate only. Four clock leaves
+  (``clknet_leaf_237``, ``_346``, ``_555`` and ``_562``) are among the touched
+  nets and lose their wires, so the clock check against the base revision
+  has to run again on the routed layout.
+- Every make target that depends on ``tools/tools.mk`` sees its sums
+  change with this stepping's equivalence jobs, and the derivative's own
+  synthesis stamp holds that file too. The runs here were made with
+  ``make -o`` on the three synthesized netlists, so that the derivative's
+  synthesis was not run again; a plain ``make`` will run it, and D9's layout
+  then rebuilds unless the netlist comes out byte for byte as before.
