@@ -64,21 +64,22 @@ reference by random simulation of every register's next state::
 Cells by type and island, with the old cone's two inverters as ``freed``
 and the ID change on the grid island ``row5_column8``:
 
-===================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-master               arb0   arb1   arb2   arb3   arb4   arb5   freed  row5_col8   total
-===================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-``sg13g2_nand2_1``   2      2      1      1      2      2      --     --          10
-``sg13g2_nor2_1``    --     1      --     1      1      --     --     --          3
-``sg13g2_inv_1``     1      1      1      1      1      1      2      --          8
-``sg13g2_mux2_1``    1      1      1      1      1      1      --     --          6
-``sg13g2_a21oi_1``   --     1      --     --     1      --     --     --          2
-``sg13g2_o21ai_1``   1      1      1      1      1      1      --     1           7
-``sg13g2_sdfrbpq_1`` 1      --     1      1      2      1      --     --          6
-===================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+====================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+master                arb0   arb1   arb2   arb3   arb4   arb5   freed  row5_col8   total
+====================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+``sg13g2_nand2_1``    2      2      1      1      2      2      --     --          10
+``sg13g2_nor2_1``     --     1      --     1      1      --     --     --          3
+``sg13g2_inv_1``      1      1      1      1      1      1      2      --          8
+``sg13g2_mux2_1``     1      1      1      1      1      1      --     --          6
+``sg13g2_a21oi_1``    --     1      --     --     1      --     --     --          2
+``sg13g2_o21ai_1``    1      1      1      1      1      1      --     1           7
+``sg13g2_sdfrbpq_1``  1      --     1      1      2      1      --     --          6
+====================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
 
 Of the 35 gates in the arbiter 29 invert, eight are inverters and none is
-an inverter pair, and the ID change takes one OAI21. The six MUX2 are the five pointer selects and
-the AND that forms ``~s`` (its ``A0`` stays on its tie-low net). The ten
+an inverter pair, and the ID change takes one OAI21. The six MUX2 are the
+five pointer selects and the AND that forms ``~s`` (its ``A0`` stays on
+its tie-low net). The ten
 rewired cells of the old cone and the freed ``u_arbiter._05603_`` and
 ``u_arbiter._07222_`` keep their masters and places. The gates were assigned
 to spares by simulated annealing on the wire length, the loop's nets
@@ -116,16 +117,16 @@ arbiter scan flop. The first run picked a leaf behind the store's clock
 gate by its arrival alone; the script now follows each leaf back to its
 root and refuses gated ones.
 
-==================  ======================  ============  ========  ==========
-register            clock leaf (sinks)      arrival (ns)  reset     scan enable
-==================  ======================  ============  ========  ==========
-``after_last[0]``   ``clknet_leaf_346`` (7)  2.481         net12228  net30420
-``after_last[1]``   ``clknet_leaf_562`` (5)  2.467         net12228  net30781
-``after_last[2]``   ``clknet_leaf_555`` (7)  2.445         net25923  net30775
-``after_last[3]``   ``clknet_leaf_346`` (8)  2.481         net12228  net30771
-``after_last[4]``   ``clknet_leaf_237`` (5)  2.440         net12228  net30355
-``after_last[5]``   ``clknet_leaf_237`` (6)  2.440         net12225  net30395
-==================  ======================  ============  ========  ==========
+=================  =======================  ============  ========  ===========
+register           clock leaf (sinks)       arrival (ns)  reset     scan enable
+=================  =======================  ============  ========  ===========
+``after_last[0]``  ``clknet_leaf_346`` (7)  2.481         net12228  net30420
+``after_last[1]``  ``clknet_leaf_562`` (5)  2.467         net12228  net30781
+``after_last[2]``  ``clknet_leaf_555`` (7)  2.445         net25923  net30775
+``after_last[3]``  ``clknet_leaf_346`` (8)  2.481         net12228  net30771
+``after_last[4]``  ``clknet_leaf_237`` (5)  2.440         net12228  net30355
+``after_last[5]``  ``clknet_leaf_237`` (6)  2.440         net12225  net30395
+=================  =======================  ============  ========  ===========
 
 Sinks are counted after the join. The leaves are ``clknet_leaf_N_clk_trunk_025995``.
 
@@ -270,7 +271,8 @@ unequal (their D inputs differ where their gates are closed), and the job
 gives no answer (exit 2), with 485 registers unpaired. The first job, from
 the patched RTL to the reference netlist, gave no answer (exit 2) after
 its 1,200 s budget with 299 registers of the RTL's reference unpaired and
-nine compare points not decided.
+nine compare points not decided, and in the same way with the clock gates
+taken as enables and with the patched run's stages alone as hints.
 
 Checks seen failing
 -------------------
