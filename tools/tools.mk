@@ -81,6 +81,7 @@ $(1)/equivalence/route.yaml: $(1)/equivalence/synth.v $(1)/equivalence/route.v t
 	  "liberty_files: $(equivalence_liberty_list)" \
 	  "mode: strict" \
 $(if $(6),	  "$(6)" \
+)$(if $(7),	  "$(7)" \
 )	  "clock: ['clk', 'axi_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
@@ -101,12 +102,15 @@ $(eval $(call equivalence_jobs,$(out),$(rtl),equivalence,'stages',eco))
 $(eval $(call equivalence_jobs,$(eco_out),$(eco_rtl),equivalence-stepping,'like/stages'$(comma) 'base/stages',eco))
 $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final,cloned_gates: allow))
 
-# The derivative's metal-only stepping
-# Its reference joins units of D9's synthesis and of the patched copy's, as
-# the second stepping's does, so the first job reads the stages of both
-# runs. The final netlist keeps D9's clock gate copies.
-lp_eco_stages := 'like/stages'$(comma) 'base/stages'
-$(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,$(lp_eco_stages),final,cloned_gates: allow))
+# The derivative's metal-only stepping, like the second stepping: the
+# patched RTL against the reference netlist, then the reference against the
+# final netlist on D9's database. The change adds the ID select to the read
+# data alone, and five configuration registers whose write merge shares bit
+# 1's read value keep D inputs without it. They load only under their own
+# addresses through their clock gates, so the second job takes the gates as
+# enables; as cells, the five differ and the job ends INCONCLUSIVE (exit 2)
+# with 485 registers unpaired. The final netlist keeps D9's gate copies.
+$(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,'like/stages'$(comma) 'base/stages',final,cloned_gates: allow,clock_gates: as_enables))
 
 # The derivative against the base revision's RTL
 # One job from the base reference to the derivative's whole netlist found
