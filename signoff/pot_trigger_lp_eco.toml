@@ -23,6 +23,18 @@ except = [
 ]
 reason = "the lane pointer of the round-robin tie rule is made of spare flops of the arbiter's islands, which join arbiter clock leaves"
 
+# Own targets of the metal-only change: the requirements' ECO budget, and
+# no cell added, moved, resized or removed at all
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
+[[goal]]
+figure = "metal_only_cells"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 0
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
