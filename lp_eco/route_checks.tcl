@@ -20,6 +20,33 @@ proc read_touched {block file} {
   return $names
 }
 
+# Kept nets by name, each with its new pins as INSTANCE/PIN
+proc read_kept {block file} {
+  set kept [dict create]
+  set list [open $file]
+  foreach line [split [read $list] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set words [lsearch -all -inline -not -exact [split [string trim $line] " "] ""]
+    set name [lindex $words 0]
+    if {[$block findNet $name] eq "NULL"} {
+      error "kept net $name is not in the design"
+    }
+    set pins {}
+    foreach {inst term} [lrange $words 1 end] {
+      set iterm [$block findITerm "$inst/$term"]
+      if {$iterm eq "NULL" || [[$iterm getNet] getName] ne $name} {
+        error "new pin $inst/$term of kept net $name is not on it"
+      }
+      lappend pins "$inst/$term"
+    }
+    dict set kept $name $pins
+  }
+  close $list
+  return $kept
+}
+
 # Master, place and orientation of every cell
 proc cell_places {block} {
   set places [dict create]
@@ -67,24 +94,61 @@ proc wire_boxes {net} {
   return $boxes
 }
 
+# Metal of a regular net's special wiring, as a branch holds what it was lent
+proc lent_boxes {net} {
+  set boxes {}
+  set group 0
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      incr group
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set origin_box [$via getBBox]
+        set dx [expr {[$box xMin] - [$origin_box xMin]}]
+        set dy [expr {[$box yMin] - [$origin_box yMin]}]
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {[$layer getType] eq "ROUTING"} {
+            lappend boxes [list [$layer getName] [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+              [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}] s$group]
+          }
+        }
+      } else {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] s$group]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Pin shapes of a cell's pin, in the die's coordinates
+proc pin_boxes_of {iterm} {
+  set boxes {}
+  set inst [$iterm getInst]
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  set transform [$inst getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $transform apply $rect
+      lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $pin]
+    }
+  }
+  return $boxes
+}
+
 # Pin shapes of a net, in the die's coordinates
 proc pin_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    set transform [$inst getTransform]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-          continue
-        }
-        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        $transform apply $rect
-        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $pin]
-      }
-    }
+    lappend boxes {*}[pin_boxes_of $iterm]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -110,6 +174,9 @@ proc root_of {parent_name key} {
 # of one via are joined through its cut.
 proc net_opens {net} {
   set boxes [concat [pin_boxes $net] [wire_boxes $net]]
+  if {![$net isSpecial]} {
+    lappend boxes {*}[lent_boxes $net]
+  }
   set parent [dict create]
   foreach box $boxes {
     dict set parent [lindex $box 5] [lindex $box 5]
@@ -140,7 +207,7 @@ proc net_opens {net} {
   }
   set pins {}
   foreach box $boxes {
-    if {![string match w* [lindex $box 5]] && [lsearch -exact $pins [lindex $box 5]] < 0} {
+    if {![string match {[ws][0-9]*} [lindex $box 5]] && [lsearch -exact $pins [lindex $box 5]] < 0} {
       lappend pins [lindex $box 5]
     }
   }

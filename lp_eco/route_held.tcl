@@ -2,7 +2,9 @@
 # Every net that the edit leaves alone becomes special, with its routed
 # shapes as special wires, so that the router can neither move nor reroute
 # it. The router moves regular neighbours whatever their wire type, fixed
-# or not. Only the touched nets stay regular and unrouted.
+# or not. A touched net that only gains pins keeps D9's wiring as special
+# wiring too, and its new pins are joined to it in the routing session.
+# The other touched nets stay regular and unrouted.
 source flow/settings.tcl
 source lp_eco/route_checks.tcl
 set eco_results $::env(ECO_RESULTS)
@@ -11,7 +13,7 @@ read_lef $cell_lef
 foreach cell $macro_cells {
   read_lef $sram_views/lef/$cell.lef
 }
-read_def $eco_results/edit.def
+read_def $eco_results/kept.def
 set block [ord::get_db_block]
 
 # Touched nets
@@ -19,7 +21,91 @@ set touched [dict create]
 foreach name [read_touched $block $eco_results/touched_nets.txt] {
   dict set touched $name 1
 }
-puts "touched nets: [dict size $touched]"
+set kept [read_kept $block $eco_results/kept_nets.txt]
+dict for {name pins} $kept {
+  dict unset touched $name
+}
+puts "touched nets: [expr {[dict size $touched] + [dict size $kept]}], [dict size $kept] of them kept"
+
+# Pins to be routed
+# A Metal1 pin is shut in when held Metal2 of another net, bloated by the
+# spacing and half a Via1 pad, covers the whole centre line of each of its
+# shapes. The router then finds no way in (DRT-0073), so the nets that
+# shut it are routed anew as well. D9 left the spares' outputs open, and
+# its wires cross them.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set access_bloat [expr {[$metal2 getSpacing] + 100}]
+set access_tile 5000
+set access_pins [dict create]
+set access_tiles [dict create]
+proc add_access_pin {iterm} {
+  upvar 1 access_pins pins access_tiles tiles access_tile tile access_bloat bloat
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set lines {}
+  foreach box [pin_boxes_of $iterm] {
+    lassign $box layer x0 y0 x1 y1
+    if {$layer ne "Metal1"} {
+      return
+    }
+    if {$y1 - $y0 >= $x1 - $x0} {
+      set x [expr {($x0 + $x1) / 2}]
+      lappend lines [list v $x $y0 $y1]
+    } else {
+      set y [expr {($y0 + $y1) / 2}]
+      lappend lines [list h $y $x0 $x1]
+    }
+    for {set i [expr {($x0 - $bloat) / $tile}]} {$i <= ($x1 + $bloat) / $tile} {incr i} {
+      for {set j [expr {($y0 - $bloat) / $tile}]} {$j <= ($y1 + $bloat) / $tile} {incr j} {
+        dict lappend tiles "$i $j" $name
+      }
+    }
+  }
+  dict set pins $name [list [[$iterm getNet] getName] $lines {}]
+}
+foreach name [dict keys $touched] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    add_access_pin $iterm
+  }
+}
+dict for {name pins} $kept {
+  foreach pin $pins {
+    add_access_pin [$block findITerm $pin]
+  }
+}
+
+# Metal2 of a held shape against the pins near it
+proc check_access {net_name x0 y0 x1 y1} {
+  upvar 1 access_pins pins access_tiles tiles access_tile tile access_bloat bloat
+  set seen {}
+  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+      if {![dict exists $tiles "$i $j"]} {
+        continue
+      }
+      foreach pin [dict get $tiles "$i $j"] {
+        if {[lsearch -exact $seen $pin] >= 0} {
+          continue
+        }
+        lappend seen $pin
+        lassign [dict get $pins $pin] pin_net lines covers
+        if {$pin_net eq $net_name} {
+          continue
+        }
+        set index 0
+        foreach line $lines {
+          lassign $line direction at low high
+          if {$direction eq "v" && $x0 - $bloat < $at && $at < $x1 + $bloat && $y0 - $bloat < $high && $low < $y1 + $bloat} {
+            lappend covers [list $index [expr {max($low, $y0 - $bloat)}] [expr {min($high, $y1 + $bloat)}] $net_name]
+          } elseif {$direction eq "h" && $y0 - $bloat < $at && $at < $y1 + $bloat && $x0 - $bloat < $high && $low < $x1 + $bloat} {
+            lappend covers [list $index [expr {max($low, $x0 - $bloat)}] [expr {min($high, $x1 + $bloat)}] $net_name]
+          }
+          incr index
+        }
+        dict set pins $pin [list $pin_net $lines $covers]
+      }
+    }
+  }
+}
 
 # Shapes for special wiring
 # A special wire is written as a path whose width is one side of the
@@ -47,6 +133,7 @@ proc even_boxes {x0 y0 x1 y1} {
 set held 0
 set held_shapes 0
 set held_unrouted {}
+set via_metal2 [dict create]
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -75,11 +162,28 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         set box [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}] NONE
+        set dx [expr {[$shape xMin] - [$box xMin]}]
+        set dy [expr {[$shape yMin] - [$box yMin]}]
+        odb::dbSBox_create $special $via $dx $dy NONE
+        if {![dict exists $via_metal2 $via]} {
+          set boxes {}
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] eq $metal2} {
+              lappend boxes [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+            }
+          }
+          dict set via_metal2 $via $boxes
+        }
+        foreach via_box [dict get $via_metal2 $via] {
+          lassign $via_box u0 v0 u1 v1
+          check_access $name [expr {$u0 + $dx}] [expr {$v0 + $dy}] [expr {$u1 + $dx}] [expr {$v1 + $dy}]
+        }
       } else {
         foreach box [even_boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
           odb::dbSBox_create $special [$shape getTechLayer] {*}$box NONE
+        }
+        if {[$shape getTechLayer] eq $metal2} {
+          check_access $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         }
       }
       incr held_shapes
@@ -100,6 +204,75 @@ puts "held nets: $held, $held_shapes shapes"
 if {[llength $held_unrouted]} {
   error "held nets without wires: [llength $held_unrouted], first [lindex $held_unrouted 0]"
 }
+
+# Pins shut in, and the nets that shut them
+set access_nets {}
+set report [open $eco_results/access_nets.txt w]
+dict for {pin entry} $access_pins {
+  lassign $entry pin_net lines covers
+  set shut 1
+  set nets {}
+  set index 0
+  foreach line $lines {
+    lassign $line direction at low high
+    set reach $low
+    foreach cover [lsort -integer -index 1 [lsearch -all -inline -index 0 $covers $index]] {
+      lassign $cover - from to net_name
+      if {$from > $reach} {
+        break
+      }
+      set reach [expr {max($reach, $to)}]
+      if {[lsearch -exact $nets $net_name] < 0} {
+        lappend nets $net_name
+      }
+    }
+    if {$reach < $high} {
+      set shut 0
+    }
+    incr index
+  }
+  if {!$shut} {
+    continue
+  }
+  puts "shut in: $pin of $pin_net by [join $nets {, }]"
+  foreach net_name $nets {
+    if {[lsearch -exact $access_nets $net_name] < 0} {
+      lappend access_nets $net_name
+      puts $report [join [list $net_name $pin] " "]
+    }
+  }
+}
+close $report
+
+# Nets that shut a pin in are routed anew, so their held wiring goes.
+foreach name $access_nets {
+  set net [$block findNet $name]
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  foreach iterm [$net getITerms] {
+    $iterm clearSpecial
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm clearSpecial
+  }
+  $net clearSpecial
+  if {[dict exists $kept $name]} {
+    dict unset kept $name
+  }
+  incr held -1
+}
+puts "nets routed anew for a way into a pin: [llength $access_nets]"
+set report [open $eco_results/held_kept.txt w]
+dict for {name pins} $kept {
+  set words [list $name]
+  foreach pin $pins {
+    set cut [string last / $pin]
+    lappend words [string range $pin 0 [expr {$cut - 1}]] [string range $pin [expr {$cut + 1}] end]
+  }
+  puts $report [join $words " "]
+}
+close $report
 
 # Shape sums
 # The router's session reads this DEF back and must find the same special
