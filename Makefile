@@ -406,22 +406,35 @@ lp-eco-route: $(lp_eco_out)/final.odb
 lp-eco-timing: $(lp_eco_out)/route_timing.txt
 lp-eco-gds: $(lp_eco_out)/final.gds
 
-$(lp_eco_out)/held.def: $(lp_eco_edit) flow/settings.tcl lp_eco/route_held.tcl lp_eco/route_checks.tcl
-	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,held wiring) $(LAYOUT) lp_eco/route_held.tcl \
-	  > $(lp_eco_out)/route_held.log 2>&1
-$(lp_eco_out)/held_sums.txt: $(lp_eco_out)/held.def
+# Touched nets that keep every pin that they had in D9 keep its wiring, and
+# only their new pins are routed, as branches. D9's DEF is read as it stands
+# and is never a prerequisite, as for the layer comparison below.
+$(lp_eco_out)/kept.def: $(lp_eco_edit) lp_eco/keep.py lp_eco/splice.py lp_eco/splice_check.py
+	@test -f $(lp_out)/final.def || { echo "FAIL  D9's DEF $(lp_out)/final.def is not there"; exit 1; }
+	python3 lp_eco/keep.py $(lp_out)/final.def $(lp_eco_out)/edit.def $(lp_eco_out)/touched_nets.txt --out $@ \
+	  --kept $(lp_eco_out)/kept_nets.txt --classes $(lp_eco_out)/net_classes.txt
+$(lp_eco_out)/kept_nets.txt $(lp_eco_out)/net_classes.txt: $(lp_eco_out)/kept.def
 
-$(lp_eco_out)/routed.def: $(lp_eco_out)/held.def $(lp_eco_out)/held_sums.txt $(sdc) $(settings) \
+$(lp_eco_out)/held.def: $(lp_eco_out)/kept.def $(lp_eco_out)/kept_nets.txt flow/settings.tcl lp_eco/route_held.tcl \
+  lp_eco/route_checks.tcl
+	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,held wiring) $(LAYOUT) lp_eco/route_held.tcl \
+	  > $(lp_eco_out)/route_held.log 2>&1 || { grep -E '^(Error|shut in)' $(lp_eco_out)/route_held.log; exit 1; }
+	@grep -E '^(touched nets|held nets|shut in|nets routed anew)' $(lp_eco_out)/route_held.log
+$(lp_eco_out)/held_sums.txt $(lp_eco_out)/held_kept.txt $(lp_eco_out)/access_nets.txt: $(lp_eco_out)/held.def
+
+$(lp_eco_out)/routed.def: $(lp_eco_out)/held.def $(lp_eco_out)/held_sums.txt $(lp_eco_out)/held_kept.txt $(sdc) $(settings) \
   flow/settings_route.tcl flow/timing.tcl lp_eco/route.tcl lp_eco/route_checks.tcl
 	ECO_RESULTS=$(lp_eco_out) ECO_DETAILED_ROUTE_OPTIONS="$(HELD_ROUTE_OPTIONS)" \
 	  $(call lp_eco_timed,held routing) $(LAYOUT) lp_eco/route.tcl > $(lp_eco_out)/route.log 2>&1 \
 	  || { grep -E '^(Error|router markers|antenna|touched nets|global route)' $(lp_eco_out)/route.log; exit 1; }
-	@grep -E '^(held wiring|global route:|detailed route:|router markers|antenna violations|touched nets)' \
+	@grep -E '^(held wiring|branches of|global route:|detailed route:|router markers|antenna violations|touched nets|routed nets)' \
 	  $(lp_eco_out)/route.log
+$(lp_eco_out)/branches.txt: $(lp_eco_out)/routed.def
 
-$(lp_eco_out)/final.def: $(lp_eco_out)/routed.def $(lp_eco_edit) lp_eco/splice.py
-	$(call lp_eco_timed,splice) python3 lp_eco/splice.py $(lp_eco_out)/edit.def $(lp_eco_out)/routed.def \
-	  $(lp_eco_out)/touched_nets.txt --out $@
+$(lp_eco_out)/final.def: $(lp_eco_out)/routed.def $(lp_eco_out)/branches.txt $(lp_eco_out)/kept.def lp_eco/splice.py
+	$(call lp_eco_timed,splice) python3 lp_eco/splice.py $(lp_eco_out)/kept.def $(lp_eco_out)/routed.def \
+	  $(lp_eco_out)/touched_nets.txt --kept $(lp_eco_out)/held_kept.txt --branches $(lp_eco_out)/branches.txt \
+	  --access $(lp_eco_out)/access_nets.txt --out $@
 
 $(lp_eco_out)/final.odb: $(lp_eco_out)/final.def flow/settings.tcl lp_eco/route_final.tcl lp_eco/route_checks.tcl
 	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,final database) $(LAYOUT) lp_eco/route_final.tcl \
@@ -430,8 +443,11 @@ $(lp_eco_out)/final.odb: $(lp_eco_out)/final.def flow/settings.tcl lp_eco/route_
 $(lp_eco_out)/final.v: $(lp_eco_out)/final.odb
 
 # Every net that the change leaves alone must keep D9's wiring and pins.
+# A kept net must begin with D9's wiring, and a net that shut a pin in is
+# listed by name.
 lp-eco-held: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
-	python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt
+	python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt \
+	  --kept $(lp_eco_out)/held_kept.txt --access $(lp_eco_out)/access_nets.txt
 
 $(lp_eco_out)/route_timing.txt: $(lp_eco_out)/final.odb $(sdc) $(settings) flow/settings_route.tcl \
   flow/timing.tcl lp_eco/route_timing.tcl lp_eco/route_checks.tcl
@@ -486,7 +502,8 @@ lp-eco-held-fault: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_che
 	awk '!done && /^NETS /{nets=1} nets && !done && /^      \+ ROUTED Metal2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ \
 	  {$$5 = $$5 + 480; print "      " $$0; done=1; next} {print}' $(lp_eco_out)/final.def > $(lp_eco_fault_out)/held.def
 	@python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_fault_out)/held.def \
-	  $(lp_eco_out)/touched_nets.txt > $(lp_eco_fault_out)/held.txt 2>&1; status=$$?; \
+	  $(lp_eco_out)/touched_nets.txt --kept $(lp_eco_out)/held_kept.txt --access $(lp_eco_out)/access_nets.txt \
+	  > $(lp_eco_fault_out)/held.txt 2>&1; status=$$?; \
 	line=$$(grep -m 1 'FAIL  .*: wiring differs' $(lp_eco_fault_out)/held.txt); \
 	if [ $$status = 1 ] && [ -n "$$line" ]; then echo "ok    held wiring check fails on a moved wire: $$line"; \
 	else echo "FAIL  held wiring check on a moved wire: exit $$status, see $(lp_eco_fault_out)/held.txt"; exit 1; fi

@@ -18,6 +18,21 @@ source flow/timing.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set touched [read_touched $block $eco_results/touched_nets.txt]
+set kept [read_kept $block $eco_results/held_kept.txt]
+set access {}
+set report [open $eco_results/access_nets.txt]
+foreach line [split [string trim [read $report]] "\n"] {
+  if {$line ne ""} {
+    lappend access [lindex [split $line " "] 0]
+  }
+}
+close $report
+set routed {}
+foreach name [concat $touched $access] {
+  if {![dict exists $kept $name] && [lsearch -exact $routed $name] < 0} {
+    lappend routed $name
+  }
+}
 
 # Held wiring as written
 set sums [special_sums $block]
@@ -35,7 +50,7 @@ puts "held wiring read back: [expr {[dict size $sums] / 2}] layers and vias alik
 # Nets left to route
 set regular {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [lsearch -exact $touched [$net getName]] < 0} {
+  if {![$net isSpecial] && [lsearch -exact $routed [$net getName]] < 0} {
     lappend regular [$net getName]
   }
 }
@@ -43,6 +58,224 @@ if {[llength $regular]} {
   error "regular nets that are not touched: [llength $regular], first [lindex $regular 0]"
 }
 set cells_before [cell_places $block]
+
+# Branches of the kept nets
+# Each new pin joins the old pin of its net that lies nearest. The held
+# wiring at that pin on Metal1 to Metal3 (its via stack, and whatever it
+# joins on those layers) is taken off the kept net with the vias that stand
+# on it, and one of its Metal2 or Metal3 shapes, the one nearest the new
+# pin, becomes the only pin shape of a branch net that holds the new pins.
+# The router then routes only the new wire, to that shape. The kept net's
+# wiring in the final DEF is D9's, so what is taken off here is only
+# missing in this session.
+# The router refuses the two plainer ways. Held shapes lent to the branch
+# as its own special wiring shut the old pin in (DRT-0073), and D9's wiring
+# left regular is moved on Metal4 and Metal5 and tapped with new Via3.
+# A joint with two shapes is two pieces that must each be wired, and one
+# that touches a held shape of the kept net is a short, so the joint is
+# one shape and the vias on the lent metal go with it.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc boxes_touch {first second} {
+  lassign $first layer x0 y0 x1 y1
+  lassign $second other u0 v0 u1 v1
+  return [expr {$layer eq $other && $u0 <= $x1 && $x0 <= $u1 && $v0 <= $y1 && $y0 <= $v1}]
+}
+
+proc lend_wiring {net branch pin joint_x joint_y} {
+  set lower {Metal1 Metal2 Metal3 Via1 Via2}
+  set items {}
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set origin_box [$via getBBox]
+        set dx [expr {[$box xMin] - [$origin_box xMin]}]
+        set dy [expr {[$box yMin] - [$origin_box yMin]}]
+        set metal {}
+        set low 1
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {[lsearch -exact $lower [$layer getName]] < 0} {
+            set low 0
+          }
+          if {[$layer getType] eq "ROUTING"} {
+            lappend metal [list [$layer getName] [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+              [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]
+          }
+        }
+        lappend items [list via $via [list $dx $dy] $metal $low]
+      } else {
+        set layer [$box getTechLayer]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend items [list wire $layer $rect [list [concat [$layer getName] $rect]] \
+          [expr {[lsearch -exact $lower [$layer getName]] >= 0}]]
+      }
+    }
+  }
+
+  # Held shapes joined to the pin on the lower layers, and the vias on them
+  set reach {}
+  foreach box [pin_boxes_of $pin] {
+    lappend reach [lrange $box 0 4]
+  }
+  set lent [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set index 0
+    foreach item $items {
+      if {[lindex $item 4] && ![dict exists $lent $index]} {
+        foreach box [lindex $item 3] {
+          foreach other $reach {
+            if {[boxes_touch $box $other]} {
+              dict set lent $index 1
+              break
+            }
+          }
+          if {[dict exists $lent $index]} {
+            lappend reach {*}[lindex $item 3]
+            set grown 1
+            break
+          }
+        }
+      }
+      incr index
+    }
+  }
+  set index 0
+  foreach item $items {
+    if {[lindex $item 0] eq "via" && ![dict exists $lent $index]} {
+      foreach box [lindex $item 3] {
+        foreach other $reach {
+          if {[boxes_touch $box $other]} {
+            dict set lent $index 1
+          }
+        }
+      }
+    }
+    incr index
+  }
+
+  # Joint
+  set joint {}
+  dict for {index -} $lent {
+    foreach box [lindex $items $index 3] {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer in {Metal2 Metal3}} {
+        set distance [expr {max(0, $x0 - $joint_x, $joint_x - $x1) + max(0, $y0 - $joint_y, $joint_y - $y1)}]
+        if {$joint eq {} || $distance < [lindex $joint 0]} {
+          set joint [list $distance $box]
+        }
+      }
+    }
+  }
+  if {$joint eq {}} {
+    error "kept net [$net getName] has no held Metal2 or Metal3 at [[$pin getInst] getName]"
+  }
+
+  # The rest of what is taken off is blocked up to Metal3, so that no net,
+  # the branch included, is routed through metal that the final DEF holds.
+  # Above Metal3 nothing is routed, and a blockage there would meet the kept
+  # net's own wire.
+  set tech [ord::get_db_tech]
+  set blocked 0
+  dict for {index -} $lent {
+    lassign [lindex $items $index] kind object place metal
+    set boxes $metal
+    if {$kind eq "via"} {
+      lassign $place dx dy
+      set boxes {}
+      foreach via_box [$object getBoxes] {
+        lappend boxes [list [[$via_box getTechLayer] getName] [expr {[$via_box xMin] + $dx}] \
+          [expr {[$via_box yMin] + $dy}] [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]
+      }
+    }
+    foreach box $boxes {
+      if {[lindex $box 0] ni {Metal1 Via1 Metal2 Via2 Metal3} || [boxes_touch $box [lindex $joint 1]]} {
+        continue
+      }
+      lassign $box layer x0 y0 x1 y1
+      odb::dbObstruction_create [$net getBlock] [$tech findLayer $layer] $x0 $y0 $x1 $y1
+      incr blocked
+    }
+  }
+
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  set kept_wire [odb::dbSWire_create $net ROUTED]
+  set index 0
+  foreach item $items {
+    lassign $item - object place
+    if {![dict exists $lent $index]} {
+      odb::dbSBox_create $kept_wire $object {*}$place NONE
+    }
+    incr index
+  }
+  set bterm [odb::dbBTerm_create $branch "[$branch getName]_joint"]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  lassign [lindex $joint 1] layer x0 y0 x1 y1
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  puts "joint: [$branch getName] $layer ($x0 $y0) ($x1 $y1)"
+  $bpin setPlacementStatus FIRM
+  return [dict size $lent]
+}
+
+set branch_count 0
+set report [open $eco_results/branches.txt w]
+dict for {name new_pins} $kept {
+  set net [$block findNet $name]
+  set old_pins {}
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[lsearch -exact $new_pins $pin] < 0} {
+      lappend old_pins $iterm
+    }
+  }
+  set groups [dict create]
+  foreach pin $new_pins {
+    set iterm [$block findITerm $pin]
+    lassign [box_centre [$iterm getBBox]] x y
+    set nearest {}
+    foreach old $old_pins {
+      lassign [box_centre [$old getBBox]] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+        set nearest [list $old $distance]
+      }
+    }
+    if {$nearest eq {}} {
+      error "kept net $name has no old pin to join"
+    }
+    dict lappend groups [lindex $nearest 0] $iterm
+  }
+  dict for {old iterms} $groups {
+    set branch [odb::dbNet_create $block "lp_eco_branch_[incr branch_count]"]
+    $branch setSigType [$net getSigType]
+    set lent [lend_wiring $net $branch $old {*}[box_centre [[lindex $iterms 0] getBBox]]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+      $iterm clearSpecial
+    }
+    set pins {}
+    foreach iterm [concat [list $old] $iterms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    puts $report [join [concat [list [$branch getName] $name] $pins] " "]
+    puts "branch: [$branch getName] of $name at [lindex $pins 0] to [join [lrange $pins 1 end] {, }], $lent held shapes taken off"
+    lappend routed [$branch getName]
+  }
+}
+close $report
+puts "branches of kept nets: $branch_count"
 
 # Global routing
 # Metal4 can be opened with ECO_TOP_LAYER for an antenna jumper. Every shape
@@ -115,7 +348,7 @@ if {$cells_after ne $cells_before} {
 set opens 0
 set above 0
 set beyond 0
-foreach name $touched {
+foreach name $routed {
   set net [$block findNet $name]
   lassign [wire_layers $net $eco_aim_layer] layers places
   set open [net_opens $net]
@@ -127,7 +360,8 @@ foreach name $touched {
   incr above [llength $places]
   incr beyond [llength [lindex [wire_layers $net $eco_top_layer] 1]]
 }
-puts "touched nets: [llength $touched], open pins $opens, shapes above $eco_aim_layer $above"
+puts "touched nets: [llength $touched], [dict size $kept] kept, [llength $access] routed anew for access, $branch_count branches"
+puts "routed nets: [llength $routed], open pins $opens, shapes above $eco_aim_layer $above"
 if {$markers > 0} {
   lappend failures "$markers router markers"
 }
