@@ -35,10 +35,16 @@ def main():
     parser.add_argument("base", help="D9's final DEF")
     parser.add_argument("final", help="spliced DEF of the change")
     parser.add_argument("touched", help="touched nets, one a line")
+    parser.add_argument("--kept", required=True, help="kept nets and their new pins")
+    parser.add_argument("--access", required=True, help="nets routed anew for a way into a pin")
     arguments = parser.parse_args()
 
     with open(arguments.touched) as listing:
         touched = {line.strip() for line in listing if line.strip()}
+    with open(arguments.kept) as listing:
+        kept = {line.split()[0] for line in listing if line.strip()}
+    with open(arguments.access) as listing:
+        access = {line.split()[0]: line.split()[1] for line in listing if line.strip()}
 
     # Renamed cells keep their master and place, and their pins are
     # compared under the new name.
@@ -59,11 +65,29 @@ def main():
     final = nets(arguments.final)
     faults = []
     held = 0
+    kept_count = 0
+    emptied = []
+    touched_pins = {pin for name in touched if name in final for pin in pins(final[name][0])}
     for name, (header, wiring) in base.items():
-        if name in touched:
+        # A kept net's wiring is D9's, text for text, and what follows it
+        # lies on Metal1 to Metal3.
+        if name in kept:
+            final_wiring = final.get(name, ("", ""))[1]
+            start = wiring.rstrip().rstrip(";").rstrip()
+            if not final_wiring.startswith(start):
+                faults.append(f"{name}: kept net does not begin with D9's wiring")
+            elif re.search(r"\b(Metal[4-5]|TopMetal\d|Via[3-4]\w*|TopVia\d\w*)\b", final_wiring[len(start):]):
+                faults.append(f"{name}: kept net gains wiring above Metal3")
+            kept_count += 1
+            continue
+        if name in touched or name in access:
             continue
         if name not in final:
-            faults.append(f"{name}: not in the new DEF and not touched")
+            # The edit removes a net that it leaves without pins.
+            if all(rename(pin) in touched_pins for pin in pins(header)):
+                emptied.append(name)
+            else:
+                faults.append(f"{name}: not in the new DEF and not touched")
             continue
         final_header, final_wiring = final[name]
         if final_wiring != wiring:
@@ -79,12 +103,18 @@ def main():
         faults.append(f"{name}: touched but not in the new DEF")
 
     print(f"renamed cells: {len(renamed)}" + (f" ({', '.join(sorted(renamed.values()))})" if renamed else ""))
+    for name in emptied:
+        print(f"removed: {name}, whose pins are all on touched nets now")
+    for name, pin in sorted(access.items()):
+        print(f"routed anew: {name}, which shut in {pin}")
     for fault in faults[:20]:
         print(f"FAIL  {fault}")
     if faults:
         print(f"FAIL  held wiring: {len(faults)} faults in {held} untouched nets")
         sys.exit(1)
-    print(f"ok    held wiring: {held} untouched nets keep D9's wiring and pins; {len(touched)} touched")
+    print(f"ok    held wiring: {held} untouched nets keep D9's wiring and pins; {len(touched)} touched, "
+          f"{kept_count} of them on D9's wiring with new wire on Metal1 to Metal3 only; "
+          f"{len(access)} untouched nets routed anew for a way into a pin")
 
 
 if __name__ == "__main__":
