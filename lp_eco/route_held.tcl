@@ -30,7 +30,7 @@ puts "touched nets: [expr {[dict size $touched] + [dict size $kept]}], [dict siz
 # Pins to be routed
 # A Metal1 pin is shut in when held Metal2 of another net, bloated by the
 # spacing and half a Via1 pad, covers the whole centre line of each of its
-# shapes. The router then finds no way in (DRT-0073), so the nets that
+# shapes. The router then finds no way in and stops, so the nets that
 # shut it are routed anew as well. D9 left the spares' outputs open, and
 # its wires cross them.
 set metal2 [[ord::get_db_tech] findLayer Metal2]
