@@ -166,3 +166,117 @@ Not done or unchecked
   an edit of ``tools/tools.mk`` then set D9's synthesis running through the
   stamps. It was stopped before it wrote a netlist. D9's GDS is now read as
   it stands, and the router option lives in ``tools/lp_eco.mk``.
+
+Kept wiring on the mapping's edit
+---------------------------------
+
+The mapping's edit touches 97 nets. Twelve of those that D9 already has
+reach Metal4 or Metal5, so routing them whole takes those masks with them.
+``lp_eco/keep.py`` now sorts the touched nets against D9's DEF by their
+pins, renamed spare flops included. A net that keeps every pin that it had
+in D9 and only gains pins is kept, and gets D9's wiring back in
+``kept.def``. The held session holds it like any untouched net, and the
+routing session joins each of its new pins to it with a branch net of its
+own. The branch starts at the old pin nearest the new one. The kept net's
+Metal1 to Metal3 there (the via stack, and whatever it joins on those
+layers) is taken off in that session only, together with the vias that
+stand on it, one of its Metal2 or Metal3 shapes becomes the branch's only
+pin, and the rest is blocked up to Metal3. ``lp_eco/splice.py`` then writes
+the kept net as D9's wiring, text for text, with each branch after it, and
+``make lp-eco-held`` checks exactly that. Nets that are new or lose a pin
+are routed whole as before. Trimming their old wiring was not tried,
+because every such net that reaches Metal4 loses the pins at the far end of
+that wire.
+
+The router refused two plainer ways. Held shapes lent to the branch as its
+own special wiring shut the old pin in, and the route stopped before it
+began. D9's wiring left as ordinary wiring of the kept net was kept where
+it could stay, but the router tapped the Metal4 of four nets with new Via3
+and moved Metal4 or Metal5 of three. A joint of two shapes counted as two
+pieces that must each be wired, and a joint that touches a held shape of
+its net counted as a short, so the joint is one shape and the vias on it go
+with it.
+
+The edit also leaves four new pins under D9's Metal2 of an untouched net
+(the spares' outputs were open in D9, and wires run over them), and the
+router then stops before it routes anything. The held session now finds
+such pins from the held Metal2, which gives the same four that the router
+names, and routes the nets over them anew. They are listed, and ``make
+lp-eco-held`` holds every other untouched net to D9.
+
+=============================  =====  ===============  ==================
+class                          nets   reach Metal4/5   wired as
+=============================  =====  ===============  ==================
+keeps every D9 pin, gains      17     12               D9 and 18 branches
+loses and gains pins           15     2                whole
+loses pins only (tie nets)     24     0                whole
+new                            41     0                whole
+untouched, over a shut pin     4      3                whole
+=============================  =====  ===============  ==================
+
+All figures here are from commit e61e6cb with ``make lp-eco-route lp-eco-held``.
+The 18 branches take 784 um of wire and 67 vias, all on Metal1 to Metal3,
+and the held routing reads the held DEF, routes and checks in 16 to 20 s
+(1.7 GB), of which about 9 s is detailed routing. It ends with no router
+marker, no antenna violation, no open pin and no shape above Metal3, and the
+spliced layout has every pin of a touched net joined and no antenna
+violation. The layer comparison was run by hand, because the final
+database step refuses the layout (below). It compared
+``final_unchecked.gds``, streamed with the same merge from the
+``final.def`` of the run just before commit e61e6cb, which changed
+comments only and gave the same branches::
+
+    layer  kit name             class   removed          um2    added          um2  texts
+   10/0    Metal2.drawing       metal       262      107.094      361      406.808      0
+   19/0    Via1.drawing         metal        48        1.194       82        2.422      0
+   29/0    Via2.drawing         metal       112        3.899      308       10.974      0
+   30/0    Metal3.drawing       metal        54       83.956      142      462.867      0
+   49/0    Via3.drawing         held         12        0.433        0        0.000      0
+   50/0    Metal4.drawing       held          8       17.528        0        0.000      0
+   66/0    Via4.drawing         held          4        0.144        0        0.000      0
+   67/0    Metal5.drawing       held          2       27.764        0        0.000      0
+  layers compared: 34, differing: 8
+
+Metal1 and Cont do not differ. On the held layers only shapes are removed,
+and they are exactly the old wires of five nets that are routed whole:
+
+=====================================  =====================  ========================
+net                                    D9 above Metal3        why it is routed whole
+=====================================  =====================  ========================
+``u_config._1064_``                    2 Metal4, 1 Metal5     its driver moves to the
+                                                              spare OAI
+``u_arbiter.top_vec[0]``               1 Metal4               loses all three old loads
+``u_arbiter._01211_``                  3 Metal4, 1 Metal5     shuts in the Q pin of
+                                                              ``after_last[5]``
+``u_arbiter.g_store[2].store_q[139]``  1 Metal4               shuts in the output of
+                                                              ``spare_arbiter2_inverter``
+``u_arbiter.grant_vec[3]``             1 Metal4               shuts in the output of
+                                                              ``spare_arbiter4_oai``
+=====================================  =====================  ========================
+
+Their sums (12 Via3, 8 Metal4, 4 Via4 and 2 Metal5 shapes) are the
+comparison's counts. None of the twelve kept nets changes above Metal3.
+
+Failed and unchecked
+^^^^^^^^^^^^^^^^^^^^
+
+- ``make lp-eco-route`` fails at the final database. The router's check
+  with fixed pairs, in a box round each routed net, finds two Metal2
+  spacing markers on one net each, at the joints of
+  ``clknet_leaf_237_clk_trunk_025995`` and
+  ``clknet_leaf_562_clk_trunk_025995`` (0.13 um between an old and a new
+  via pad on the old stack's Metal2). They are counted once for each box
+  that holds them, 13 in all. The routing session saw no marker there,
+  although the old pad was a blockage in it, so the router either keeps
+  less than the spacing from a blockage or took the pad for part of the
+  joint. Which one was not found out. Widening every blockage by 0.1 um
+  left 294 markers in the routing session and was dropped.
+- No ``final.odb`` was written, so ``lp-eco-timing`` and ``lp-eco-gds``
+  did not run, and the clock leaves' insertion is unchecked.
+- The shut-pin rule looks at Metal2 over a pin's centre line only. It
+  matched the router's four pins here and was not seen failing on a bad
+  input.
+- ``make lp-eco-route-faults`` was not run again.
+- The five nets in the table still take Metal4 and Metal5 out. Moving only
+  the Metal2 that shuts a pin in, or mapping onto spares whose outputs are
+  free, would hold the three lower rows.
