@@ -179,6 +179,32 @@ proc lend_wiring {net branch pin joint_x joint_y} {
     error "kept net [$net getName] has no held Metal2 or Metal3 at [[$pin getInst] getName]"
   }
 
+  # Pin shapes of the joint
+  # The via pads and wires that were taken off with the joint and touch it on
+  # its layer stay in the final DEF, so they join the joint as further shapes
+  # of its one pin. Left out, they are seen neither as pin nor as blockage,
+  # and a branch can land a same-net notch against them.
+  set joint_layer [lindex $joint 1 0]
+  set pin_shapes [list [lindex $joint 1]]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    dict for {index -} $lent {
+      foreach box [lindex $items $index 3] {
+        if {[lindex $box 0] ne $joint_layer || [lsearch -exact $pin_shapes $box] >= 0} {
+          continue
+        }
+        foreach other $pin_shapes {
+          if {[boxes_touch $box $other]} {
+            lappend pin_shapes $box
+            set grown 1
+            break
+          }
+        }
+      }
+    }
+  }
+
   # The rest of what is taken off is blocked up to Metal3, so that no net,
   # the branch included, is routed through metal that the final DEF holds.
   # Above Metal3 nothing is routed, and a blockage there would meet the kept
@@ -197,7 +223,7 @@ proc lend_wiring {net branch pin joint_x joint_y} {
       }
     }
     foreach box $boxes {
-      if {[lindex $box 0] ni {Metal1 Via1 Metal2 Via2 Metal3} || [boxes_touch $box [lindex $joint 1]]} {
+      if {[lindex $box 0] ni {Metal1 Via1 Metal2 Via2 Metal3} || [lsearch -exact $pin_shapes $box] >= 0} {
         continue
       }
       lassign $box layer x0 y0 x1 y1
@@ -221,9 +247,12 @@ proc lend_wiring {net branch pin joint_x joint_y} {
   set bterm [odb::dbBTerm_create $branch "[$branch getName]_joint"]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
+  foreach box $pin_shapes {
+    lassign $box layer x0 y0 x1 y1
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
   lassign [lindex $joint 1] layer x0 y0 x1 y1
-  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  puts "joint: [$branch getName] $layer ($x0 $y0) ($x1 $y1)"
+  puts "joint: [$branch getName] $layer ($x0 $y0) ($x1 $y1), [llength $pin_shapes] pin shapes"
   $bpin setPlacementStatus FIRM
   return [dict size $lent]
 }
