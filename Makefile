@@ -510,7 +510,7 @@ lp-eco-held-fault: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_che
 
 lp-eco-open-fault: $(lp_eco_out)/final.def lp_eco/route_final.tcl lp_eco/route_checks.tcl
 	@mkdir -p $(lp_eco_fault_out)/open
-	cp $(lp_eco_out)/touched_nets.txt $(lp_eco_fault_out)/open/
+	cp $(lp_eco_out)/touched_nets.txt $(lp_eco_out)/access_nets.txt $(lp_eco_fault_out)/open/
 	python3 lp_eco/splice_fault.py $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt --out $(lp_eco_fault_out)/open/open.def
 	@ECO_RESULTS=$(lp_eco_fault_out)/open ECO_LAYOUT=$(lp_eco_fault_out)/open/open.def $(LAYOUT) lp_eco/route_final.tcl \
 	  > $(lp_eco_fault_out)/open/final.log 2>&1; status=$$?; \
