@@ -280,3 +280,114 @@ Failed and unchecked
 - The five nets in the table still take Metal4 and Metal5 out. Moving only
   the Metal2 that shuts a pin in, or mapping onto spares whose outputs are
   free, would hold the three lower rows.
+
+Joints that hold their via pads
+-------------------------------
+
+The two markers came from the joint itself. At both clock leaves the joint
+is D9's Metal2 patch under an old Via1 and Via2 stack, and each of those
+vias has a Metal2 pad 0.21 um wide, 5 nm wider than the 0.2 um patch on
+each side. The vias are taken off with the joint, and the blockage step
+skipped every shape that touches the joint on its layer, so their Metal2
+pads were neither pin nor blockage and the routing session never saw them.
+The branch then came in on Metal2 across the patch, and in the final DEF
+the 5 nm step of the old pad faces the new wire's edge across a notch of
+0.175 um (leaf 237) and 0.13 um (leaf 562), against 0.21 um.
+
+The joint's pin now holds, besides the chosen shape, every shape taken off
+with it that touches it on its layer, grown shape by shape (three to eleven
+rectangles of one pin in this run). The router takes them as one piece and
+fills the notch with a 5 nm patch of the branch's own Metal2 at both
+leaves (one side at leaf 237, both at leaf 562). Nothing else about the
+branches changed: 18 branches, no shape above Metal3, and every kept net
+still starts with D9's wiring text for text.
+
+===========================================  ==============  =======
+figure                                       e61e6cb         9529e18
+===========================================  ==============  =======
+router markers, routing session              0               0
+antenna violations, routing session          0               0
+markers round the routed nets, final check   13, 2 distinct  0
+open pins, unrouted nets                     0, 0            0, 0
+``final.odb`` and ``final.v`` written        no              yes
+===========================================  ==============  =======
+
+All figures below are from commit 9529e18 with ``make lp-eco-route
+lp-eco-held lp-eco-timing lp-eco-gds lp-eco-layers``, then ``make
+lp-eco-clock`` and ``make lp-eco-route-faults``. For the clock check make
+was given ``-o build/pot_trigger/clock_insertion.log``, because through its
+stamps it wanted to rebuild the base revision from synthesis. That log is
+the base revision's own, as its release build wrote it. Nothing upstream
+of the edit was rebuilt, and D9's files were read as they stand.
+
+The held wiring check passes::
+
+  ok    held wiring: 102646 untouched nets keep D9's wiring and pins; 97 touched, 17 of them on D9's wiring with new wire on Metal1 to Metal3 only; 4 untouched nets routed anew for a way into a pin
+
+The layer comparison still fails on the held layers, and only through
+removed shapes::
+
+    layer  kit name             class   removed          um2    added          um2  texts
+   10/0    Metal2.drawing       metal       257      107.924      361      411.148      0
+   19/0    Via1.drawing         metal        51        1.229       85        2.457      0
+   29/0    Via2.drawing         metal       115        3.936      322       11.409      0
+   30/0    Metal3.drawing       metal        59       72.268      147      452.139      0
+   49/0    Via3.drawing         held         12        0.433        0        0.000      0
+   50/0    Metal4.drawing       held          8       17.528        0        0.000      0
+   66/0    Via4.drawing         held          4        0.144        0        0.000      0
+   67/0    Metal5.drawing       held          2       27.764        0        0.000      0
+  layers compared: 34, differing: 8
+
+No base layer differs. Counted from the two DEFs, the five nets routed
+whole in the table above are the only nets whose wiring above Metal3
+changes, and their old shapes add up to exactly 12 Via3, 8 Metal4, 4 Via4
+and 2 Metal5. No clock leaf and no kept net changes above Metal3.
+
+Timing on extracted wires (``route_timing.txt``)::
+
+  slow  setup worst    0.337 ns  through touched nets    0.812 ns  failing endpoints 0
+  slow  hold  worst    0.241 ns  through touched nets    0.351 ns  failing endpoints 0
+  fast  setup worst    2.249 ns  through touched nets    2.615 ns  failing endpoints 0
+  fast  hold  worst    0.045 ns  through touched nets    0.096 ns  failing endpoints 0
+
+The worst figures equal D9's, as on the stand-ins. The clock
+check passes. The ``clk`` and ``axi_clk`` insertion at each corner is the
+same as D9's to the picosecond, so the two maxima that miss the 0.05 ns
+aim (slow +0.054 ns, fast -0.057 ns against the base revision) are D9's
+and stay within the 0.1 ns window. The SRAM clock order passes. The taken
+flops are clocked at 2.332 to 2.368 ns, within 0.017 ns of the loop
+registers (2.343 to 2.351 ns), and the touched leaves stay within the
+fanout limit:
+
+====================================  =====  =====  ==========================
+clock leaf                            D9     now    taken flops
+====================================  =====  =====  ==========================
+``clknet_leaf_237_clk_trunk_025995``  4      6      ``after_last[4]``, ``[5]``
+``clknet_leaf_346_clk_trunk_025995``  6      8      ``after_last[0]``, ``[3]``
+``clknet_leaf_555_clk_trunk_025995``  6      7      ``after_last[2]``
+``clknet_leaf_562_clk_trunk_025995``  4      5      ``after_last[1]``
+====================================  =====  =====  ==========================
+
+``make lp-eco-route-faults`` first failed on its own open-pin case,
+because the fault's folder lacked ``access_nets.txt``, which the final
+database step has read since the shut-in pins were routed anew. The file
+is now copied there, and ``make lp-eco-open-fault`` was run again alone.
+The other four cases came from the first run::
+
+  ok    layer comparison fails on moved_cell: FAIL  Activ.drawing (1/0), a base layer, differs
+  ok    layer comparison fails on missing: FAIL  build/pot_trigger_lp_eco/faults/missing.gds: no such file
+  ok    layer comparison fails on cut_off: FAIL  Unexpected end-of-file (position=999996, ...
+  ok    held wiring check fails on a moved wire: FAIL  _0373_: wiring differs
+  ok    final database refused with a via taken out: FAIL  clknet_leaf_237_clk_trunk_025995: not joined at u_arbiter.after_last\[5\]$_DFFE_PN0P_/CLK
+
+Still open
+^^^^^^^^^^
+
+- The layer comparison fails on Via3, Metal4, Via4 and Metal5 through the
+  old wires of the five nets routed whole. Holding them needs the Metal2
+  that shuts a pin in to move alone, or spares whose outputs are free.
+- The joint's pin grows over touching shapes on its own layer only. A pad
+  that comes near the branch without touching the joint is still a
+  blockage, which keeps the branch further off than the final DEF needs.
+- The final check's marker count was seen failing on real input (the two
+  markers above), not on a made-up one.
