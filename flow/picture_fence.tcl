@@ -47,6 +47,5 @@ save_image -area $area -width 1200 \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/Metal5 false} \
   -display_option {Misc/Instances/Pins false} \
-  -display_option {Instances/Physical false} \
   -display_option {Misc/Instances/Names false} \
   $png_file
