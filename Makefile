@@ -741,7 +741,7 @@ ci-lp:
 	@$(call timed,derivative RTL against the base RTL,$(MAKE) equivalence-lp-rtl)
 	@$(call timed,metal-only stepping,$(MAKE) $(lp_eco_out)/final.odb)
 	@$(call timed,metal-only own checks,$(MAKE) lp-eco-checks $(lp_eco_out)/clock_insertion.log $(lp_eco_out)/taken_clock.log)
-	@$(call timed,metal-only equivalence,$(MAKE) equivalence-lp-eco)
+	@$(call timed,metal-only equivalence to the reference,$(MAKE) equivalence-lp-eco-layout)
 
 FORCE:
 
