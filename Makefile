@@ -424,7 +424,8 @@ $(lp_eco_out)/synth.v: $(lp_eco_out)/synth.stamp
 # assigned to spares for the shortest loop wire. The edit then changes pins,
 # nets and the taken flops' names on D9's routed database, and the loop is
 # timed with estimated wires for the touched nets before any routing.
-lp_eco_map_scripts := lp_eco/map.py lp_eco/netlist.py lp_eco/simulate.py lp_eco/layout.py
+lp_eco_map_scripts := lp_eco/map.py lp_eco/netlist.py lp_eco/simulate.py lp_eco/layout.py lp_eco/wiring.py
+lp_eco_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 $(lp_eco_out)/map.stamp: $(lp_out)/final.odb $(lp_eco_out)/synth.v $(lp_eco_map_scripts)
 $(lp_eco_out)/edit.stamp: $(lp_out)/final.odb $(lp_eco_out)/map.tcl $(sdc) $(settings) flow/settings_route.tcl \
   flow/timing.tcl lp_eco/edit.tcl
@@ -438,8 +439,8 @@ lp-eco-estimate: $(lp_eco_out)/estimate.log
 
 $(lp_eco_out)/map.tcl: $(lp_eco_out)/map.stamp
 	python3 -B lp_eco/map.py $(lp_out)/final.v $(lp_out)/final.def $(lp_eco_out)/synth.v --liberty $(cone_liberty) \
-	  --out $@ > $(lp_eco_out)/map.log 2>&1 || { tail -5 $(lp_eco_out)/map.log; exit 1; }
-	grep -E '^(exhaustive|random|assignment|ID register)' $(lp_eco_out)/map.log
+	  --lef $(lp_eco_lef) --out $@ > $(lp_eco_out)/map.log 2>&1 || { tail -5 $(lp_eco_out)/map.log; exit 1; }
+	grep -E '^(spare outputs|  shut in|reserve|exhaustive|random|assignment|ID register)' $(lp_eco_out)/map.log
 
 $(lp_eco_out)/edit.odb: $(lp_eco_out)/edit.stamp
 	FLOW_RESULTS=$(lp_out) ECO_RESULTS=$(lp_eco_out) $(LAYOUT) lp_eco/edit.tcl > $(lp_eco_out)/edit.log 2>&1

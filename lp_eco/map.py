@@ -10,9 +10,12 @@ import sys
 import layout
 import netlist
 import simulate
+import wiring
 
 LANES = 6
 FENCE_ISLANDS = [f"spare_arbiter{index}" for index in range(6)]
+RESERVE_ISLANDS = 4
+WIDE_LANE = 5
 SPARE_PARTS = {
     "sg13g2_nand2_1": ("nand0", "nand1"),
     "sg13g2_nor2_1": ("nor0", "nor1"),
@@ -69,6 +72,11 @@ def tcl(text):
 # clears the pointer. The x terms are formed from the candidates rather
 # than from the old cone's NOR4, whose three extra loads cost the loop
 # 0.4 ns in the first estimate.
+# D9's Metal2 shuts in one OAI21 and one inverter of the fence, and an OAI21
+# of the nearest grid island cost the loop 1.06 ns of wire. So the top lane
+# forms its candidate from two NOR2 and a NAND2 of the fence instead, a NOR2
+# with one input on its tie net serves as an inverter, and lane 5 takes it
+# because its candidate goes straight into grant_vec[5].
 def mapping_table():
     gates = []
 
@@ -83,7 +91,12 @@ def mapping_table():
     gate("np345", "a21oi", A1="t5", A2="a5", B1="o34")
     gate("ns", "mux2", A0="low", A1="np012", S="np345")
     for lane in range(LANES):
-        gate(f"nc{lane}", "o21ai", A1=f"a{lane}", A2="ns", B1=f"t{lane}")
+        if lane == WIDE_LANE:
+            gate(f"m{lane}", "nor2", A=f"a{lane}", B="ns")
+            gate(f"y{lane}", "nor2", A=f"m{lane}", B="low")
+            gate(f"nc{lane}", "nand2", A=f"t{lane}", B=f"y{lane}")
+        else:
+            gate(f"nc{lane}", "o21ai", A1=f"a{lane}", A2="ns", B1=f"t{lane}")
         gate(f"c{lane}", "inv", A=f"nc{lane}")
     gate("x2", "nand2", A="nc0", B="nc1")
     gate("p012", "nor2", A="x2", B="c2")
@@ -92,7 +105,7 @@ def mapping_table():
     gate("n34", "nor2", A="c3", B="c4")
     gate("x5", "nand2", A="p012", B="n34")
     gate("update", "nand2", A="ng", B="ntok")
-    gate("na0", "inv", A="a0")
+    gate("na0", "nor2", A="a0", B="low")
     gate("d0", "nor2", A="update", B="na0")
     gate("d1", "mux2", A0="a1", A1="c0", S="update")
     for lane in range(2, LANES):
@@ -102,7 +115,7 @@ def mapping_table():
 
 LOOP_SIGNALS = {f"t{lane}" for lane in range(LANES)} | {f"nta{lane}" for lane in range(LANES)} | \
     {"o01", "o34", "np012", "np345", "ns"} | {f"nc{lane}" for lane in range(LANES)} | \
-    {f"c{lane}" for lane in range(LANES)}
+    {f"c{lane}" for lane in range(LANES)} | {f"m{WIDE_LANE}", f"y{WIDE_LANE}"}
 
 
 def main():
@@ -111,6 +124,7 @@ def main():
     parser.add_argument("def_file", help="D9's routed DEF")
     parser.add_argument("reference", help="the reference netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then the cells' LEF")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -341,7 +355,34 @@ def main():
     print(f"exhaustive check: grant_vec and the pointer's next value equal the patch's in all "
           f"{bin(valid).count('1')} cases of {len(variables)} boundary signals")
 
+    # Spare outputs shut in by D9's Metal2
+    # D9 left the spares' outputs open, and its wires run over some of
+    # them. The router finds no way into such a pin without moving a held
+    # wire, so those spares are not taken.
+    widths, vias, macros = wiring.read_lef(args.lef)
+    scale = wiring.def_units(args.def_file)
+    output_pins = {}
+    for name, (master, _) in cells.items():
+        if not name.startswith("spare_") or master not in SPARE_PARTS or name not in places:
+            continue
+        _, x, y, orient = places[name]
+        for pin in outputs.get(master, ()):
+            output_pins[f"{name}/{pin}"] = wiring.pin_rects(macros, master, round(x * scale), round(y * scale),
+                                                           orient, pin, scale)
+    shut = set(wiring.shut_in_by_def(args.def_file, output_pins, widths, vias, scale))
+    shut_cells = {pin.rsplit("/", 1)[0] for pin in shut}
+    print(f"spare outputs shut in by D9's Metal2: {len(shut)} of {len(output_pins)}")
+    for pin in sorted(shut):
+        if pin.startswith(tuple(FENCE_ISLANDS)):
+            print(f"  shut in: {pin}")
+
     # Spare instances
+    # The fence's spares first. Where they fall short of a master, the grid
+    # islands nearest the fence lend theirs.
+    needs = {}
+    for name, kind, _ in gates:
+        needs.setdefault(KIND[kind], []).append(name)
+    needs[KIND["flop"]] = [f"flop{lane}" for lane in range(LANES)]
     pool = {}
     for island in FENCE_ISLANDS:
         for master, parts in SPARE_PARTS.items():
@@ -349,16 +390,26 @@ def main():
                 name = f"{island}_{part}"
                 if name not in cells or cells[name][0] != master:
                     raise SystemExit(f"map: {name} is not a {master} in D9")
-                pool.setdefault(master, []).append(name)
+                if name not in shut_cells:
+                    pool.setdefault(master, []).append(name)
     for name in freed:
         pool.setdefault(cells[name][0], []).append(name)
-    needs = {}
-    for name, kind, _ in gates:
-        needs.setdefault(KIND[kind], []).append(name)
-    needs[KIND["flop"]] = [f"flop{lane}" for lane in range(LANES)]
+    grid_islands = sorted({name[:-len("_mux")] for name in cells if name.startswith("spare_row") and name.endswith("_mux")})
+    reserve = sorted(grid_islands, key=lambda name: abs(place(f"{name}_mux")[0] - fence_centre[0]) +
+                     abs(place(f"{name}_mux")[1] - fence_centre[1]))[:RESERVE_ISLANDS]
+    lent = []
     for master, names in needs.items():
+        if len(names) <= len(pool.get(master, [])):
+            continue
+        for island in reserve:
+            for part in SPARE_PARTS[master]:
+                name = f"{island}_{part}"
+                if name in cells and cells[name][0] == master and name not in shut_cells:
+                    pool.setdefault(master, []).append(name)
+                    lent.append(name)
         if len(names) > len(pool.get(master, [])):
-            raise SystemExit(f"map: {len(names)} {master} needed, {len(pool.get(master, []))} in the fence")
+            raise SystemExit(f"map: {len(names)} {master} needed, {len(pool.get(master, []))} in the fence and reserve")
+    print(f"reserve islands: {', '.join(reserve)}; spares lent to the pool: {', '.join(lent) or 'none'}")
 
     # Nets of the edit for the wire length: every pin that a signal reaches
     # in the edited layout, the cells that stay in their places included.
@@ -580,6 +631,7 @@ def main():
     read_register = register_name(cells, "u_config.ack_rdata[1]")
     target = place(read_register)
     grid = sorted({name[:-len("_oai")] for name in cells if name.startswith("spare_row") and name.endswith("_oai")})
+    grid = [name for name in grid if f"{name}_oai" not in shut_cells and f"{name}_oai" not in assignment.values()]
     island = min(grid, key=lambda name: abs(place(f"{name}_oai")[0] - target[0]) +
                  abs(place(f"{name}_oai")[1] - target[1]))
     id_gate = f"{island}_oai"
@@ -660,7 +712,8 @@ def main():
     island_of = lambda instance: instance.rsplit("_", 1)[0] if instance.startswith("spare_") else "freed"
     print()
     print("cells used by type and island")
-    columns = FENCE_ISLANDS + ["freed", island]
+    reserve_used = [name for name in reserve if any(instance.startswith(name + "_") for instance in assignment.values())]
+    columns = FENCE_ISLANDS + ["freed"] + reserve_used + [island]
     usage = {}
     used = list(assignment.items()) + [("id_gate", id_gate)]
     for name, instance in used:
@@ -674,16 +727,18 @@ def main():
     print(f"old cone cells kept and rewired: {len(kept_cone)} ({', '.join(kept_cone)})")
     inverting = sum(1 for name, kind, _ in gates if kind in ("nand2", "nor2", "inv", "a21oi", "o21ai"))
     inverters = sum(1 for name, kind, _ in gates if kind == "inv")
-    print(f"new gates: {len(gates)}, of them {inverting} inverting, {inverters} inverters, no inverter pair")
+    tied_nor = sum(1 for name, kind, gate_pins in gates if kind == "nor2" and "low" in gate_pins.values())
+    print(f"new gates: {len(gates)}, of them {inverting} inverting, {inverters} inverters and {tied_nor} NOR2 "
+          "as inverters, no inverter pair")
 
     print()
-    print("spares left per island")
+    print("spares left per island, shut-in spares left out")
     print(f"{'island':20s} " + " ".join(f"{master.replace('sg13g2_', ''):>11s}" for master in SPARE_PARTS))
     taken = set(assignment.values()) | {id_gate}
-    for name in FENCE_ISLANDS + [island]:
+    for name in FENCE_ISLANDS + reserve_used + [island]:
         left = []
         for master, parts in SPARE_PARTS.items():
-            left.append(sum(1 for part in parts if f"{name}_{part}" not in taken))
+            left.append(sum(1 for part in parts if f"{name}_{part}" not in taken | shut_cells))
         print(f"{name:20s} " + " ".join(f"{count:11d}" for count in left))
 
     # Fanout of nets that gain pins, before clock, reset and scan are joined
