@@ -470,11 +470,12 @@ lp-eco-gds: $(lp_eco_out)/final.gds
 # Touched nets that keep every pin that they had in D9 keep its wiring, and
 # only their new pins are routed, as branches. D9's DEF is read as it stands
 # and is never a prerequisite, as for the layer comparison below.
-$(lp_eco_out)/kept.def: $(lp_eco_edit) lp_eco/keep.py lp_eco/splice.py lp_eco/splice_check.py
+$(lp_eco_out)/kept.def: $(lp_eco_edit) lp_eco/keep.py lp_eco/wiring.py lp_eco/splice.py lp_eco/splice_check.py
 	@test -f $(lp_out)/final.def || { echo "FAIL  D9's DEF $(lp_out)/final.def is not there"; exit 1; }
 	python3 lp_eco/keep.py $(lp_out)/final.def $(lp_eco_out)/edit.def $(lp_eco_out)/touched_nets.txt --out $@ \
-	  --kept $(lp_eco_out)/kept_nets.txt --classes $(lp_eco_out)/net_classes.txt
-$(lp_eco_out)/kept_nets.txt $(lp_eco_out)/net_classes.txt: $(lp_eco_out)/kept.def
+	  --kept $(lp_eco_out)/kept_nets.txt --classes $(lp_eco_out)/net_classes.txt \
+	  --trimmed $(lp_eco_out)/trimmed_nets.txt --lef $(lp_eco_lef)
+$(lp_eco_out)/kept_nets.txt $(lp_eco_out)/net_classes.txt $(lp_eco_out)/trimmed_nets.txt: $(lp_eco_out)/kept.def
 
 $(lp_eco_out)/held.def: $(lp_eco_out)/kept.def $(lp_eco_out)/kept_nets.txt flow/settings.tcl lp_eco/route_held.tcl \
   lp_eco/route_checks.tcl
@@ -508,7 +509,7 @@ $(lp_eco_out)/final.v: $(lp_eco_out)/final.odb
 # listed by name.
 lp-eco-held: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
 	python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt \
-	  --kept $(lp_eco_out)/held_kept.txt --access $(lp_eco_out)/access_nets.txt
+	  --kept $(lp_eco_out)/held_kept.txt --access $(lp_eco_out)/access_nets.txt --trimmed $(lp_eco_out)/trimmed_nets.txt
 
 $(lp_eco_out)/route_timing.txt: $(lp_eco_out)/final.odb $(sdc) $(settings) flow/settings_route.tcl \
   flow/timing.tcl lp_eco/route_timing.tcl lp_eco/route_checks.tcl
@@ -564,6 +565,7 @@ lp-eco-held-fault: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_che
 	  {$$5 = $$5 + 480; print "      " $$0; done=1; next} {print}' $(lp_eco_out)/final.def > $(lp_eco_fault_out)/held.def
 	@python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_fault_out)/held.def \
 	  $(lp_eco_out)/touched_nets.txt --kept $(lp_eco_out)/held_kept.txt --access $(lp_eco_out)/access_nets.txt \
+	  --trimmed $(lp_eco_out)/trimmed_nets.txt \
 	  > $(lp_eco_fault_out)/held.txt 2>&1; status=$$?; \
 	line=$$(grep -m 1 'FAIL  .*: wiring differs' $(lp_eco_fault_out)/held.txt); \
 	if [ $$status = 1 ] && [ -n "$$line" ]; then echo "ok    held wiring check fails on a moved wire: $$line"; \

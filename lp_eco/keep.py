@@ -4,6 +4,7 @@ import argparse
 import re
 import sys
 
+import wiring as geometry
 from splice import net_statements, pins, split_statement
 from splice_check import components
 
@@ -18,6 +19,8 @@ def main():
     parser.add_argument("--out", required=True, help="edit's DEF with the kept nets' D9 wiring")
     parser.add_argument("--kept", required=True, help="kept nets, each with its new pins")
     parser.add_argument("--classes", required=True, help="class of every touched net")
+    parser.add_argument("--trimmed", required=True, help="nets that lose pins and keep the rest of D9's wiring")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then the cells' LEF")
     arguments = parser.parse_args()
 
     with open(arguments.touched) as listing:
@@ -44,8 +47,25 @@ def main():
 
     # Classes
     # A net that keeps every pin that it had in D9 keeps D9's wiring, and
-    # only its new pins get wire. A net that loses a pin is routed whole,
-    # since its old wiring runs to a pin that is now another net's.
+    # only its new pins get wire. A net that loses a pin and whose wiring
+    # stays on Metal1 to Metal3 is routed whole. One that reaches higher is
+    # trimmed: the access at each lost pin goes, with the Metal1 to Metal3
+    # that then leads only there, and everything above Metal3 stays, dead or
+    # not, so that those masks hold. Its new pins then get branches as a
+    # kept net's do.
+    widths, vias, macros = geometry.read_lef(arguments.lef)
+    scale = geometry.def_units(arguments.base)
+    cell_places = {name: place for place, name in base_cells.items()}
+
+    def pin_shapes(pin):
+        cell, terminal = pin.rsplit(" ", 1)
+        master, x, y, orient = cell_places[cell]
+        rects = geometry.pin_rects(macros, master, int(x), int(y), orient, terminal, scale)
+        if not rects:
+            raise ValueError(f"pin {pin} has no Metal1 shape")
+        return rects
+
+    trimmed = {}
     classes = {}
     new_pins = {}
     edit = {}
@@ -67,7 +87,23 @@ def main():
         layers = sorted(set(LAYER.findall(base[name][1])))
         lost = sorted(before - after)
         gained = sorted(after - before)
-        if lost:
+        if lost and set(layers) - {"Metal1", "Metal2", "Metal3"}:
+            base_pins = pins(base[name][0])
+            live = [pin for pin in base_pins if rename(pin) in after]
+            gone = [pin for pin in base_pins if rename(pin) not in after]
+            lines = geometry.elements(base[name][1])
+            try:
+                removed = geometry.trim(lines, [pin_shapes(pin) for pin in live], [pin_shapes(pin) for pin in gone],
+                                      widths, vias, scale)
+            except ValueError as fault:
+                print(f"trim: {name} is routed whole, {fault}")
+                classes[name] = ("lose" if not gained else "swap", lost, gained, layers)
+                continue
+            kept_lines = [line for index, line in enumerate(lines) if index not in removed]
+            trimmed[name] = (geometry.wiring_text(kept_lines), [lines[index] for index in removed], lost)
+            classes[name] = ("trim", lost, gained, layers)
+            new_pins[name] = gained
+        elif lost:
             classes[name] = ("lose" if not gained else "swap", lost, gained, layers)
         else:
             classes[name] = ("keep", lost, gained, layers)
@@ -88,10 +124,18 @@ def main():
                 out.write(text)
                 continue
             header, _ = edit[name]
-            out.write(f"{header}\n      {base[name][1]}\n")
+            kept_wiring = trimmed[name][0] if name in trimmed else base[name][1]
+            out.write(f"{header}\n      {kept_wiring}\n")
             kept += 1
     if kept != len(new_pins):
         sys.exit(f"FAIL  kept nets written: {kept} of {len(new_pins)}")
+    with open(arguments.trimmed, "w") as out:
+        for name, (_, removed, lost) in trimmed.items():
+            out.write(f"{name} removed {len(removed)} lost {' '.join(pin.replace(' ', '/') for pin in lost)}\n")
+            for line in removed:
+                out.write(f"  {line}\n")
+    for name, (_, removed, lost) in trimmed.items():
+        print(f"trimmed: {name} loses {len(lost)} pins and {len(removed)} shapes on Metal1 to Metal3, keeps the rest of D9's wiring")
     counts = {}
     for kind, *_ in classes.values():
         counts[kind] = counts.get(kind, 0) + 1

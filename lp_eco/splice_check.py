@@ -4,7 +4,10 @@ import argparse
 import re
 import sys
 
+import wiring as geometry
 from splice import net_statements, pins, split_statement
+
+HIGHER = re.compile(r"\b(Metal[4-5]|TopMetal\d|Via[3-4]\w*|TopVia\d\w*)\b")
 
 COMPONENT = re.compile(r"^    - (\S+) (\S+) \+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
@@ -30,6 +33,10 @@ def nets(path):
     return {name: split_statement(text) for name, text in net_statements(path) if name is not None}
 
 
+def wiring_of(text):
+    return text.rstrip().rstrip(";").rstrip()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="D9's final DEF")
@@ -37,6 +44,7 @@ def main():
     parser.add_argument("touched", help="touched nets, one a line")
     parser.add_argument("--kept", required=True, help="kept nets and their new pins")
     parser.add_argument("--access", required=True, help="nets routed anew for a way into a pin")
+    parser.add_argument("--trimmed", required=True, help="kept nets that lose pins, with the shapes taken off")
     arguments = parser.parse_args()
 
     with open(arguments.touched) as listing:
@@ -45,6 +53,14 @@ def main():
         kept = {line.split()[0] for line in listing if line.strip()}
     with open(arguments.access) as listing:
         access = {line.split()[0]: line.split()[1] for line in listing if line.strip()}
+    trimmed = {}
+    with open(arguments.trimmed) as listing:
+        for line in listing:
+            if line.startswith("  "):
+                trimmed[name].append(line.strip())
+            elif line.strip():
+                name = line.split()[0]
+                trimmed[name] = []
 
     # Renamed cells keep their master and place, and their pins are
     # compared under the new name.
@@ -66,17 +82,37 @@ def main():
     faults = []
     held = 0
     kept_count = 0
+    trimmed_count = 0
     emptied = []
     touched_pins = {pin for name in touched if name in final for pin in pins(final[name][0])}
     for name, (header, wiring) in base.items():
         # A kept net's wiring is D9's, text for text, and what follows it
         # lies on Metal1 to Metal3.
+        # A trimmed net is D9's wiring, element for element and in order,
+        # less the listed shapes, which lie on Metal1 to Metal3, and what
+        # follows lies on Metal1 to Metal3 too.
+        if name in kept and name in trimmed:
+            base_lines = geometry.elements(wiring_of(wiring))
+            final_lines = geometry.elements(wiring_of(final.get(name, ("", ""))[1]))
+            removed = trimmed[name]
+            kept_lines = [line for line in base_lines if line not in removed]
+            if len(kept_lines) + len(removed) != len(base_lines):
+                faults.append(f"{name}: trimmed shapes are not D9's")
+            elif final_lines[:len(kept_lines)] != kept_lines:
+                faults.append(f"{name}: trimmed net does not begin with the rest of D9's wiring")
+            elif any(HIGHER.search(line) for line in removed):
+                faults.append(f"{name}: trimmed net loses wiring above Metal3")
+            elif any(HIGHER.search(line) for line in final_lines[len(kept_lines):]):
+                faults.append(f"{name}: trimmed net gains wiring above Metal3")
+            kept_count += 1
+            trimmed_count += 1
+            continue
         if name in kept:
             final_wiring = final.get(name, ("", ""))[1]
             start = wiring.rstrip().rstrip(";").rstrip()
             if not final_wiring.startswith(start):
                 faults.append(f"{name}: kept net does not begin with D9's wiring")
-            elif re.search(r"\b(Metal[4-5]|TopMetal\d|Via[3-4]\w*|TopVia\d\w*)\b", final_wiring[len(start):]):
+            elif HIGHER.search(final_wiring[len(start):]):
                 faults.append(f"{name}: kept net gains wiring above Metal3")
             kept_count += 1
             continue
@@ -113,7 +149,8 @@ def main():
         print(f"FAIL  held wiring: {len(faults)} faults in {held} untouched nets")
         sys.exit(1)
     print(f"ok    held wiring: {held} untouched nets keep D9's wiring and pins; {len(touched)} touched, "
-          f"{kept_count} of them on D9's wiring with new wire on Metal1 to Metal3 only; "
+          f"{kept_count} of them on D9's wiring with new wire on Metal1 to Metal3 only "
+          f"({trimmed_count} less the shapes at lost pins); "
           f"{len(access)} untouched nets routed anew for a way into a pin")
 
 
