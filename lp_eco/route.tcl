@@ -235,12 +235,21 @@ proc lend_wiring {net branch pin joint_x joint_y} {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
   }
+  # A lent via that reaches Metal4 leaves its upper pad on the kept net, or
+  # the Metal4 that it stands under falls below the minimum area here.
   set kept_wire [odb::dbSWire_create $net ROUTED]
   set index 0
   foreach item $items {
-    lassign $item - object place
+    lassign $item kind object place metal low
     if {![dict exists $lent $index]} {
       odb::dbSBox_create $kept_wire $object {*}$place NONE
+    } elseif {$kind eq "via" && !$low} {
+      foreach box $metal {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer ni {Metal1 Metal2 Metal3}} {
+          odb::dbSBox_create $kept_wire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        }
+      }
     }
     incr index
   }
@@ -254,10 +263,11 @@ proc lend_wiring {net branch pin joint_x joint_y} {
   lassign [lindex $joint 1] layer x0 y0 x1 y1
   puts "joint: [$branch getName] $layer ($x0 $y0) ($x1 $y1), [llength $pin_shapes] pin shapes"
   $bpin setPlacementStatus FIRM
-  return [dict size $lent]
+  return [list [dict size $lent] [lindex $joint 1]]
 }
 
 set branch_count 0
+set branch_pins [dict create]
 set report [open $eco_results/branches.txt w]
 dict for {name new_pins} $kept {
   set net [$block findNet $name]
@@ -285,23 +295,50 @@ dict for {name new_pins} $kept {
     }
     dict lappend groups [lindex $nearest 0] $iterm
   }
+  # An old pin whose Metal1 to Metal3 an earlier branch of the same net has
+  # already taken off has nothing left to join. Its new pins then join the
+  # nearest earlier branch, whose joint holds that wiring.
+  set net_branches {}
   dict for {old iterms} $groups {
-    set branch [odb::dbNet_create $block "lp_eco_branch_[incr branch_count]"]
+    set branch [odb::dbNet_create $block "lp_eco_branch_[expr {$branch_count + 1}]"]
     $branch setSigType [$net getSigType]
-    set lent [lend_wiring $net $branch $old {*}[box_centre [[lindex $iterms 0] getBBox]]]
+    lassign [box_centre [[lindex $iterms 0] getBBox]] x y
+    if {[catch {lend_wiring $net $branch $old $x $y} result]} {
+      odb::dbNet_destroy $branch
+      if {![string match "*has no held Metal2 or Metal3*" $result] || ![llength $net_branches]} {
+        error $result
+      }
+      set nearest {}
+      foreach entry $net_branches {
+        lassign $entry earlier box
+        lassign $box - x0 y0 x1 y1
+        set distance [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+          set nearest [list $earlier $distance]
+        }
+      }
+      set branch [lindex $nearest 0]
+      set lent 0
+    } else {
+      incr branch_count
+      lassign $result lent joint
+      lappend net_branches [list $branch $joint]
+      dict set branch_pins [$branch getName] [list $name "[[$old getInst] getName]/[[$old getMTerm] getName]"]
+      lappend routed [$branch getName]
+    }
+    set pins {}
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $branch
       $iterm clearSpecial
-    }
-    set pins {}
-    foreach iterm [concat [list $old] $iterms] {
       lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    puts $report [join [concat [list [$branch getName] $name] $pins] " "]
-    puts "branch: [$branch getName] of $name at [lindex $pins 0] to [join [lrange $pins 1 end] {, }], $lent held shapes taken off"
-    lappend routed [$branch getName]
+    dict lappend branch_pins [$branch getName] {*}$pins
+    puts "branch: [$branch getName] of $name at [lindex [dict get $branch_pins [$branch getName]] 1] to [join $pins {, }], $lent held shapes taken off"
   }
+}
+dict for {branch_name entry} $branch_pins {
+  puts $report [join [concat [list $branch_name] $entry] " "]
 }
 close $report
 puts "branches of kept nets: $branch_count"
