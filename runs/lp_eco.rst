@@ -8,8 +8,9 @@ cone, edits D9's routed database (``build/pot_trigger_lp/final.odb``) by
 pins, nets and names only, and times the result with estimated wires for
 the touched nets. It writes ``build/pot_trigger_lp_eco/edit.odb``,
 ``edit.def``, ``edit.v`` and ``touched_nets.txt``, from which the touched
-nets are routed. Every figure below is from run LE5 unless a table says
-otherwise.
+nets are routed. Every figure below is from run LE6 (attempt E2 of the
+routed layout) unless a table or section says otherwise. LE5 was attempt
+E1, and its figures are kept under "Attempt E2" below.
 
 Reference netlist
 -----------------
@@ -61,47 +62,61 @@ reference by random simulation of every register's next state::
    exhaustive check: grant_vec and the pointer's next value equal the patch's in all 16640 cases of 15 boundary signals
    random simulation: the next states of all 15872 registers equal the reference's on 256 patterns, and again with the AXI address biased towards REG_ID
 
-Cells by type and island, with the old cone's two inverters as ``freed``
-and the ID change on the grid island ``row5_column8``:
+Cells by type and island, with the old cone's two inverters as ``freed``,
+the grid island ``row3_column5`` south of the fence, and the ID change on
+the grid island ``row5_column8``:
 
-====================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-master                arb0   arb1   arb2   arb3   arb4   arb5   freed  row5_col8   total
-====================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
-``sg13g2_nand2_1``    2      2      1      1      2      2      --     --          10
-``sg13g2_nor2_1``     --     1      --     1      1      --     --     --          3
-``sg13g2_inv_1``      1      1      1      1      1      1      2      --          8
-``sg13g2_mux2_1``     1      1      1      1      1      1      --     --          6
-``sg13g2_a21oi_1``    --     1      --     --     1      --     --     --          2
-``sg13g2_o21ai_1``    1      1      1      1      1      1      --     1           7
-``sg13g2_sdfrbpq_1``  1      --     1      1      2      1      --     --          6
-====================  =====  =====  =====  =====  =====  =====  =====  ==========  =====
+====================  =====  =====  =====  =====  =====  =====  =====  ==========  ==========  =====
+master                arb0   arb1   arb2   arb3   arb4   arb5   freed  row3_col5   row5_col8   total
+====================  =====  =====  =====  =====  =====  =====  =====  ==========  ==========  =====
+``sg13g2_nand2_1``    2      2      2      2      2      1      --     --          --          11
+``sg13g2_nor2_1``     --     1      --     1      2      2      --     --          --          6
+``sg13g2_inv_1``      1      1      --     1      1      1      2      --          --          7
+``sg13g2_mux2_1``     1      --     1      1      1      1      --     1           --          6
+``sg13g2_a21oi_1``    --     1      --     1      --     --     --     --          --          2
+``sg13g2_o21ai_1``    1      1      1      1      --     1      --     --          1           6
+``sg13g2_sdfrbpq_1``  1      1      1      1      --     2      --     --          --          6
+====================  =====  =====  =====  =====  =====  =====  =====  ==========  ==========  =====
 
-Of the 35 gates in the arbiter 29 invert, eight are inverters and none is
-an inverter pair, and the ID change takes one OAI21. The six MUX2 are the
-five pointer selects and the AND that forms ``~s`` (its ``A0`` stays on
-its tie-low net). The ten
+Of the 37 gates in the arbiter 31 invert, seven are inverters, two are NOR2
+with one input on their tie net that serve as inverters (``~after_last[0]``
+and lane 5's ``~(after_last[5] | ~s)``), and none is an inverter pair. The
+ID change takes one OAI21. The six MUX2 are the five pointer selects and
+the AND that forms ``~s`` (its ``A0`` stays on its tie-low net). The ten
 rewired cells of the old cone and the freed ``u_arbiter._05603_`` and
 ``u_arbiter._07222_`` keep their masters and places. The gates were assigned
 to spares by simulated annealing on the wire length, the loop's nets
-weighted three times, from 8,108 um for the nearest spares to 5,008 um.
+weighted three times, from 9,373 um for the nearest spares to 6,176 um.
 
-Spares left per island:
+Five spares of the fence are not taken, because D9's Metal2 covers their
+output pin from end to end and the router would find no way in (the same
+rule as the held routing's, read from D9's DEF before the edit):
+``spare_arbiter0_flop1/Q``, ``spare_arbiter1_mux/X``,
+``spare_arbiter2_inverter/Y``, ``spare_arbiter4_oai/Y`` and
+``spare_arbiter5_nand0/Y``. The fence then lacks one MUX2, one OAI21 and
+one inverter. The four grid islands nearest the fence lend theirs, and the
+annealing puts the pointer select of lane 5 on ``spare_row3_column5_mux``,
+about 250 um south of the fence. Lane 5's candidate is formed from two NOR2
+and a NAND2 instead of an OAI21, and ``~after_last[0]`` from a NOR2, so no
+OAI21 or inverter of the grid is needed.
+
+Spares left per island, with the five shut-in spares left out:
 
 ==================  =====  ====  ===  ====  =====  =====  =====
 island              NAND2  NOR2  INV  MUX2  AOI21  OAI21  flops
 ==================  =====  ====  ===  ====  =====  =====  =====
-``arbiter0``        0      2     0    0     1      0      1
-``arbiter1``        0      1     0    0     0      0      2
-``arbiter2``        1      2     0    0     1      0      1
-``arbiter3``        1      1     0    0     1      0      1
-``arbiter4``        0      1     0    0     0      0      0
-``arbiter5``        0      2     0    0     1      0      1
+``arbiter0``        0      2     0    0     1      0      0
+``arbiter1``        0      1     0    0     0      0      1
+``arbiter2``        0      2     0    0     1      0      1
+``arbiter3``        0      1     0    0     0      0      1
+``arbiter4``        0      0     0    0     1      0      2
+``arbiter5``        0      0     0    0     1      0      0
+``row3_column5``    2      2     1    0     1      1      2
 ``row5_column8``    2      2     1    1     1      0      2
 ==================  =====  ====  ===  ====  =====  =====  =====
 
-The fence has no inverter and no MUX2 left. A hold fix would take a NOR2
-with one input on its tie net as an inverter (nine in the fence), or the
-grid islands.
+The fence has no NAND2, inverter, MUX2 or OAI21 left. A hold fix would take
+one of its seven NOR2 as an inverter, or a grid island.
 
 Pointer registers
 -----------------
@@ -120,12 +135,12 @@ root and refuses gated ones.
 =================  =======================  ============  ========  ===========
 register           clock leaf (sinks)       arrival (ns)  reset     scan enable
 =================  =======================  ============  ========  ===========
-``after_last[0]``  ``clknet_leaf_346`` (7)  2.481         net12228  net30420
-``after_last[1]``  ``clknet_leaf_562`` (5)  2.467         net12228  net30781
-``after_last[2]``  ``clknet_leaf_555`` (7)  2.445         net25923  net30775
-``after_last[3]``  ``clknet_leaf_346`` (8)  2.481         net12228  net30771
-``after_last[4]``  ``clknet_leaf_237`` (5)  2.440         net12228  net30355
-``after_last[5]``  ``clknet_leaf_237`` (6)  2.440         net12225  net30395
+``after_last[0]``  ``clknet_leaf_562`` (5)  2.467         net25923  net30781
+``after_last[1]``  ``clknet_leaf_555`` (7)  2.445         net25923  net30775
+``after_last[2]``  ``clknet_leaf_562`` (6)  2.467         net25923  net30781
+``after_last[3]``  ``clknet_leaf_237`` (5)  2.440         net12225  net30393
+``after_last[4]``  ``clknet_leaf_346`` (7)  2.481         net12225  net30355
+``after_last[5]``  ``clknet_leaf_552`` (7)  2.445         net12228  net30779
 =================  =======================  ============  ========  ===========
 
 Sinks are counted after the join. The leaves are ``clknet_leaf_N_clk_trunk_025995``.
@@ -173,16 +188,15 @@ and scan are joined (``build/pot_trigger_lp_eco/touched_fanout.txt``):
 ==========================================  ======  =====
 net                                         before  after
 ==========================================  ======  =====
-``clknet_leaf_346`` (clock)                 6       8
-``clknet_leaf_555`` (clock)                 6       7
-``clknet_leaf_237`` (clock)                 4       6
-``clknet_leaf_562`` (clock)                 4       5
-``net12228`` (reset)                        4       8
-``net12225`` (reset)                        5       6
-``net25923`` (reset)                        4       5
-``net30395``, ``net30420`` (scan enable)    7       8
+``clknet_leaf_562`` (clock)                 4       6
+``clknet_leaf_346``, ``_552``, ``_555``     6       7
+``clknet_leaf_237`` (clock)                 4       5
+``net25923`` (reset)                        4       7
+``net12225`` (reset)                        5       7
+``net12228`` (reset)                        4       5
+``net30393`` (scan enable)                  7       8
 ``net30355``, ``net30775`` (scan enable)    6       7
-``net30771``, ``net30781`` (scan enable)    3, 1    4, 2
+``net30779``, ``net30781`` (scan enable)    5, 1    6, 3
 ``u_arbiter._01104_`` (not granting)        5       6
 ``u_arbiter._01129_`` (not token_now)       5       6
 ``u_arbiter.top_vec[4]``, ``[5]``           1       2
@@ -198,11 +212,11 @@ stops on a touched net above 8.
 Edit
 ----
 
-``lp_eco/edit.tcl`` makes 143 connections, renames six flops and creates 41
+``lp_eco/edit.tcl`` makes 147 connections, renames six flops and creates 43
 nets. The dont_touch marks of the spare gates and tie nets are lifted for
 the edit and set again. The script stops if a cell's master, place,
-orientation or status changed or an input of a used cell floats. 97 nets
-changed pins, the tie nets among them, and lost their wires (56 had
+orientation or status changed or an input of a used cell floats. 100 nets
+changed pins, the tie nets among them, and lost their wires (57 had
 wires); ``touched_nets.txt`` lists them as the DEF names them. The old
 cone's ``u_arbiter._01542_`` and ``u_arbiter._03158_`` were left without
 pins and are removed. An earlier run listed ``VDD`` and ``VSS`` as touched,
@@ -219,23 +233,25 @@ constraints and their 5% derates and 0.2 ns uncertainty. A second reading
 estimates every net, as a bound. The script fails below 0.31 ns on
 ``elig`` or the pointer.
 
-=================================  =======  ========  ========  ===========
-path (slow corner)                 D9       LE3       LE5       LE5, all
-                                                                estimated
-=================================  =======  ========  ========  ===========
-arbiter loop, ``elig``             +3.189   +0.947    +1.663    +1.672
-arbiter loop, pointer D pins       --       +1.649    +2.294    +2.319
-through ``grant_vec`` (any end)    +2.333   +0.763    +1.063    +1.306
-ID read, from ``u_axi.req_addr``   --       +0.912    +0.988    +1.131
-any path from ``u_axi.req_addr``   +0.397   +0.328    +0.398    +0.582
-hold, pointer D pins (fast)        --       +0.258    +0.253    +0.253
-hold, ``elig`` (fast)              --       +0.261    +0.261    +0.259
-worst setup, worst hold            +0.34,   +0.33,    +0.34,    +0.15,
-                                   +0.05    +0.05     +0.05     +0.04
-=================================  =======  ========  ========  ===========
+=================================  =======  ========  ========  ========  ===========
+path (slow corner)                 D9       LE3       LE5       LE6       LE6, all
+                                                                          estimated
+=================================  =======  ========  ========  ========  ===========
+arbiter loop, ``elig``             +3.189   +0.947    +1.663    +1.588    +1.597
+arbiter loop, pointer D pins       --       +1.649    +2.294    +1.707    +1.722
+through ``grant_vec`` (any end)    +2.333   +0.763    +1.063    +1.010    +1.254
+ID read, from ``u_axi.req_addr``   --       +0.912    +0.988    +0.988    +1.131
+any path from ``u_axi.req_addr``   +0.397   +0.328    +0.398    +0.398    +0.582
+hold, pointer D pins (fast)        --       +0.258    +0.253    +0.271    +0.270
+hold, ``elig`` (fast)              --       +0.261    +0.261    +0.261    +0.259
+worst setup, worst hold            +0.34,   +0.33,    +0.34,    +0.34,    +0.15,
+                                   +0.05    +0.05     +0.05     +0.05     +0.04
+=================================  =======  ========  ========  ========  ===========
 
 D9's column is the same extraction on its own database; sign-off read its
-loop at +3.119 ns. The loop's worst path in LE5::
+loop at +3.119 ns. The loop's worst path in LE5 is below. LE6's runs
+through the same gates of the mapping on other spares of the fence, ends
+at ``elig[1]`` at 6.969 ns, and does not pass lane 5's NOR2 and NAND2::
 
    u_arbiter._07221_/Y (sg13g2_a221oi_1)        3.853   top_vec[3]
    spare_arbiter1_nand1/Y (sg13g2_nand2_1)      4.057
@@ -254,7 +270,7 @@ and the AND4 behind it 0.68 ns. Forming them from the candidates gained
 0.72 ns on the loop: LE4, the new terms with LE3's place for the ID, read
 +1.664 ns on ``elig`` and +0.303 ns from the AXI address.
 
-The estimate leaves 1.35 ns above the 0.31 ns by which the second
+The estimate leaves 1.28 ns above the 0.31 ns by which the second
 stepping's flow read its loop better than sign-off, so the loop goes on
 to routing.
 
@@ -273,6 +289,61 @@ the patched RTL to the reference netlist, gave no answer (exit 2) after
 its 1,200 s budget with 299 registers of the RTL's reference unpaired and
 nine compare points not decided, and in the same way with the clock gates
 taken as enables and with the patched run's stages alone as hints.
+
+Attempt E2: no new pin under held Metal2
+----------------------------------------
+
+E1 (LE5) took four spares whose output D9's wires cross on Metal2
+(``after_last[5]``'s Q on ``spare_arbiter0_flop1``, ``spare_arbiter1_mux``,
+``spare_arbiter2_inverter`` and ``spare_arbiter4_oai``). The router found
+no way into them, so the held routing routed the nets over them anew, and
+three of those reach Metal4 (``runs/lp_eco_route.rst``). ``lp_eco/map.py``
+now reads D9's DEF and the LEFs and leaves out every spare whose output pin
+has its centre line covered from end to end by D9's Metal2, bloated by the
+spacing and half a Via1 pad, as the held session's own rule does. The rule
+counts every D9 wire, tie nets included, so it also drops
+``spare_arbiter5_nand0``, which E1 used and the held session let pass
+because the Metal2 over it belonged to a tie net that the edit emptied.
+
+The first try (LE6a) took the missing OAI21 from ``spare_row3_column5``,
+250 um south of the fence. That OAI21 lies on the loop, and the ``~s`` net
+with its six loads and ``top_vec[3]`` had to reach it. The estimate read
++0.606 ns on ``elig`` and -0.260 ns through ``grant_vec`` into
+``grant_pattern[4]``, where ``spare_arbiter4_mux/X`` took 0.601 ns and the
+OAI21 0.894 ns. LE6 keeps every loop gate in the fence. Lane 5 forms
+``~c[5] = ~(top_vec[5] & (after_last[5] | ~s))`` as a NAND2 of
+``top_vec[5]`` and a NOR2 used as an inverter of ``~(after_last[5] | ~s)``,
+because its candidate goes straight into the AND4 of ``grant_vec[5]``, and
+``~after_last[0]`` comes from a NOR2 as well. Only lane 5's pointer select,
+off the loop, is on the grid island.
+
+======================================  ==========  ==========
+figure                                  E1 (LE5)    E2 (LE6)
+======================================  ==========  ==========
+new pins under D9's Metal2              4           0
+spares of the fence left out            0           5
+gates in the arbiter, of them on grid   35, 0       37, 1
+touched nets, connections, new nets     97, 143,    100, 147,
+                                        41          43
+weighted wire after annealing (um)      5,008       6,176
+loop estimate, ``elig`` (ns)            +1.663      +1.588
+loop estimate, pointer (ns)             +2.294      +1.707
+through ``grant_vec`` (ns)              +1.063      +1.010
+exhaustive and random checks            pass        pass
+nets above 8 sinks                      0           0
+second equivalence job                  exit 0      exit 0
+======================================  ==========  ==========
+
+The second equivalence job was run by hand on LE6's routed netlist
+(``final.v``) with the job file that ``make`` writes, since the first job
+ahead of it in ``make equivalence-lp-eco`` ends without an answer. It passed::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
+   register by register, ... cloned_gates: allow ...; clock_gates: as_enables
+
+The first job was not run again. The shut-in rule of the mapping was not
+seen failing on a bad input; it names the same four pins as the held
+session did in E1, and the held session finds no shut-in pin on E2.
 
 Checks seen failing
 -------------------
@@ -298,11 +369,9 @@ Open
   five configuration registers' D inputs is not yet seen. If it does not,
   the select has to reach their write merge too, on the path that LE1
   timed at +0.058 ns against D9's +0.397 ns, which sign-off would miss.
-- The touched nets are not routed yet, so no figure here rests on routed
-  wires for them. Hold is read on the estimate only. Four clock leaves
-  (``clknet_leaf_237``, ``_346``, ``_555`` and ``_562``) are among the touched
-  nets and lose their wires, so the clock check against the base revision
-  has to run again on the routed layout.
+- The figures of this record rest on estimated wires for the touched nets.
+  The routed layout's timing and clock checks are in
+  ``runs/lp_eco_route.rst``.
 - Every make target that depends on ``tools/tools.mk`` sees its sums
   change with this stepping's equivalence jobs, and the derivative's own
   synthesis stamp holds that file too. The runs here were made with

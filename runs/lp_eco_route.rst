@@ -391,3 +391,143 @@ Still open
   blockage, which keeps the branch further off than the final DEF needs.
 - The final check's marker count was seen failing on real input (the two
   markers above), not on a made-up one.
+
+Attempt E2: Metal4 and Metal5 held
+----------------------------------
+
+E2 removes both causes of the five nets above. The mapping (run LE6 in
+``runs/lp_eco.rst``) now leaves out every spare whose output D9's Metal2
+shuts in, so no untouched net has to be routed anew for a way into a pin.
+The two nets that lose pins and reach Metal4 are no longer routed whole.
+``lp_eco/keep.py`` trims them instead: the Metal1 and Via1 access at each
+lost pin goes, with the Metal2 and Metal3 that then lead only to it, and
+the Metal3 on which a kept Via3 stands stays, since a Via3 pad alone is
+below Metal3's minimum area. Everything above Metal3 stays as part of the
+net, whether it still leads anywhere or not. The held session holds the
+trimmed wiring like a kept net's, and the new pins are joined to it by
+branches. ``make lp-eco-held`` checks a trimmed net against D9's wiring
+element for element, in order, less the listed shapes, none of which may
+lie above Metal3.
+
+============================  ===========================  ==================================
+net                           taken off                    left dead in the net
+============================  ===========================  ==================================
+``u_arbiter.top_vec[0]``      3 Via1, 3 Via2, 4 Metal2     the Metal4 jumper and one of its
+(loses its three old loads)   wires and a Metal2 patch     Via3, with 4.8 and 1.0 um of
+                                                           Metal3 under the two Via3
+``u_config._1064_``           1 Via1, 1 Via2 and 1 Metal2  34.6 um of Metal3, the Via3,
+(driver moves to the grid     wire at ``u_config._2340_``  Metal4 and Via4 above it and the
+island's OAI21)                                            129 um of Metal5 to the D pin
+============================  ===========================  ==================================
+
+Two faults of the routing session came up on the way and were fixed in
+``lp_eco/route.tcl``. With the new assignment two pointer flops take
+``net12225``, and the second new pin's nearest old pin lay on wiring that
+the first branch had already taken off, so the session stopped with no
+held Metal2 or Metal3 at that pin. Such pins now join the nearest earlier
+branch of the same net, whose joint holds that wiring (20 new pin groups,
+19 branches). At ``u_config._1064_``'s joint the Via3 was taken off with
+the joint, and the short Metal4 above it then showed as a Metal4 minimum
+area marker in that session alone. A lent via that reaches Metal4 now
+leaves its Metal4 pad on the kept net.
+
+All figures below are from ``make lp-eco-estimate lp-eco-route lp-eco-held
+lp-eco-timing lp-eco-gds lp-eco-layers``, ``make lp-eco-clock`` and ``make
+lp-eco-route-faults`` on the commits of this section. Make was given ``-o``
+on ``build/pot_trigger_lp/synth.v``, ``build/pot_trigger_lp/final.odb`` and
+``build/pot_trigger_lp_eco/synth.v``, and for the clock check also on
+``build/pot_trigger/clock_insertion.log``, so that nothing upstream of the
+mapping was rebuilt. D9's files were read as they stand.
+
+==========================================  ===========  ===========
+figure                                      E1           E2
+==========================================  ===========  ===========
+touched nets                                97           100
+kept on D9's wiring, of them trimmed        17, 0        19, 2
+routed whole                                80           81
+untouched nets routed anew over a pin       4            0
+branches (new pins)                         18 (22)      19 (25)
+held nets                                   102,667      102,668
+wire of the routed nets, vias               4,831 um,    5,171 um,
+                                            662          642
+router markers, antennas, open pins         0, 0, 0      0, 0, 0
+shapes above Metal3 in the routed nets      0            0
+markers round the routed nets, final        0            0
+antenna violations, final                   0            0
+layers that differ                          8            4
+layer comparison                            FAIL (held)  pass
+==========================================  ===========  ===========
+
+The held wiring check passes::
+
+  ok    held wiring: 102649 untouched nets keep D9's wiring and pins; 100 touched, 19 of them on D9's wiring with new wire on Metal1 to Metal3 only (2 less the shapes at lost pins); 0 untouched nets routed anew for a way into a pin
+
+The layer comparison passes, with Metal2, Via1, Via2 and Metal3 alone
+changed. Metal1 and Cont do not differ::
+
+    layer  kit name             class   removed          um2    added          um2  texts
+   10/0    Metal2.drawing       metal       234       56.651      348      553.584      0
+   19/0    Via1.drawing         metal        51        1.374       86        2.637      0
+   29/0    Via2.drawing         metal        98        3.409      324       11.567      0
+   30/0    Metal3.drawing       metal        34       38.713      151      429.054      0
+  layers compared: 34, differing: 4
+  ok    no base or held layer differs
+
+Timing on extracted wires (``route_timing.txt``)::
+
+  slow  setup worst    0.337 ns  through touched nets    0.526 ns  failing endpoints 0
+  slow  hold  worst    0.241 ns  through touched nets    0.354 ns  failing endpoints 0
+  fast  setup worst    2.249 ns  through touched nets    2.639 ns  failing endpoints 0
+  fast  hold  worst    0.045 ns  through touched nets    0.101 ns  failing endpoints 0
+
+The worst figures are D9's. The worst setup path through the touched nets
+is the ID read, from ``u_axi.req_addr[7]`` into ``u_config.ack_rdata[1]``,
+which now drives the dead Metal3 to Metal5 of ``u_config._1064_`` as well
+(E1 read 0.812 ns through the touched nets, with that net routed whole).
+The loop itself, read with the same setup in a scratch script on the final
+database, has +1.362 ns into ``elig``, +1.482 ns into the pointer and
++0.788 ns into ``grant_pattern`` at the slow corner, and +0.262 and
++0.277 ns of hold at the fast corner. No hold fix was needed.
+
+The clock check passes, and the ``clk`` and ``axi_clk`` insertion is D9's
+to the picosecond at every corner, so the two maxima beyond the 0.05 ns aim
+(slow +0.054 ns, fast -0.057 ns) are D9's and stay inside the 0.1 ns
+window. The taken flops are clocked at 2.331 to 2.365 ns against the loop
+registers' 2.343 to 2.351 ns:
+
+====================================  =====  =====  ==========================
+clock leaf                            D9     now    taken flops
+====================================  =====  =====  ==========================
+``clknet_leaf_237_clk_trunk_025995``  4      5      ``after_last[3]``
+``clknet_leaf_346_clk_trunk_025995``  6      7      ``after_last[4]``
+``clknet_leaf_552_clk_trunk_025995``  6      7      ``after_last[5]``
+``clknet_leaf_555_clk_trunk_025995``  6      7      ``after_last[1]``
+``clknet_leaf_562_clk_trunk_025995``  4      6      ``after_last[0]``, ``[2]``
+====================================  =====  =====  ==========================
+
+``make lp-eco-route-faults`` passes on every case::
+
+  ok    layer comparison fails on moved_cell: FAIL  Activ.drawing (1/0), a base layer, differs
+  ok    layer comparison fails on missing: FAIL  build/pot_trigger_lp_eco/faults/missing.gds: no such file
+  ok    layer comparison fails on cut_off: FAIL  Unexpected end-of-file (position=999996, ...
+  ok    held wiring check fails on a moved wire: FAIL  _0373_: wiring differs
+  ok    final database refused with a via taken out: FAIL  clknet_leaf_237_clk_trunk_025995: not joined at u_arbiter.after_last\[3\]$_DFFE_PN0P_/CLK
+
+The trimmed nets' check was seen failing once each way on copies of the
+final DEF outside the repository, with a Via3 of ``u_arbiter.top_vec[0]``
+taken out and with a Metal4 wire added to ``u_config._1064_``::
+
+  FAIL  u_arbiter.top_vec\[0\]: trimmed net does not begin with the rest of D9's wiring
+  FAIL  u_config._1064_: trimmed net gains wiring above Metal3
+
+Failed and unchecked
+^^^^^^^^^^^^^^^^^^^^
+
+- The trimming's own refusal, when a shape left on the net still touches a
+  lost pin, was not seen failing on a bad input. The final database's
+  router check round both nets finds no marker, so no shape of theirs
+  touches another net's pin.
+- The dead Metal3 to Metal5 of ``u_config._1064_`` costs the ID read path
+  some of its margin (0.526 ns on extracted wires). Routing the net whole
+  would give it back but change Via3, Metal4, Via4 and Metal5.
+- Sign-off has not run on E2; the figures above are the flow's.

@@ -41,6 +41,9 @@ D7      recovery    102,101    +0.36     0         +0.04     0          0      5
 D8      recovery    --         +0.38     0         +0.05     0          0      5.44        :doc:`clock_tree`
 D9      recovery    101,989    +0.34     0         +0.05     0          0      5.44        :doc:`clock_tree`
 LE5     edit        101,989    +0.34     0         +0.05     not run    --     5.44        :doc:`lp_eco`
+E1      held route  101,989    +0.34     0         +0.05     0          0      5.44        :doc:`lp_eco_route`
+LE6     edit        101,989    +0.34     0         +0.05     not run    --     5.44        :doc:`lp_eco`
+E2      held route  101,989    +0.34     0         +0.05     0          0      5.44        :doc:`lp_eco_route`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -72,7 +75,12 @@ with spare islands and the RTL of commit f6daa0f); their figures are the
 flow's on extracted wires after recovery until sign-off runs on them.
 LE5 is the metal-only stepping's edit of D9 before its touched nets are
 routed (``runs/lp_eco.rst``), timed with those nets estimated from the
-places and every other net extracted.
+places and every other net extracted. E1 is LE5 with its touched nets
+routed in the held session (commit 9529e18), and E2 the same for LE6, whose
+spares leave no new pin under D9's Metal2 and whose two nets that lose pins
+keep their wiring above Metal3. Their figures are the flow's on extracted
+wires, the router's markers are the final database's check round the
+routed nets, and E2 alone holds Metal4 and Metal5.
 Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.
