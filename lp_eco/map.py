@@ -72,11 +72,11 @@ def tcl(text):
 # clears the pointer. The x terms are formed from the candidates rather
 # than from the old cone's NOR4, whose three extra loads cost the loop
 # 0.4 ns in the first estimate.
-# D9's Metal2 shuts in one OAI21 and one inverter of the fence, and an OAI21
-# of the nearest grid island cost the loop 1.06 ns of wire. So the top lane
-# forms its candidate from two NOR2 and a NAND2 of the fence instead, a NOR2
-# with one input on its tie net serves as an inverter, and lane 5 takes it
-# because its candidate goes straight into grant_vec[5].
+# D9's Metal2 shuts in an OAI21, an inverter and a MUX2 of the fence among
+# others, and an OAI21 of the nearest grid island cost the loop 1.06 ns of
+# wire. So lane 5 forms its candidate from two NOR2 and a NAND2 of the fence
+# instead, since its candidate goes straight into grant_vec[5], and a NOR2
+# with one input on its tie net serves as an inverter there and for a0.
 def mapping_table():
     gates = []
 
