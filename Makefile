@@ -101,11 +101,20 @@ build/pot_trigger_lp/layout.png: build/pot_trigger_lp/final.odb flow/picture.tcl
 	LAYOUT_DEF=build/pot_trigger_lp/final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > build/pot_trigger_lp/layout_picture.log 2>&1
 
+build/pot_trigger_lp_eco/fence.png: build/pot_trigger_lp_eco/final.odb flow/picture_fence.tcl
+	LAYOUT_DEF=build/pot_trigger_lp_eco/final.def LAYOUT_PNG=$@ FENCE_NETS=build/pot_trigger_lp_eco/touched_nets.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_fence.tcl < /dev/null \
+	  > build/pot_trigger_lp_eco/fence_picture.log 2>&1
+	grep -q '^highlighted [1-9]' build/pot_trigger_lp_eco/fence_picture.log
+
 # Pictures for the documents
 doc/place.png doc/layout.png: doc/%.png: $(out)/%.png flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -rd width=800 \
 	  -r flow/shrink_picture.py
 doc/layout_lp.png: build/pot_trigger_lp/layout.png flow/shrink_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -rd width=800 \
+	  -r flow/shrink_picture.py
+doc/fence_lp_eco.png: build/pot_trigger_lp_eco/fence.png flow/shrink_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$< -rd target=$@ -rd width=800 \
 	  -r flow/shrink_picture.py
 
@@ -143,7 +152,9 @@ check-clock: $(checked)/clock_insertion.log
 # STEPPING_SIGNOFF_FLAGS sets the second stepping's run apart.
 STEPPING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final.gds build/pot_trigger_lp/design.json
+LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final.gds build/pot_trigger_lp/design.json \
+  $(lp_eco_out)/final.gds $(lp_eco_out)/design.json
 	@failed=""; \
 	signoff run $(signoff_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed base-signoff"; \
 	$(MAKE) -k check-floorplan check-slack check-clock check-nets check-unknown check-scan \
@@ -152,8 +163,11 @@ signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final
 	$(MAKE) -k check-stepping || failed="$$failed stepping-checks"; \
 	signoff run signoff/pot_trigger_lp.toml -j 8 $(LP_SIGNOFF_FLAGS) || failed="$$failed lp-signoff"; \
 	$(MAKE) -k lp-checks lp-clock || failed="$$failed lp-checks"; \
+	signoff run $(lp_eco_config) -j 8 $(LP_ECO_SIGNOFF_FLAGS) || failed="$$failed lp-eco-signoff"; \
+	$(MAKE) -k lp-eco-checks lp-eco-clock lp-eco-held lp-eco-layers lp-eco-power lp-eco-route-faults \
+	  lp-eco-spare-faults || failed="$$failed lp-eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the three sign-off runs ended and every own check passed"
+	echo "make signoff: the four sign-off runs ended and every own check passed"
 
 # Worst paths by class
 # Read from a whole sign-off run's own layout, parasitics and constraints.
@@ -282,10 +296,11 @@ $(1): $(3)
 	  > build/signoff/drc_extra_$(2).log 2>&1; \
 	  status=$$$$?; tail -5 build/signoff/drc_extra_$(2).log; exit $$$$status
 endef
-.PHONY: drc-extra drc-extra-stepping drc-extra-lp
+.PHONY: drc-extra drc-extra-stepping drc-extra-lp drc-extra-lp-eco
 $(eval $(call drc_extra_rules,drc-extra,pot_trigger,$(out)/eco.gds))
 $(eval $(call drc_extra_rules,drc-extra-stepping,pot_trigger_eco,build/pot_trigger_eco/eco.gds))
 $(eval $(call drc_extra_rules,drc-extra-lp,pot_trigger_lp,build/pot_trigger_lp/final.gds))
+$(eval $(call drc_extra_rules,drc-extra-lp-eco,pot_trigger_lp_eco,build/pot_trigger_lp_eco/final.gds))
 
 # The second stepping's bench on the patched copy
 .PHONY: stepping-bench
@@ -586,11 +601,12 @@ lp-eco-open-fault: $(lp_eco_out)/final.def lp_eco/route_final.tcl lp_eco/route_c
 # Own checks of the metal-only stepping
 # The derivative's checks on the final layout in LP_ECO_LAYOUT, which they
 # write beside. The lane pointer's flops are the sign-off configuration's
-# frozen exceptions, and the clock leaves that took them must keep within
+# frozen exceptions, under their new names beside the spares' old ones, and the clock leaves that took them must keep within
 # the fanout limit, with their clock within 0.05 ns of the arbiter's loop
 # registers. The power breakdown reads a whole sign-off run.
 lp_eco_taken = $(shell python3 -c 'import sys, tomllib; \
-  print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]))' $(lp_eco_config))
+  names = tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]; \
+  print(" ".join(name for name in names if not name.startswith("spare_")))' $(lp_eco_config))
 lp_eco_fanout_limit := 8
 LP_ECO_POWER_RUN ?= build/signoff/pot_trigger_lp_eco
 

@@ -60,10 +60,23 @@ set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_nam
 set coefficient_reads [get_cells -quiet u_fitter.g_bank*.u_sram.read_data*]
 set sums [get_cells -quiet u_fitter.sum_part*]
 
+# The lane pointer of the round-robin rule closes the arbiter loop too, and
+# the ID register's bits 0 and 1 move with the revision byte. Revisions
+# without the pointer report none for it.
+set loop [get_cells u_arbiter.elig*]
+set pointer [get_cells -quiet u_arbiter.after_last*]
+set id_bits [get_cells -quiet {u_config.ack_rdata\[0\]* u_config.ack_rdata\[1\]*}]
+
 puts "corner $corner ($name), $run"
 if {$corner eq "slow"} {
   worst "SRAM read" -path_delay max -from $sram_outputs
-  worst "arbiter loop" -path_delay max -from [get_cells u_arbiter.elig*] -to [get_cells u_arbiter.elig*]
+  worst "arbiter loop" -path_delay max -from [concat $loop $pointer] -to $loop
+  if {[llength $pointer]} {
+    worst "arbiter pointer" -path_delay max -from [concat $loop $pointer] -to $pointer
+  } else {
+    puts [format "%-22s none" "arbiter pointer"]
+  }
+  worst "ID read" -path_delay max -from [get_cells u_axi.req_addr*] -to $id_bits
   worst "input ports" -path_delay max -from $inputs
   worst "output ports" -path_delay max -to $outputs
   worst "reset recovery" -path_delay max -path_group asynchronous
@@ -75,5 +88,10 @@ if {$corner eq "slow"} {
   worst "hold, input ports" -path_delay min -from $inputs
   worst "reset removal" -path_delay min -path_group asynchronous
   worst "hold, gate enables" -path_delay min -to $gate_enables
+  if {[llength $pointer]} {
+    worst "hold, arbiter pointer" -path_delay min -to $pointer
+  } else {
+    puts [format "%-22s none" "hold, arbiter pointer"]
+  }
   worst "any hold" -path_delay min
 }

@@ -41,6 +41,17 @@ foreach name [split [read $handle] "\n"] {
 close $handle
 puts "highlighted $count nets"
 
+# Spare cells and the flops taken from them, over the design's cells
+set cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] || [string match u_arbiter.after_last* $name]} {
+    gui::highlight_inst $name 1
+    incr cells
+  }
+}
+puts "highlighted $cells spare and taken cells"
+
 save_image -area $area -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
@@ -48,4 +59,9 @@ save_image -area $area -width 1200 \
   -display_option {Layers/Metal5 false} \
   -display_option {Misc/Instances/Pins false} \
   -display_option {Misc/Instances/Names false} \
+  -display_option {Instances/StdCells/Combinational false} \
+  -display_option {Instances/StdCells/Sequential false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
+  -display_option {Instances/Physical/Endcap false} \
+  -display_option {Instances/Physical/Other false} \
   $png_file
