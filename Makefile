@@ -600,13 +600,11 @@ lp-eco-open-fault: $(lp_eco_out)/final.def lp_eco/route_final.tcl lp_eco/route_c
 
 # Own checks of the metal-only stepping
 # The derivative's checks on the final layout in LP_ECO_LAYOUT, which they
-# write beside. The lane pointer's flops are the sign-off configuration's
-# frozen exceptions, under their new names beside the spares' old ones, and the clock leaves that took them must keep within
+# write beside. The lane pointer's six registers are the flops taken from
+# the spares (the sign-off configuration's frozen exceptions), and the clock leaves that took them must keep within
 # the fanout limit, with their clock within 0.05 ns of the arbiter's loop
 # registers. The power breakdown reads a whole sign-off run.
-lp_eco_taken = $(shell python3 -c 'import sys, tomllib; \
-  names = tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]; \
-  print(" ".join(name for name in names if not name.startswith("spare_")))' $(lp_eco_config))
+lp_eco_taken := $(foreach lane,0 1 2 3 4 5,u_arbiter.after_last[$(lane)])
 lp_eco_fanout_limit := 8
 LP_ECO_POWER_RUN ?= build/signoff/pot_trigger_lp_eco
 

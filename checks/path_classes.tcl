@@ -65,7 +65,12 @@ set sums [get_cells -quiet u_fitter.sum_part*]
 # without the pointer report none for it.
 set loop [get_cells u_arbiter.elig*]
 set pointer [get_cells -quiet u_arbiter.after_last*]
-set id_bits [get_cells -quiet {u_config.ack_rdata\[0\]* u_config.ack_rdata\[1\]*}]
+set id_bits {}
+foreach cell [get_cells -quiet u_config.ack_rdata*] {
+  if {[regexp {ack_rdata\[[01]\]} [get_full_name $cell]]} {
+    lappend id_bits $cell
+  }
+}
 
 puts "corner $corner ($name), $run"
 if {$corner eq "slow"} {
