@@ -199,6 +199,24 @@ row6_column11    grid             2783.0  1693.4  26.4 x 11.3   2 / 8 / 4
 
 .. End of the spare table.
 
+The table gives D9 as taped out. The metal-only stepping (layout E2) takes
+from it the fence's spare cells and one MUX2 of ``row3_column5`` for the
+round-robin rule, and one OAI21 and one tie-low cell of ``row5_column8`` for
+the ID change. After it the fence holds 6 spare flops, 7 NOR2 and 4 AOI21
+and no NAND2, inverter, MUX2 or OAI21; every other island is as listed.
+``runs/lp_eco.rst`` gives the cells taken by type and island.
+
+Metal-only stepping
+-------------------
+
+``pot_trigger_lp_eco`` drops in for the derivative with the same ports,
+pins, outline, cells and base layers. Its ID register reads 0x504F5402,
+and its arbiter grants ties round-robin as the second stepping does. Against
+D9's GDS, the masks of Metal2, Via1, Via2 and Metal3 change and no other
+(``make lp-eco-layers``). Its clock insertion equals D9's at every corner.
+Its views are made as D9's (``make lp-eco-views``) and were not written for
+layout E2 yet, which is not signed off.
+
 Test
 ----
 
