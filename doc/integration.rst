@@ -201,9 +201,11 @@ row6_column11    grid             2783.0  1693.4  26.4 x 11.3   2 / 8 / 4
 
 The table gives D9 as taped out. The metal-only stepping (layout E2) takes
 from it the fence's spare cells and one MUX2 of ``row3_column5`` for the
-round-robin rule, and one OAI21 and one tie-low cell of ``row5_column8`` for
-the ID change. After it the fence holds 6 spare flops, 7 NOR2 and 4 AOI21
-and no NAND2, inverter, MUX2 or OAI21; every other island is as listed.
+round-robin rule, and one OAI21 and a tie-low net of ``row5_column8`` for
+the ID change. After it the fence holds 5 spare flops, 6 NOR2 and 4 AOI21
+that can still be reached, and no NAND2, inverter, MUX2 or OAI21; five more
+spares there have outputs under D9's Metal2. Every other island is as
+listed.
 ``runs/lp_eco.rst`` gives the cells taken by type and island.
 
 Metal-only stepping
