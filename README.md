@@ -242,7 +242,10 @@ against the reference (5 s, EQUIVALENT) and its clock match and clock
 leaves (11 s). That clone rebuilt D9 and E2 byte for byte (sha256
 2c6f16ad... and d32f6cfc...). The derivative's stream, now with the
 metal-only stepping (213 s for its edit and routing), stays shorter than
-the base stream. CI has not been run whole on the release 1.4 commit.
+the base stream. CI from a clean clone of commit 73e5a68 with an empty
+`HOME` then passed whole in 1,472 s, both streams 1,450 s, with the
+metal-only stepping's edit and routing 235 s, its own checks 43 s and its
+equivalence with the reference 5 s.
 
 The base revision's RTL is frozen as of commit c508471 and the outline with
 it: a die of 2936.00 x 1852.20 um (5.44 mm2) and a core of 2895.36 x
