@@ -1,12 +1,13 @@
 // The AXI4-Lite engine takes one access at a time and hands it to the
 // configuration registers over a four-phase request and acknowledge. Ready
 // outputs are raised only in answer to a valid, one channel at a time, and
-// stay low while either reset is asserted or the core still shows an answer.
-// An access that the core reset overtakes is answered with SLVERR.
+// stay low while either reset is in effect or the core still shows an answer.
+// Every request is answered by the configuration registers, which give
+// SLVERR for an access that the core reset has overtaken.
 module axi_lite_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_live,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic [2:0]  s_axi_awprot,
@@ -50,7 +51,6 @@ module axi_lite_slave (
   } state_t;
 
   state_t state;
-  logic   core_running;
   logic   address_ready;
   logic   data_ready;
   logic   read_ready;
@@ -68,29 +68,21 @@ module axi_lite_slave (
   logic   write_doomed;
   logic   response_fire;
 
-  // The core reset is a clk signal. The clocks share their rising edges, so
-  // it is sampled here by a plain register.
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      core_running <= 1'b0;
-    end
-    else begin
-      core_running <= core_rst_n;
-    end
-  end
+  // core_live is the configuration registers' reset stage, a register on
+  // axi_clk, so the ready outputs fall at the edge at which they take the
+  // core reset.
+  assign allowed = core_live && !ack;
 
-  assign allowed = core_running && !ack;
-
-  assign s_axi_awready = address_ready && core_running;
-  assign s_axi_wready = data_ready && core_running;
-  assign s_axi_arready = read_ready && core_running;
+  assign s_axi_awready = address_ready && core_live;
+  assign s_axi_wready = data_ready && core_live;
+  assign s_axi_arready = read_ready && core_live;
 
   assign address_fire = s_axi_awvalid && s_axi_awready;
   assign data_fire = s_axi_wvalid && s_axi_wready;
   assign read_fire = s_axi_arvalid && s_axi_arready;
   assign address_done = have_address || address_fire;
   assign data_done = have_data || data_fire;
-  assign write_doomed = doomed || ((have_address || have_data) && !core_running);
+  assign write_doomed = doomed || ((have_address || have_data) && !core_live);
   assign response_fire = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
@@ -147,9 +139,9 @@ module axi_lite_slave (
         end
 
         REQUEST: begin
-          if (!core_running || !req || ack) begin
+          if (!req || ack) begin
             req <= 1'b0;
-            answer_error <= !core_running || doomed || ack_error;
+            answer_error <= doomed || ack_error;
             doomed <= 1'b0;
             state <= RESPOND;
             s_axi_bvalid <= req_write;

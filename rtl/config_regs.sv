@@ -1,13 +1,18 @@
 // The configuration registers answer the AXI engine's four-phase requests on
 // the core clock. Register accesses are answered in the next cycle, and
 // coefficient accesses are passed to the line fitter, which serves them
-// between its own reads. A request still held from before a core reset is
-// answered with an error and not carried out.
+// between its own reads. The handshake is cleared only when both resets are
+// in effect. A core reset alone turns every answer still to come into an
+// error, except that of a coefficient access that has already reached its
+// SRAM. An AXI reset alone drops the request, and an access that the core has
+// taken completes without an answer.
 module config_regs
   import pot_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        access_rst_n,
+  input  logic        core_live,
 
   input  logic        req,
   input  logic        req_write,
@@ -35,6 +40,7 @@ module config_regs
   output logic [31:0] coef_wdata,
   output logic [3:0]  coef_wstrb,
   input  logic        coef_ack,
+  input  logic        coef_busy,
   input  logic [31:0] coef_rdata
 );
 
@@ -45,8 +51,9 @@ module config_regs
   } state_t;
 
   state_t state;
-  logic   armed;
   logic   abandoned;
+  logic   answer_error;
+  logic   register_answer;
 
   // settings
   logic [TOT_W-1:0]          tot_min;
@@ -141,55 +148,49 @@ module config_regs
   logic register_error;
   logic coefficient_error;
 
-  assign register_write = start && armed && !coefficient && req_write && writable;
+  assign register_write = start && !coefficient && req_write && writable;
   assign register_error = req_write ? !writable : !mapped;
   assign coefficient_error = req_addr[4:3] == 2'b11;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
       state <= IDLE;
-      armed <= 1'b0;
       abandoned <= 1'b0;
       ack <= 1'b0;
-      ack_error <= 1'b0;
+      answer_error <= 1'b0;
+      register_answer <= 1'b0;
     end
     else begin
-      if (!req) begin
-        armed <= 1'b1;
-      end
       case (state)
         IDLE: begin
           if (start) begin
-            if (!armed) begin
-              ack <= 1'b1;
-              ack_error <= 1'b1;
-              state <= ANSWER;
-            end
-            else if (coefficient && !coefficient_error) begin
+            if (coefficient && !coefficient_error && core_live) begin
               abandoned <= 1'b0;
               state <= COEFFICIENT;
             end
             else begin
               ack <= 1'b1;
-              ack_error <= coefficient ? coefficient_error : register_error;
+              answer_error <= coefficient ? coefficient_error || !core_live : register_error;
+              register_answer <= !coefficient;
               state <= ANSWER;
             end
           end
         end
 
-        // An AXI reset drops the request while the fitter still holds the
-        // access. The access completes, and its answer is not shown.
+        // An access that the fitter has not issued when the core reset takes
+        // effect is never issued and gets an error.
         COEFFICIENT: begin
           if (!req) begin
             abandoned <= 1'b1;
           end
-          if (coef_ack) begin
+          if (coef_ack || (!core_live && !coef_busy)) begin
             if (abandoned || !req) begin
               state <= IDLE;
             end
             else begin
               ack <= 1'b1;
-              ack_error <= 1'b0;
+              answer_error <= !coef_ack;
+              register_answer <= 1'b0;
               state <= ANSWER;
             end
           end
@@ -209,6 +210,10 @@ module config_regs
     end
   end
 
+  // A register access still waiting for the engine when the core reset takes
+  // effect ends with an error, since the reset has undone it.
+  assign ack_error = answer_error || (register_answer && !core_live);
+
   always_ff @(posedge clk) begin
     if (start) begin
       ack_rdata <= read_value;
@@ -219,7 +224,7 @@ module config_regs
   end
 
   // coefficient access
-  assign coef_req = state == COEFFICIENT;
+  assign coef_req = state == COEFFICIENT && core_live;
 
   always_ff @(posedge clk) begin
     if (start && coefficient) begin

@@ -99,6 +99,7 @@ module pot_trigger
   logic [31:0] coef_wdata;
   logic [3:0]  coef_wstrb;
   logic        coef_ack;
+  logic        coef_busy;
   logic [31:0] coef_rdata;
 
   logic        count_event;
@@ -107,24 +108,33 @@ module pot_trigger
   logic        count_flag;
   logic [COUNT_W+2:0] count_unsearched;
 
-  // The AXI engine samples the configuration registers' reset as data, so
-  // that it holds its ready outputs low exactly while they are in reset.
-  // verilator lint_off SYNCASYNCNET
+  // The configuration registers take the core reset at an edge of axi_clk,
+  // so that the AXI engine can hold its registered ready outputs low from the
+  // same edge. The engine reads this reset as data.
   logic        config_rst_n;
-  // verilator lint_on SYNCASYNCNET
+  logic        config_live;
 
   reset_stage u_config_reset (
-    .clk(clk),
+    .clk(axi_clk),
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(config_rst_n)
+    .reset_out_n(config_rst_n),
+    .reset_data_n(config_live)
   );
+
+  // The coefficient handshake between the configuration registers and the
+  // line fitter is cleared only when both resets are in effect, so that an
+  // access is carried to its end through a reset of either domain alone. Both
+  // inputs come from registers on axi_clk.
+  logic        access_rst_n;
+
+  assign access_rst_n = axi_domain_rst_n | config_rst_n;
 
   axi_lite_slave u_axi (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_domain_rst_n),
-    .core_rst_n(config_rst_n),
+    .core_live(config_live),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awprot(s_axi_awprot),
     .s_axi_awvalid(s_axi_awvalid),
@@ -157,6 +167,8 @@ module pot_trigger
   config_regs u_config (
     .clk(clk),
     .rst_n(config_rst_n),
+    .access_rst_n(access_rst_n),
+    .core_live(config_live),
     .req(axi_req),
     .req_write(axi_req_write),
     .req_addr(axi_req_addr),
@@ -178,6 +190,7 @@ module pot_trigger
     .coef_wdata(coef_wdata),
     .coef_wstrb(coef_wstrb),
     .coef_ack(coef_ack),
+    .coef_busy(coef_busy),
     .coef_rdata(coef_rdata)
   );
 
@@ -225,7 +238,8 @@ module pot_trigger
       .reset_in_n(core_rst_n),
       .reset_pin_n(rst_n),
       .test_mode(test_mode),
-      .reset_out_n(plane_rst_n)
+      .reset_out_n(plane_rst_n),
+      .reset_data_n()
     );
 
     plane_slice #(
@@ -269,7 +283,8 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(event_rst_n)
+    .reset_out_n(event_rst_n),
+    .reset_data_n()
   );
 
   event_control u_event (
@@ -303,7 +318,8 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(seed_rst_n)
+    .reset_out_n(seed_rst_n),
+    .reset_data_n()
   );
 
   seed_unit u_seed (
@@ -343,7 +359,8 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(bcast_rst_n)
+    .reset_out_n(bcast_rst_n),
+    .reset_data_n()
   );
 
   cluster_broadcast u_bcast (
@@ -376,7 +393,8 @@ module pot_trigger
       .reset_in_n(core_rst_n),
       .reset_pin_n(rst_n),
       .test_mode(test_mode),
-      .reset_out_n(lane_rst_n)
+      .reset_out_n(lane_rst_n),
+      .reset_data_n()
     );
 
     search_lane u_lane (
@@ -408,7 +426,8 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(arbiter_rst_n)
+    .reset_out_n(arbiter_rst_n),
+    .reset_data_n()
   );
 
   track_arbiter u_arbiter (
@@ -439,12 +458,14 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(fitter_rst_n)
+    .reset_out_n(fitter_rst_n),
+    .reset_data_n()
   );
 
   line_fitter u_fitter (
     .clk(clk),
     .rst_n(fitter_rst_n),
+    .access_rst_n(access_rst_n),
     .grant_valid(grant_valid),
     .grant_data(grant_data),
     .grant_pattern(grant_pattern),
@@ -464,6 +485,7 @@ module pot_trigger
     .coef_wdata(coef_wdata),
     .coef_wstrb(coef_wstrb),
     .coef_ack(coef_ack),
+    .coef_busy(coef_busy),
     .coef_rdata(coef_rdata)
   );
 
@@ -478,7 +500,8 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(shower_rst_n)
+    .reset_out_n(shower_rst_n),
+    .reset_data_n()
   );
 
   shower_unit u_shower (
@@ -504,7 +527,8 @@ module pot_trigger
     .reset_in_n(core_rst_n),
     .reset_pin_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(output_rst_n)
+    .reset_out_n(output_rst_n),
+    .reset_data_n()
   );
 
   trigger_output u_output (

@@ -10,6 +10,7 @@ module line_fitter
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  access_rst_n,
   input  logic                  scan_en,
   input  logic                  grant_valid,
   input  tracklet_t             grant_data,
@@ -30,6 +31,7 @@ module line_fitter
   input  logic [31:0]           coef_wdata,
   input  logic [3:0]            coef_wstrb,
   output logic                  coef_ack,
+  output logic                  coef_busy,
   output logic [31:0]           coef_rdata
 );
 
@@ -52,7 +54,6 @@ module line_fitter
   } entry_t;
 
   // coefficient access
-  logic                       coef_busy;
   logic                       coef_issue;
   logic [3:0]                 coef_stage;
   logic [1:0]                 coef_bank;
@@ -96,9 +97,11 @@ module line_fitter
 
   // The next access is taken from the fifth cycle after an issue, so a
   // request that is dropped in the cycle after the acknowledge is not
-  // served twice.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // served twice. These flops are cleared only when both resets are in
+  // effect: an access that has reached its SRAM is acknowledged through a
+  // core reset, so that its answer tells what was done to the word.
+  always_ff @(posedge clk or negedge access_rst_n) begin
+    if (!access_rst_n) begin
       coef_busy <= 1'b0;
       coef_stage <= '0;
     end else begin
