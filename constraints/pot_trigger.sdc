@@ -26,6 +26,11 @@ create_clock -name clk -period $core_period [get_ports clk]
 # edge at 0 and every path between them is timed as a synchronous path.
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 
+# The top may deliver axi_clk up to 0.1 ns before or after clk at the pins.
+# Every path between the two clocks is timed over that whole range.
+set_clock_latency -source -early -0.1 [get_clocks axi_clk]
+set_clock_latency -source -late 0.1 [get_clocks axi_clk]
+
 # Margins
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
