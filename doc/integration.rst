@@ -29,9 +29,10 @@ Clocks and resets
 
 ``axi_clk`` must be ``clk`` divided by two, with every rising edge on a rising
 edge of ``clk`` at the block's pins. Paths between the two clocks are timed as
-synchronous paths, so the top must balance the two pins to the same arrival.
-Both clocks must run while a reset is asserted. Each reset is synchronized
-inside the block on its own clock, for both edges.
+synchronous paths, so the top must deliver ``axi_clk`` within 0.1 ns of
+``clk`` at the block's pins, early or late. The block is timed over that whole
+range. Both clocks must run while a reset is asserted. Each reset is
+synchronized inside the block on its own clock, for both edges.
 
 The block's clock insertion delay, for the top's balancing, is measured on
 the extracted wires of each revision's routed layout by ``make check-clock``

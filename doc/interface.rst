@@ -9,13 +9,13 @@ word formats and the behaviour behind the ports are in :doc:`plan`.
 Ports
 -----
 
-==================  ====  =======  =========  ====================================================
+==================  ====  =======  =========  ==============================================================
 port                dir   width    clock      meaning
-==================  ====  =======  =========  ====================================================
+==================  ====  =======  =========  ==============================================================
 clk                 in    1                   core clock, 150 MHz
-rst_n               in    1        (async)    core reset, low active
+rst_n               in    1        (async)    core reset, low active, held low for at least four ``clk`` cycles
 axi_clk             in    1                   AXI clock, ``clk`` / 2, rising edges aligned
-axi_rst_n           in    1        (async)    AXI reset, low active
+axi_rst_n           in    1        (async)    AXI reset, low active, held low for at least two ``axi_clk`` cycles
 hitP_data           in    32       clk        hit or end-of-event word of plane P (P = 0..5)
 hitP_valid          in    1        clk        word on ``hitP_data``
 hitP_ready          out   1        clk        plane P takes the word
@@ -45,30 +45,38 @@ scan_en             in    1                   scan shift enable, 0 in ``func``
 test_mode           in    1                   bypasses the reset synchronizers, 0 in ``func``
 scan_in             in    16                  chain inputs
 scan_out            out   16                  chain outputs
-==================  ====  =======  =========  ====================================================
+==================  ====  =======  =========  ==============================================================
 
 Port behaviour
 --------------
 
-``hitP_ready`` is low while the core is in reset, in the cycle after the port
-accepts an end-of-event word that closes an event, and while the port's buffer
-or count queue is full. Words discarded after a reset, the first end-of-event
-word included, cost no extra cycle. It may fall at any time and the periphery must hold its word until it is
-taken. Words after ``rst_n`` rises are discarded up to and including the first
-end-of-event word.
+``hitP_ready`` is low while the core reset is in effect, in the cycle after the
+port accepts any end-of-event word, discarded or not, and while the port's
+buffer or count queue is full. Discarded hit words cost no extra cycle. It may
+fall at any time and the periphery must hold its word until it is taken. Words
+after ``rst_n`` rises are discarded up to and including the first end-of-event
+word.
 
-``trig_valid`` is low while the core is in reset. Once high it stays high with
-a stable ``trig_data`` until ``trig_ready`` takes the word. When a flag word and
-a track or closing word are both ready in the same cycle, the flag word is
-sent first.
+``trig_valid`` is low while the core reset is in effect. Once high it stays
+high with a stable ``trig_data`` until ``trig_ready`` takes the word. When a
+flag word and a track or closing word are both ready in the same cycle, the
+flag word is sent first.
 
 The AXI4-Lite slave takes one access at a time. A write needs both its address
 and its data; they may come in either order or together. Reads and writes are
-served in the order they are accepted. ``AWREADY``, ``WREADY`` and ``ARREADY``
-are low while either reset is asserted and while an earlier access is open. A
-write to a read-only or unmapped address, or a read from an unmapped address,
-ends with ``SLVERR`` and changes nothing. ``WSTRB`` selects the bytes written in
-every register and coefficient word. Address bits 1:0 are ignored.
+served in the order they are accepted. An access is open from its acceptance
+until its answer is taken, and a core reset does not change an answer that is
+already presented. ``AWREADY``, ``WREADY`` and ``ARREADY`` are low while either
+reset is in effect and while an earlier access is open. A write to a read-only
+or unmapped address, or a read from an unmapped address, ends with ``SLVERR``
+and changes nothing. ``WSTRB`` selects the bytes written in every register and
+coefficient word. Address bits 1:0 are ignored.
+
+The core reset takes effect at the third ``clk`` rising edge after ``rst_n``
+falls and ends at the third edge after it rises, one edge later where the pin
+changes within the setup window of the first synchronizer flop. The AXI port
+follows the configuration registers, which take and leave the core reset on
+``axi_clk`` (Where requests meet).
 
 Registers
 ---------
@@ -89,11 +97,11 @@ address     register              type  reset        fields
 0x024       EVENT_CLUSTERS        RW    0            [19:0] event cluster threshold, 0 disables
 0x028       WINDOW_HITS           RW    0            [31:0] window hit threshold, 0 disables
 0x02C       WINDOW_CLUSTERS       RW    0            [31:0] window cluster threshold, 0 disables
-0x030       SHOWER_WINDOW         RW    0x0DEC0000   [8:0] window W (0 reads as 256), [27:16] orbit length
+0x030       SHOWER_WINDOW         RW    0x0DEC0000   [8:0] window W, 1 to 256, [27:16] orbit length
 0x040       EVENT_COUNT           RO    0            events formed
 0x044       DAMAGED_COUNT         RO    0            damaged events
 0x048       TRACK_COUNT           RO    0            track words
-0x04C       UNSEARCHED_COUNT      RO    0            clusters beyond the 32nd of a plane
+0x04C       UNSEARCHED_COUNT      RO    0            clusters left unsearched
 0x050       FLAG_COUNT            RO    0            flag words with any flag set
 0x800-FFF   COEFFICIENTS          RW    undefined    pattern P, word w at 0x800 + 32 P + 4 w
 ==========  ====================  ====  ===========  ===========================================
@@ -108,9 +116,12 @@ second stepping    0x504F5402  round-robin from the lane after the last grant
 =================  ==========  ==============================
 
 Counters wrap at 2^32 and are cleared only by ``rst_n``. The event thresholds
-compare the full six-plane sums, not the saturated fields of the flag word,
-and ``UNSEARCHED_COUNT`` adds each event's full count. An orbit length below
-256 is read as 256. ``min_hits`` above 4 makes no tracklet valid.
+compare the full six-plane sums, not the saturated fields of the flag word, and
+``UNSEARCHED_COUNT`` adds each event's sum behind the closing word's
+``unsearched`` field (:doc:`plan`, output words) without saturation. A window
+``W`` of 0 or above 256 gives 256, and a read of ``SHOWER_WINDOW`` returns the
+value written. An orbit length below 256 is read as 256. ``min_hits`` above 4
+makes no tracklet valid.
 
 Coefficient words
 ~~~~~~~~~~~~~~~~~
@@ -153,22 +164,39 @@ grant                                             Second stepping: the first suc
                                                   arbitration).
 Configuration write in mid-event                  Takes effect at the unit's next reading point
                                                   (:doc:`plan`, configuration in mid-event).
-AXI access during ``rst_n`` alone                 Not accepted: the ready outputs are low. An
-                                                  access still open when the core reset takes
-                                                  effect (three to four ``clk`` cycles after
-                                                  ``rst_n`` falls) ends with ``SLVERR`` and the
-                                                  register is not written. One answered before
-                                                  that point completes normally.
-AXI access in the first cycle after ``rst_n``     Accepted normally once ``AWREADY``/``ARREADY``
-ends                                              rise, and answered with the reset values.
-AXI access during ``axi_rst_n`` alone             Not accepted. A write already taken by the
-                                                  core completes; its answer is dropped.
+AXI access during ``rst_n`` alone                 Not accepted while the configuration
+                                                  registers are in reset. They take the core
+                                                  reset at the first ``axi_clk`` rising edge at
+                                                  or after the ``clk`` edge at which it takes
+                                                  effect, which is the third or the fourth
+                                                  ``clk`` edge after ``rst_n`` falls (the fourth
+                                                  or the fifth where the pin falls within the
+                                                  synchronizer's setup window). The ready
+                                                  outputs are low from there. An access still
+                                                  open at that edge ends with ``SLVERR`` and the
+                                                  register is not written. A coefficient access
+                                                  that the line fitter has already issued to its
+                                                  SRAM at that edge completes and is answered
+                                                  OKAY, and a read returns the word it read.
+                                                  One not yet issued is never issued, so it
+                                                  ends with ``SLVERR`` and leaves the word as
+                                                  it was.
+AXI access in the first cycle after ``rst_n``     The configuration registers leave the core
+ends                                              reset at the first ``axi_clk`` rising edge at
+                                                  or after the ``clk`` edge at which it ends.
+                                                  The ready outputs rise from there, and the
+                                                  access is accepted and answered with the
+                                                  reset values.
+AXI access during ``axi_rst_n`` alone             Not accepted. An access that the core has
+                                                  taken (a register write, or a coefficient
+                                                  access issued or still waiting for a cycle
+                                                  without a grant) completes, and its answer
+                                                  is dropped.
 AXI access in the first ``axi_clk`` cycle after   Accepted once the ready outputs rise, which is
 ``axi_rst_n`` ends                                as soon as the core has no answer pending.
-Hit word in the cycle ``rst_n`` ends              Not accepted: ``hitP_ready`` rises at the
-                                                  earliest three ``clk`` cycles after ``rst_n``
-                                                  rises; words are then discarded up to the
-                                                  first end-of-event word.
+Hit word in the cycle ``rst_n`` ends              Not accepted, because ``hitP_ready`` stays
+                                                  low until the core reset ends. Words are then
+                                                  discarded up to the first end-of-event word.
 A port skips an end-of-event word                 The event that the plane missed is formed from
                                                   the other planes and marked damaged. The
                                                   plane's hits of both events form one plane

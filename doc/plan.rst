@@ -129,7 +129,9 @@ damaged        37      as in the flag word
 present        36:31   planes that took part, bit p for plane p
 tracks         30:23   track words of the event, saturating at 255
 seeds          22:15   seeds of the event, saturating at 255
-unsearched     14:0    clusters beyond the 32nd on any plane, saturating
+unsearched     14:0    sum over the planes that took part of the clusters
+                       beyond each plane's 32nd, stored or not, saturating
+                       at 32,767
 =============  ======  ===================================================
 
 Flag words take priority at the output. Flag words leave in event order, and
@@ -165,16 +167,15 @@ Event matching
 Events are matched across planes by key. ``event_control`` keeps, for every
 plane, the closed store halves in arrival order, and the shower unit keeps the
 same order in its count queues. When every plane has at least one closed
-event (or count entry), the earliest key among the six heads is chosen. Key
-``a`` is earlier than ``b`` when the orbit difference ``(b.orbit - a.orbit)``
-modulo 4096 lies in 1 to 2047, or when the orbits are equal and
-``a.bunch < b.bunch``.
+event (or count entry), the key of the lowest-numbered plane whose head no
+other head precedes is chosen, or plane 0's key when every head is preceded
+by another. Key ``a`` precedes ``b`` when the orbit difference
+``(b.orbit - a.orbit)`` modulo 4096 lies in 1 to 2047, or when the orbits are
+equal and ``a.bunch < b.bunch``. Keys exactly 2048 orbits apart have no order.
 
 Planes whose head carries the chosen key take part in the event and their
 heads are consumed. The other planes take no part and keep their heads. An
-event in which any plane takes no part is damaged. Keys exactly 2048 orbits
-apart have no order. If no head is earlier than all the others, plane 0's
-key is taken. A port that drops an
+event in which any plane takes no part is damaged. A port that drops an
 end-of-event word therefore costs one damaged event (the one it missed), and
 the planes are back in step at the next key.
 
@@ -378,7 +379,7 @@ took no part count 0). Four flags are raised:
 A threshold of 0 disables its flag.
 
 The window sums cover the events of the last ``W`` crossings (``W`` from
-``SHOWER_WINDOW``, 1 to 256, with 0 read as 256), the current event included.
+``SHOWER_WINDOW``), the current event included.
 They are kept as follows. A running hit total and a running cluster total, each
 64 bits, count every event since reset. A crossing number ``C`` (8 bits)
 advances by the gap between an event and the one before it:
@@ -410,9 +411,10 @@ search of the occupancy register from there, and
 
    window sum = running total after the event - stored total of slot s
 
-(for ``s = C`` the stored total is the one being written). The orbit count
-wraps at 4096 orbits (about 0.36 s): a pot that sees no event for exactly a
-multiple of 4096 orbits, within less than the window, would keep stale history.
+(for ``s = C`` the stored total is the slot's, which after a gap of 0 is the
+older one, so the sum covers both events). The orbit count wraps at 4096
+orbits (about 0.36 s): a pot that sees no event for exactly a multiple of 4096
+orbits, within less than the window, would keep stale history.
 
 Each event needs one read and one write of each single-port history SRAM, so
 the shower unit takes an event every two cycles. To keep to that rate each
@@ -420,7 +422,10 @@ port holds ``hitP_ready`` low for the cycle after it accepts an end-of-event
 word.
 
 The flag word of an event leaves at most 12 cycles after the last
-end-of-event word of that event is accepted, whenever ``trig_ready`` is high.
+end-of-event word of that event is accepted, when ``trig_ready`` stays high
+from that word until the flag leaves and no earlier flag is waiting. Flags
+that waited behind a low ``trig_ready`` leave in event order, ahead of track
+and closing words, and the 12-cycle bound does not apply to them.
 Events can also become ready together: when a plane skips an end-of-event
 word, the events queued on the other planes are formed in a burst once that
 plane's next key arrives. A flag queued in such a burst leaves at most two
@@ -449,28 +454,36 @@ axi_clk    port axi_clk  13.332 ns  40 ns   AXI engine, rising edges on every ot
 
 The two clocks are related, so paths between them are timed as synchronous
 paths. The AXI engine (about 100 flops) and the core exchange a four-phase
-request and acknowledge, which works for any phase of the two clocks.
+request and acknowledge. The two clock pins may differ in arrival by up to
+0.1 ns either way, and the constraints time every path between the two clocks
+over that range.
 
 ``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer on their own
 clock, for both edges. The core reset then passes one reset stage per unit (a
-flop placed with the unit, which keeps the reset net of each unit short) and
-reaches the flops two to three cycles after the pin falls, and leaves them two
-to three cycles after it rises. The AXI engine takes its reset straight from
-its synchronizer. The AXI engine watches the reset stage of the
-configuration registers, so both agree on when the core is in reset. Every reset of the
-block is therefore timed, and a reset that falls in mid-traffic cannot change
-a register feeding the other domain or an SRAM pin at an arbitrary time. Both
-clocks must run while a reset is asserted. In ``shift`` mode ``test_mode``
-bypasses both synchronizers.
+flop placed with the unit, which keeps the reset net of each unit short). The
+edges at which it takes effect and ends are given in :doc:`interface` (Port
+behaviour). The reset stage of the configuration registers is a flop on
+``axi_clk`` that samples the synchronized core reset, and the AXI engine reads
+that same stage output, so the engine and the registers agree exactly on when
+the core is in reset. The AXI engine takes its own reset straight from its
+synchronizer. Every reset of the block is therefore timed, and a reset that
+falls in mid-traffic cannot change a register feeding the other domain or an
+SRAM pin at an arbitrary time. Both clocks must run while a reset is asserted.
+In ``shift`` mode ``test_mode`` bypasses both synchronizers.
+
+The coefficient handshake (the request state of the configuration registers
+and the access tracker of the line fitter) is cleared only when both resets
+are in effect. An access is thus carried to its end through a reset of either
+domain alone.
 
 Reset of one domain alone:
 
-- ``rst_n`` alone clears the whole core: ports, buffers, stores, event state,
-  lanes, arbiter, fitter, shower history, counters and configuration. While it
-  is asserted every ``hitP_ready`` and ``trig_valid`` is low, and the AXI engine
-  holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low. An AXI access already
-  accepted ends with ``SLVERR``. After release the ports discard up to their
-  first end-of-event word.
+- ``rst_n`` alone clears the whole core but the coefficient handshake: ports,
+  buffers, stores, event state, lanes, arbiter, fitter, shower history,
+  counters and configuration. While it is in effect every ``hitP_ready`` and
+  ``trig_valid`` is low. The AXI ready outputs and an open AXI access behave
+  as :doc:`interface` gives under Where requests meet. After release the ports
+  discard up to their first end-of-event word.
 - ``axi_rst_n`` alone clears the AXI engine. A request that the core has
   already taken completes in the core, and its answer is discarded. The engine
   accepts no new access until the core has dropped that answer.
