@@ -26,14 +26,20 @@ create_clock -name clk -period $core_period [get_ports clk]
 # edge at 0 and every path between them is timed as a synchronous path.
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 
-# The top may deliver axi_clk up to 0.1 ns before or after clk at the pins.
-# Every path between the two clocks is timed over that whole range.
-set_clock_latency -source -early -0.1 [get_clocks axi_clk]
-set_clock_latency -source -late 0.1 [get_clocks axi_clk]
-
 # Margins
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The top may deliver axi_clk up to 0.1 ns before or after clk at the pins.
+# Paths between the two clocks take that offset on top of their uncertainty,
+# both ways and for setup and hold alike, so that they are timed over the
+# whole range. Paths within one clock, the ports included, don't see it.
+set clock_offset 0.1
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {0.2 + $clock_offset}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {0.05 + $clock_offset}]
+}
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
