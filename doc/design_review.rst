@@ -94,7 +94,7 @@ Bench runs are named by their ``+test=`` argument.
    * - S3
      - serious
      - An AXI access accepted before a reset of one domain had no defined end: BVALID never came, or a stale reply answered the next read.
-     - A core reset ends an open access with SLVERR. After an AXI reset the engine takes no new access until the core's answer is dropped.
+     - A core reset ends an open access with SLVERR, except a coefficient access already issued to its SRAM (B1). After an AXI reset the engine takes no new access until the core's answer is dropped.
      - ``core_reset`` and ``axi_reset``: accesses open when either reset falls, at ten phases, and the next access.
    * - S4
      - serious
@@ -251,3 +251,44 @@ budgets. Five cases were found, four serious. The records are
      - The router moves neighbours and clock trunks whatever their wire type, so "treating other nets as fixed" holds nothing, and the clock trunk is on Metal4.
      - Untouched nets are held as special wiring in a session read from the DEF, touched nets are routed alone and spliced back, and Metal4 may carry recorded antenna jumpers.
      - E2: every untouched net on D9's wiring (``make lp-eco-held``), nets that keep their pins keep D9's wiring with branches, two nets that lose pins keep their wiring above Metal3; no Metal4 jumper was needed. The layer comparison lists Metal2, Via1, Via2 and Metal3 only (``make lp-eco-layers``), sign-off's ``frozen`` holds Metal4 to TopMetal1, and the clock insertion equals D9's. E1 routed five nets whole and changed Via3 to Metal5. Open: five branches on clock leaves end on a patch, and sign-off's ``parasitics`` fails on them.
+
+Core reset at the AXI port
+--------------------------
+
+The boundary between the AXI engine and the core was read again against the
+interface's rows for a reset of one domain alone, with the reset swept
+against an access cycle by cycle in both phases of ``axi_clk``, and the
+crossing's timing against the clock pins of a chip top. Three cases were
+found, and the first layout run of the fix showed a fourth. The fix holds in
+every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - A coefficient write accepted from two ``clk`` cycles before the fall of ``rst_n`` to one after it reached its SRAM, while the core reset cleared the fitter's acknowledge on the way. The engine then answered ``SLVERR`` and the new word stayed in the SRAM, which reset does not clear.
+     - The coefficient handshake (the request state of the configuration registers and the fitter's access tracker) is cleared only when both resets are in effect. An access issued to its SRAM is acknowledged through a core reset and answered OKAY, one not yet issued is never issued and ends with ``SLVERR``, and a register access whose answer is still to be taken ends with ``SLVERR``. The engine always waits for the registers' answer.
+     - ``core_reset``: a coefficient write with ``rst_n`` falling at every offset from three cycles before the write is offered to thirteen after, each answer checked against the word read back. ``gatesim`` repeats it on both netlists of every revision.
+   * - B2
+     - serious
+     - The engine sampled the configuration registers' reset stage on ``axi_clk``, one or two ``clk`` cycles late, and accepted a write one or two cycles into the core reset. A core reset of one cycle could pass unseen in one phase.
+     - The configuration registers' reset stage is a flop on ``axi_clk``, and the engine reads that flop in its ready outputs and its idle decision. Both take and leave the core reset at the same edge, the first ``axi_clk`` edge at or after the third ``clk`` edge. The interface gives the minimum pulse of each reset pin.
+     - ``core_reset``: every ready output low from the fifth ``clk`` edge after ``rst_n`` falls, while it stays low. Every run checks the ready outputs low while either reset is asserted.
+   * - B3
+     - serious
+     - The crossing between ``clk`` and ``axi_clk`` was timed with the two pins in phase. D9's worst setup path of the block, ``u_axi.req_addr[7]`` into ``u_config.window_clusters[1]`` at +0.064 ns, fails with ``axi_clk`` 0.07 ns late at the pins, and an early ``axi_clk`` takes as much from the hold margin of the acknowledge.
+     - The integration notes allow the top 0.1 ns between the two pins either way, and the constraints add 0.1 ns to the uncertainty of every path between the two clocks, setup and hold, both ways. A source latency range on ``axi_clk`` was tried first and dropped, because it also took 0.2 ns from the AXI ports' own hold (``s_axi_bvalid`` -0.028 ns at the fast corner on the first derivative layout).
+     - Sign-off timing of every revision at the slow and fast corners (``slack``, ``corners``).
+   * - B4
+     - minor
+     - With the engine reading the reset stage's output in its ready outputs, synthesis merged the stage's test bypass into that logic. The first layout run timed a path from ``rst_n`` to ``s_axi_wready`` at -4.92 ns, false in ``func`` but not to be ruled out by timing.
+     - The reset stage has a second output, the flop itself, for logic that reads the reset as data. The bypass reaches only reset pins.
+     - The layout flow's timing reports and sign-off's ``slack`` in every revision.
+

@@ -76,7 +76,9 @@ The core reset takes effect at the third ``clk`` rising edge after ``rst_n``
 falls and ends at the third edge after it rises, one edge later where the pin
 changes within the setup window of the first synchronizer flop. The AXI port
 follows the configuration registers, which take and leave the core reset on
-``axi_clk`` (Where requests meet).
+``axi_clk`` (Where requests meet). The AXI reset takes effect at the second
+``axi_clk`` rising edge after ``axi_rst_n`` falls and ends at the second edge
+after it rises, with the same allowance for the setup window.
 
 Registers
 ---------
