@@ -44,9 +44,49 @@ if {[file exists $results/route_congestion.rpt]} {
   }
   close $report
 }
-with_output_to_variable slack_text { report_worst_slack -max -digits 4 }
-regexp {([-0-9.]+)\s*$} $slack_text -> setup_slack
+proc route_overflow {results adjustment} {
+  set overflow 0
+  if {[file exists $results/route_congestion.rpt]} {
+    set report [open $results/route_congestion.rpt]
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
+      set tracks [expr {int(floor($capacity / (1.0 - $adjustment)))}]
+      incr overflow [expr {max(0, $usage - $tracks)}]
+    }
+    close $report
+  }
+  return $overflow
+}
+proc setup_slack {} {
+  with_output_to_variable slack_text { report_worst_slack -max -digits 4 }
+  regexp {([-0-9.]+)\s*$} $slack_text -> slack
+  return $slack
+}
+set setup_slack [setup_slack]
 puts "global route: overflow $overflow tracks, worst setup slack $setup_slack ns"
+
+# Repair at global route
+# A net that global routing takes around crowded edges can leave placement's
+# slew and setup behind: on one run a shower unit net reached a slew of
+# 2.91 ns, setup read -0.37 ns and one track overflowed. Only then are slew,
+# capacitance and setup repaired on the global routes' parasitics, and the
+# changed nets routed again, since repair at this stage cost setup on runs
+# that needed none.
+if {$overflow > 0 || $setup_slack <= -0.1} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/route_congestion.rpt
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  set overflow [route_overflow $results $route_layer_adjustment]
+  set setup_slack [setup_slack]
+  puts "global route after repair: overflow $overflow tracks, worst setup slack $setup_slack ns"
+  report_check_types -max_slew -max_capacitance -violators -max_count 10
+}
 
 # Detailed routing
 # The detailed route is only worth its hour with no overflow and setup
