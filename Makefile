@@ -225,7 +225,8 @@ $(eco_out)/record.stamp: $(rtl) $(sdc) tools/synth.tcl tools/synth_record.tcl to
 $(eco_out)/like.stamp: $(eco_rtl) $(sdc) $(eco_out)/base/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk
 $(eco_out)/synth.stamp: $(eco_out)/like/synth_units.v $(eco_out)/base/synth_units.v $(out)/synth.v eco/reference.py
 $(eco_out)/cone.stamp: $(eco_out)/synth.v $(out)/synth.v eco/cone.py
-$(eco_out)/route.stamp: $(out)/eco.odb $(eco_out)/cone.tcl $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/round_robin.tcl
+$(eco_out)/id_select.stamp: $(out)/eco.odb eco/id_select.py eco/cone.py
+$(eco_out)/route.stamp: $(out)/eco.odb $(eco_out)/cone.tcl $(eco_out)/id_select.tcl $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/round_robin.tcl
 $(eco_out)/eco.stamp: $(eco_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/repair.tcl
 
 $(eco_out)/design.json: $(eco_out)/source.stamp
@@ -263,6 +264,9 @@ $(eco_out)/cone.tcl: $(eco_out)/cone.stamp
 	  --anchor u_arbiter.top_vec --anchor u_arbiter.grant_vec --target u_arbiter.grant_vec \
 	  --unit u_arbiter:eco_rr_ --out $@ > $(eco_out)/cone.log 2>&1 || { cat $(eco_out)/cone.log; exit 1; }
 	head -1 $(eco_out)/cone.log
+
+$(eco_out)/id_select.tcl: $(eco_out)/id_select.stamp
+	python3 eco/id_select.py $(out)/eco.v --liberty $(cone_liberty) --out $@
 
 $(eco_out)/route.odb: $(eco_out)/route.stamp
 	ECO_RESULTS=$(eco_out) $(LAYOUT) eco/round_robin.tcl > $(eco_out)/round_robin.log 2>&1
