@@ -114,12 +114,25 @@ if {[tcl::mathfunc::max {*}[dict keys $arbiter_leaves]] > $arbiter_leaf_sinks} {
 source flow/timing.tcl
 estimate_parasitics -placement
 set sram_clock_margin 0.03
+
+# A pin moves up only while it stays within the skew limit of the latest
+# register, less 0.15 ns that routing added to the spread on earlier runs.
+set sram_skew_budget [expr {0.6 - 0.15}]
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return ""
   }
   return [expr {($early + $late) / 2}]
+}
+set skew_floor {}
+foreach corner $corners {
+  set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [pin_arrival $pin $corner]
+    if {$arrival eq ""} { continue }
+    set arrival
+  }]]
+  dict set skew_floor $corner [expr {$latest - $sram_skew_budget}]
 }
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set name [get_full_name $cell]
@@ -157,6 +170,20 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
       set lower [$iterm getNet]
       $iterm disconnect
       $iterm connect $upper
+      estimate_parasitics -placement
+      set early 0
+      foreach corner $corners {
+        if {[pin_arrival $clock_pin $corner] < [dict get $skew_floor $corner]} {
+          set early 1
+        }
+      }
+      if {$early} {
+        $iterm disconnect
+        $iterm connect $lower
+        estimate_parasitics -placement
+        puts "SRAM clock pin $name/${port}_CLK: [$upper getName] is too early for the skew limit, left where it is"
+        break
+      }
       if {[llength [$lower getITerms]] == 1} {
         set buffer [$driver getInst]
         [$buffer findITerm A] disconnect

@@ -74,8 +74,22 @@ proc route_nets {block nets} {
 # fast corners nearest the base figures is built, routed and measured. The
 # buffers drive the first trunk buffer's large input with less delay than
 # the delay cells, for the smaller steps: the smallest delay cell alone
-# added 0.18 ns at the slow corner, twice the gap of the mean.
-set clk_insertion_base {slow {2.302 2.486} fast {0.993 1.131}}
+# added 0.18 ns at the slow corner, twice the gap of the mean. The base
+# figures come from the base revision's clock check (lp/base_clock.txt).
+set clk_insertion_base {}
+set base_log [open lp/base_clock.txt]
+foreach line [split [read $base_log] \n] {
+  if {[regexp {^clk\s+(slow|fast)\s+\d+ sinks\s+insertion mean ([-0-9.]+) max ([-0-9.]+)} $line -> corner mean max]} {
+    dict set clk_insertion_base $corner [list $mean $max]
+  }
+  if {[regexp {^axi_clk\s+slow\s+\d+ sinks\s+insertion mean ([-0-9.]+)} $line -> mean]} {
+    set axi_insertion_base $mean
+  }
+}
+close $base_log
+if {[dict size $clk_insertion_base] != 2 || ![info exists axi_insertion_base]} {
+  error "clock trim: no slow and fast clk or slow axi_clk figures in lp/base_clock.txt"
+}
 set clk_trim_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set clk_trim_aim 0.05
 
@@ -209,22 +223,284 @@ foreach corner {slow fast} {
 puts [format "clk trim: worst distance %.3f ns, %s the aim of %.2f ns" $trim_error \
   [expr {$trim_error <= $clk_trim_aim ? "within" : "outside"}] $clk_trim_aim]
 
+# Spread of the tree
+# The tree stage balances on placement estimates. On extracted wires the
+# latest registers (the shower unit's history registers, behind clock
+# buffers that the moved SRAM clock pins load) came 0.72 ns after the
+# earliest SRAM clock pins, over the skew limit of 0.6 ns. Each round takes
+# one step until the spread at the slow corner is within the limit less a
+# margin. Where the earliest sink is an SRAM clock pin, it gets a buffer of
+# its own, which stays only if the pin still comes before every register
+# that captures its read data (a write port's pin has none). Otherwise the buffers on the way to the
+# latest sink are upsized one size, the one with the longest stage first.
+# Every other cell is held in place, and the changed nets are routed again.
+set clock_skew_target [expr {0.6 - 0.05}]
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc sink_arrivals {corner} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [$pin instance]
+    if {[llength [get_pins -quiet -of_objects $inst -filter "name == GCLK"]] ||
+        [string match spare_* [get_full_name $inst]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend arrivals [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+    }
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+proc late_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return $late
+}
+
+proc pin_arrival_mid {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set upsized 0
+set delayed [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals [sink_arrivals slow]
+  set spread [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+  puts [format "clk spread %.3f ns at the slow corner, latest sink %s" $spread [lindex $arrivals end 1]]
+  if {$spread <= $clock_skew_target} {
+    break
+  }
+
+  # an early SRAM clock pin
+  set early_pin [lindex $arrivals 0 1]
+  if {[regexp {^(.*)/([AB])_CLK$} $early_pin -> macro port] && ![dict exists $delayed $early_pin]} {
+    dict set delayed $early_pin 1
+    set captures {}
+    foreach endpoint [get_fanout -from [get_pins $macro/${port}_DOUT*] -endpoints_only -flat] {
+      lappend captures {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    }
+    set iterm [[$block findInst $macro] findITerm ${port}_CLK]
+    set old_net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    global_route -start_incremental
+    set buffer [insert_buffer -load_pins [get_pins $early_pin] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {[$pin_box xMin] / double($micron)}] [expr {[$pin_box yMin] / double($micron) - 3.0}]] \
+      -buffer_name clk_sram_delay -net_name clk_sram_delay]
+    set buffer_name [get_name $buffer]
+    [[[$block findInst $buffer_name] findITerm X] getNet] setSigType CLOCK
+    set status [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getName] ne $buffer_name && [$inst getPlacementStatus] eq "PLACED"} {
+        dict set status [$inst getName] PLACED
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    dict for {other placement} $status {
+      [$block findInst $other] setPlacementStatus $placement
+    }
+    route_nets $block [trim_nets $block [list $buffer_name]]
+    set late 0
+    foreach corner [expr {[llength $captures] ? $corners : {}}] {
+      set earliest [tcl::mathfunc::min {*}[lmap capture $captures { pin_arrival_mid $capture $corner }]]
+      if {[pin_arrival_mid [get_pins $early_pin] $corner] > $earliest - 0.03} {
+        set late 1
+      }
+    }
+    if {$late} {
+      set buffer_inst [$block findInst $buffer_name]
+      set buffer_net [[$buffer_inst findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $old_net
+      odb::dbInst_destroy $buffer_inst
+      odb::dbNet_destroy $buffer_net
+      route_nets $block [list $old_net]
+      puts "clk spread: $early_pin keeps its place, a buffer would bring it after its capture registers"
+    } else {
+      puts "clk spread: $early_pin behind $buffer_name"
+      incr upsized
+    }
+    global_route -end_incremental
+    continue
+  }
+
+  # the clock path of the latest sink, and each buffer's stage delay on it
+  set best {}
+  set pin [get_pins [lindex $arrivals end 1]]
+  for {set level 0} {$level < 30} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input && (name == A || name == CLK)"]
+    if {![llength $input]} {
+      break
+    }
+    set master [get_property $cell ref_name]
+    set size [lsearch $clock_buffer_sizes $master]
+    if {$size >= 0 && $size < [llength $clock_buffer_sizes] - 1 && ![string match clk_trunk* [get_full_name $cell]]} {
+      set stage [expr {[late_arrival $driver slow] - [late_arrival $input slow]}]
+      if {$best eq {} || $stage > [lindex $best 1]} {
+        set best [list $cell $stage [lindex $clock_buffer_sizes [expr {$size + 1}]]]
+      }
+    }
+    set pin $input
+  }
+  if {$best eq {}} {
+    puts "clk spread: no buffer left to upsize on the latest sink's path"
+    break
+  }
+  lassign $best cell stage bigger
+  set name [get_full_name $cell]
+  puts [format "clk spread: %s from %s to %s, stage %.3f ns" $name [get_property $cell ref_name] $bigger $stage]
+  global_route -start_incremental
+  replace_cell $cell $bigger
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ne $name && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set status [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {other placement} $status {
+    [$block findInst $other] setPlacementStatus $placement
+  }
+  route_nets $block [trim_nets $block [list $name]]
+  global_route -end_incremental
+  incr upsized
+}
+puts "clk spread: $upsized changes"
+
+# Insertion against the base revision
+# Where the mean or the maximum at the slow corner still lies more than
+# 0.07 ns after the base revision's (0.03 ns inside the tolerance of 0.1 ns),
+# the clock buffer that carries the most delay to the most sinks, its stage
+# delay times the registers beneath it, is upsized one size, and its nets
+# are routed again.
+proc sinks_beneath {net counts} {
+  upvar $counts count
+  set total 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      set beneath [sinks_beneath [$output getNet] count]
+      dict set count [$inst getName] $beneath
+      incr total $beneath
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set beneath [sinks_beneath [[$inst findITerm GCLK] getNet] count]
+      incr total $beneath
+    } else {
+      incr total
+    }
+  }
+  return $total
+}
+set insertion_steps 0
+for {set round 0} {$round < 20} {incr round} {
+  lassign [clock_figures slow] mean max
+  lassign [dict get $clk_insertion_base slow] base_mean base_max
+  puts [format "clk insertion, slow: mean %.3f max %.3f ns against %.3f %.3f ns" $mean $max $base_mean $base_max]
+  if {$mean - $base_mean <= 0.07 && $max - $base_max <= 0.07} {
+    break
+  }
+  set counts [dict create]
+  sinks_beneath [$block findNet clk] counts
+  set best {}
+  dict for {name beneath} $counts {
+    set cell [get_cells $name]
+    set size [lsearch $clock_buffer_sizes [get_property $cell ref_name]]
+    if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1 || [string match clk_trunk* $name]} {
+      continue
+    }
+    set stage [expr {[late_arrival [get_pins $name/X] slow] - [late_arrival [get_pins $name/A] slow]}]
+    if {$best eq {} || $stage * $beneath > [lindex $best 1]} {
+      set best [list $name [expr {$stage * $beneath}] [lindex $clock_buffer_sizes [expr {$size + 1}]] $beneath]
+    }
+  }
+  if {$best eq {}} {
+    break
+  }
+  lassign $best name weight bigger beneath
+  puts [format "clk insertion: %s from %s to %s, %d registers beneath" $name \
+    [get_property [get_cells $name] ref_name] $bigger $beneath]
+  global_route -start_incremental
+  replace_cell [get_cells $name] $bigger
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ne $name && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set status [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {other placement} $status {
+    [$block findInst $other] setPlacementStatus $placement
+  }
+  route_nets $block [trim_nets $block [list $name]]
+  global_route -end_incremental
+  incr insertion_steps
+}
+puts "clk insertion: $insertion_steps buffers upsized"
+
 # AXI clock trim
-# The chip top balances against the base revision's AXI insertion (2.561 ns
-# mean at the slow corner), and the tree stage matches the AXI tree to clk
+# The chip top balances against the base revision's AXI insertion (its mean
+# at the slow corner, from the same log), and the tree stage matches the AXI tree to clk
 # only on placement estimates, which came out 0.15 ns short once routed.
 # One cell at the AXI tree's root closes the gap. Each size is routed and
 # extracted before it is measured, since a net without its wires reads
 # early. The first size that lands within the aim of 0.05 ns stays, because
 # routing the same cell again moved its figure by 0.06 ns. Where none does,
 # the nearest is put back.
-set axi_insertion_base 2.561
 set axi_trim_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set axi_trim_aim 0.05
 
 
 set axi_mean [mean_clock_arrival axi_clk slow]
 puts [format "axi_clk mean insertion %.3f ns against %.3f ns" $axi_mean $axi_insertion_base]
+
+# The tree stage's delay cells at the AXI root, which it added on placement
+# estimates, come out one at a time, nearest the pin first, while the
+# routed AXI tree is later than the base revision's by more than the aim.
+while {$axi_mean - $axi_insertion_base > $axi_trim_aim} {
+  set pin_net [$block findNet axi_clk]
+  set delay NULL
+  foreach iterm [$pin_net getITerms] {
+    if {[string match axi_clk_delay* [[$iterm getInst] getName]]} {
+      set delay [$iterm getInst]
+    }
+  }
+  if {$delay eq "NULL"} {
+    break
+  }
+  set delay_name [$delay getName]
+  set delay_output [[$delay findITerm X] getNet]
+  foreach iterm [$delay_output getITerms] {
+    if {[$iterm getInst] ne $delay} {
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_output
+  global_route -start_incremental
+  route_nets $block [list $pin_net]
+  global_route -end_incremental
+  set axi_mean [mean_clock_arrival axi_clk slow]
+  puts [format "axi_clk delay cell %s taken out: mean insertion %.3f ns" $delay_name $axi_mean]
+}
 if {$axi_insertion_base - $axi_mean > $axi_trim_aim} {
   set micron [$block getDbUnitsPerMicron]
   set axi_root [$block findInst clkbuf_0_axi_clk]
