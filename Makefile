@@ -50,8 +50,11 @@ $(out)/synth.v: $(out)/synth.stamp
 	$(SYNTHESIS) $(out) $(THREADS) $(rtl) > $(out)/synth.log 2>&1
 
 # Layout stages
+# The base revision's ECO stage also repairs setup under a margin that
+# covers sign-off's extraction; the derivative's closing stage has its own.
+base_setup_margin := 0.4
 $(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb $(out)/cts.odb $(out)/route.odb $(out)/eco.odb: $(out)/%.odb: $(out)/%.stamp
-	$(LAYOUT) flow/$*.tcl > $(out)/$*.log 2>&1
+	$(if $(filter eco,$*),ECO_SETUP_MARGIN=$(base_setup_margin)) $(LAYOUT) flow/$*.tcl > $(out)/$*.log 2>&1
 
 signoff_config := signoff/pot_trigger.toml
 stepping_config := signoff/pot_trigger_eco.toml

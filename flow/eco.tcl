@@ -1,6 +1,7 @@
 # Hold ECO on the routed database
 # The routed layout misses the flow's own hold margin at a few SRAM address
-# and data pins at the fast corner. This stage pads those paths on the
+# and data pins at the fast corner, and the base revision's setup a sign-off
+# margin (below). This stage pads those paths on the
 # extracted wires: the fillers come out, hold repair adds delay cells in
 # their room, only new and resized cells move, the touched nets lose their
 # wires, and the router finishes them around the rest.
@@ -55,9 +56,18 @@ remove_fillers
 set nets_before [net_pins $block]
 set cells_before [cell_places $block]
 
+# Setup repair
+# Sign-off's extraction read the base revision's shower unit paths 0.31 ns
+# worse than this stage (u_shower.s2_old_crossing into occupancy, -0.106 ns
+# against +0.20 ns on R7). Where the Makefile gives a margin, paths under it
+# are repaired first, as the derivative's closing stage does with its own.
+global_route -start_incremental
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
+
 # Hold repair
 # The cells in place stay locked while the new ones are legalized.
-global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
 set status [dict create]
 foreach inst [$block getInsts] {
