@@ -228,7 +228,7 @@ $(eco_out)/record.stamp: $(rtl) $(sdc) tools/synth.tcl tools/synth_record.tcl to
 $(eco_out)/like.stamp: $(eco_rtl) $(sdc) $(eco_out)/base/choices.txt tools/synth.tcl tools/synth_like.tcl tools/tools.mk
 $(eco_out)/synth.stamp: $(eco_out)/like/synth_units.v $(eco_out)/base/synth_units.v $(out)/synth.v eco/reference.py
 $(eco_out)/cone.stamp: $(eco_out)/synth.v $(out)/synth.v eco/cone.py
-$(eco_out)/id_select.stamp: $(out)/eco.odb eco/id_select.py eco/cone.py
+$(eco_out)/id_select.stamp: $(out)/eco.odb $(eco_out)/synth.v eco/id_select.py eco/cone.py lp_eco/netlist.py lp_eco/simulate.py
 $(eco_out)/route.stamp: $(out)/eco.odb $(eco_out)/cone.tcl $(eco_out)/id_select.tcl $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/round_robin.tcl
 $(eco_out)/eco.stamp: $(eco_out)/route.odb $(sdc) $(settings) flow/settings_route.tcl flow/timing.tcl eco/repair.tcl
 
@@ -269,7 +269,7 @@ $(eco_out)/cone.tcl: $(eco_out)/cone.stamp
 	head -1 $(eco_out)/cone.log
 
 $(eco_out)/id_select.tcl: $(eco_out)/id_select.stamp
-	python3 eco/id_select.py $(out)/eco.v --liberty $(cone_liberty) --out $@
+	python3 -B eco/id_select.py $(out)/eco.v $(eco_out)/synth.v --liberty $(equivalence_liberty) --out $@
 
 $(eco_out)/route.odb: $(eco_out)/route.stamp
 	ECO_RESULTS=$(eco_out) $(LAYOUT) eco/round_robin.tcl > $(eco_out)/round_robin.log 2>&1

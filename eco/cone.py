@@ -116,14 +116,17 @@ def read_functions(paths):
 
 
 class Signatures:
-    """Random simulation of the changed units' gates, 256 patterns at once.
+    """Random simulation of the changed units' gates, 4,096 patterns at once.
 
     A net that comes from outside the changed units (a register, a port, a
     macro, or a gate of an unchanged unit) takes a value drawn from its
     driver's name, so that both netlists see the same values there.
     """
 
-    width = 256
+    # 256 patterns let a base net of the old grant logic pass for the new
+    # inverse of grant_vec[2] on R7, and the pointer's next state then
+    # differed from the reference's in states that no random run reached.
+    width = 4096
 
     def __init__(self, cells, driver, ports, functions, changed):
         self.cells = cells
@@ -135,7 +138,7 @@ class Signatures:
         self.values = {}
 
     def drawn(self, key):
-        digest = b"".join(hashlib.sha256(f"{key}/{part}".encode()).digest() for part in range(2))
+        digest = b"".join(hashlib.sha256(f"{key}/{part}".encode()).digest() for part in range(self.width // 256))
         return int.from_bytes(digest[:self.width // 8], "big")
 
     def source(self, net):

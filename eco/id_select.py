@@ -1,118 +1,124 @@
 #!/usr/bin/env python3
-"""Find the ID register's select in the base revision's routed netlist.
+"""Find where the ID register's revision byte changes in the routed netlist.
 
-The select is the net that is high exactly when the access address is 0x000.
-It is searched for in the read path of ``u_config.ack_rdata[0]``, and every
-candidate's function of the ten address bits is evaluated over all 1,024
-addresses. The net's name goes out as Tcl for the ECO script.
+The select of address 0x000 reaches bit 0 of the read data on one gate
+input, which is to take a tie-low net, and bit 1 gains the select on one
+gate input through an OR gate. Both pins are searched for in the read
+registers' D cones, nearest the select first, and a pin is taken only if the
+register's next state then equals the reference netlist's on random values
+of every register and port, with the address bits biased towards 0x000.
+Pins behind the coefficient answer's multiplexer or the registers' hold
+path fail that test, since there the edit would also reach a coefficient
+answer or a held value. A gate that also feeds the settings' write merge
+may be taken: the edit shows only at address 0x000, where no setting is
+written, and sign-off's equivalence check proves the result. The result goes out as Tcl for the ECO script.
 """
 
 import argparse
-import re
+import os
 import sys
 
-from cone import net_name, read_directions, read_functions, is_register, tcl_word, database_name
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lp_eco"))
 
-ADDRESS_BITS = range(2, 12)
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+import netlist  # noqa: E402
+import simulate  # noqa: E402
+
+from cone import tcl_word, database_name  # noqa: E402
+
+HELD = {"scan_en": 0, "test_mode": 0}
+BIAS = ("u_axi.req_addr",)
 
 
-def read_cells(path):
-    """Cells of a flat netlist, as synthesis or the router writes it."""
-    cells = {}
-    with open(path) as netlist:
-        text = netlist.read()
-    for master, name, body in INSTANCE.findall(text):
-        pins = {pin: net_name(net) for pin, net in PIN.findall(body) if net.strip()}
-        cells[net_name(name)] = (master, pins)
-    if not cells:
-        sys.exit(f"id_select: no cell read from {path}")
-    return cells
+def register_name(cells, key):
+    found = [name for name in cells if simulate.register_key(name) == key]
+    if len(found) != 1:
+        sys.exit(f"id_select: register {key} found {len(found)} times")
+    return found[0]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", help="the base revision's routed netlist")
+    parser.add_argument("reference", help="the second stepping's reference netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    cells = read_cells(args.netlist)
-    outputs = read_directions(args.liberty)
-    functions = read_functions(args.liberty)
-    driver = {}
-    for name, (master, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin in outputs.get(master, ()):
-                driver[net] = (name, pin)
+    pins = netlist.liberty_pins(args.liberty)
+    outputs = netlist.outputs_of(pins)
+    functions = simulate.functions_of(pins)
+    base = netlist.Netlist(args.netlist).index(outputs)
+    reference = netlist.Netlist(args.reference).index(outputs)
+    cells = base.cells
 
-    # address flops and the patterns they take: bit k of a pattern word is address k
-    patterns = 1 << len(ADDRESS_BITS)
-    mask = (1 << patterns) - 1
-    address_value = {}
-    for index, bit in enumerate(ADDRESS_BITS):
-        flop = [name for name in cells if name.startswith(f"u_axi.req_addr[{bit}]")]
-        if len(flop) != 1:
-            sys.exit(f"id_select: {len(flop)} registers for u_axi.req_addr[{bit}]")
-        master, pins = cells[flop[0]]
-        word = 0
-        for address in range(patterns):
-            if address >> index & 1:
-                word |= 1 << address
-        address_value[pins["Q"]] = word
-    wanted = 1  # only address 0
+    values = simulate.Simulation(base, functions, fixed=HELD, rare=BIAS)
+    reference_values = simulate.Simulation(reference, functions, fixed=HELD, rare=BIAS)
+    select = values.mask
+    for bit in range(2, 12):
+        select &= values.mask ^ values.value(cells[register_name(cells, f"u_axi.req_addr[{bit}]")][1]["Q"])
 
-    def read_path(flop_prefix):
-        flop = [name for name in cells if name.startswith(flop_prefix)]
-        if len(flop) != 1:
-            sys.exit(f"id_select: {len(flop)} registers named {flop_prefix}")
-        seen = set()
-        stack = [cells[flop[0]][1]["D"]]
-        while stack:
-            net = stack.pop()
-            if net in seen or net not in driver:
+    def read_d(cells_of, bit):
+        return cells_of[register_name(cells_of, f"u_config.ack_rdata[{bit}]")][1]["D"]
+
+    def cone_pins(bit):
+        """Gate input pins of bit's D cone, by their level from the register."""
+        level = {read_d(cells, bit): 0}
+        queue = [read_d(cells, bit)]
+        found = []
+        for net in queue:
+            if net not in base.driver:
                 continue
-            seen.add(net)
-            name, pin = driver[net]
-            master, pins = cells[name]
-            if is_register(master):
+            name, out_pin = base.driver[net]
+            master, cell_pins = cells[name]
+            if simulate.SEQUENTIAL.match(master):
                 continue
-            stack.extend(wire for other, wire in pins.items() if other != pin)
-        return seen
+            for pin, input_net in cell_pins.items():
+                if pin == out_pin:
+                    continue
+                found.append((level[net], name, pin, input_net))
+                if input_net not in level:
+                    level[input_net] = level[net] + 1
+                    queue.append(input_net)
+        return found
 
-    values = {}
+    def with_pin(bit, name, pin, value):
+        """Bit's D values with one pin of its cone driven by the given values."""
+        saved = cells[name]
+        cell_pins = dict(saved[1])
+        cell_pins[pin] = "eco_id_probe"
+        cells[name] = (saved[0], cell_pins)
+        try:
+            probe = simulate.Simulation(base, functions, fixed=dict(HELD, eco_id_probe=value), rare=BIAS)
+            return probe.value(read_d(cells, bit))
+        finally:
+            cells[name] = saved
 
-    def value(net):
-        if net in values:
-            return values[net]
-        if net in address_value:
-            return address_value[net]
-        if net not in driver:
-            return None
-        name, pin = driver[net]
-        master, pins = cells[name]
-        if is_register(master) or (master, pin) not in functions:
-            return None
-        scope = {"mask": mask, "zero": 0}
-        for other, wire in pins.items():
-            if other == pin:
-                continue
-            result = value(wire)
-            if result is None:
-                values[net] = None
-                return None
-            scope[other] = result
-        values[net] = eval(functions[(master, pin)], {}, scope) & mask
-        return values[net]
+    wanted = [reference_values.value(read_d(reference.cells, bit)) for bit in (0, 1)]
+    for bit in (0, 1):
+        if values.value(read_d(cells, bit)) == wanted[bit]:
+            sys.exit(f"id_select: read bit {bit} already equals the reference")
 
-    found = sorted(net for net in read_path("u_config.ack_rdata[0]") if value(net) == wanted)
-    if len(found) != 1:
-        sys.exit(f"id_select: {len(found)} nets select address 0x000 in the read path of bit 0: {found}")
+    zero = [(level, name, pin, net) for level, name, pin, net in cone_pins(0)
+            if values.value(net) == select and with_pin(0, name, pin, 0) == wanted[0]]
+    if not zero:
+        sys.exit("id_select: no pin of read bit 0 carries the ID select alone")
+    _, zero_cell, zero_pin, select_net = min(zero)
+
+    one = []
+    for level, name, pin, net in cone_pins(1):
+        if with_pin(1, name, pin, values.value(net) | select) == wanted[1]:
+            one.append((level, name, pin, net))
+    if not one:
+        sys.exit("id_select: no pin of read bit 1 takes the ID select through an OR gate")
+    _, one_cell, one_pin, one_net = min(one)
+
     with open(args.out, "w") as out:
-        out.write("# written by eco/id_select.py from the base netlist\n")
-        out.write(f"set id_select_net {tcl_word(database_name(found[0]))}\n")
-    print(f"id_select: {found[0]} selects address 0x000")
+        out.write("# written by eco/id_select.py from the routed and the reference netlists\n")
+        out.write(f"set id_select_net {tcl_word(database_name(select_net))}\n")
+        out.write(f"set id_zero_pin {{{tcl_word(database_name(zero_cell))} {zero_pin}}}\n")
+        out.write(f"set id_one_pin {{{tcl_word(database_name(one_cell))} {one_pin}}}\n")
+    print(f"id_select: bit 0 loses the select {select_net} at {zero_cell}/{zero_pin}; "
+          f"bit 1 takes it through an OR gate at {one_cell}/{one_pin} (net {one_net})")
 
 
 if __name__ == "__main__":

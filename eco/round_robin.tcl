@@ -273,51 +273,46 @@ foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $new_cells {$inst g
 
 # Revision in the ID register
 # The stepping's ID ends in 02 where the base revision's ends in 01. The
-# select of address 0x000, found in the routed netlist by eco/id_select.py,
-# clears bit 0 and sets bit 1 at the D pins of the read data registers. A
-# coefficient answer never has that address, so it passes unchanged.
+# select of address 0x000 reaches bit 0 of the read value on one gate input,
+# which takes a tie-low cell, and an OR gate adds the select to bit 1 at one
+# gate input. eco/id_select.py finds both pins in the routed netlist, each
+# where the read register's next state then equals the reference's.
 source $eco_results/id_select.tcl
+proc base_pin {block name mterm} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: $name of the ID's read path is missing"
+  }
+  set iterm [$inst findITerm $mterm]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: $name/$mterm is not connected"
+  }
+  return $iterm
+}
+set bit0_select [base_pin $block {*}$id_zero_pin]
+set bit1_value [base_pin $block {*}$id_one_pin]
 set id_select [$block findNet $id_select_net]
-if {$id_select eq "NULL"} {
-  error "ECO: the ID select $id_select_net is missing"
+if {$id_select eq "NULL" || [$bit0_select getNet] ne $id_select} {
+  error "ECO: the ID select $id_select_net does not reach [lindex $id_zero_pin 0]"
 }
+set read_value [$bit1_value getNet]
 
-proc read_data_pin {block bit} {
-  set prefix "u_config.ack_rdata\[$bit\]"
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "ECO: [llength $found] registers for $prefix"
-  }
-  return [[lindex $found 0] findITerm D]
-}
-set bit0_data [read_data_pin $block 0]
-set bit1_data [read_data_pin $block 1]
-set bit0_value [$bit0_data getNet]
-set bit1_value [$bit1_data getNet]
-
-set clear [odb::dbInst_create $block [$db findMaster sg13g2_nor2b_1] u_config.eco_id_clear]
-set clear_net [odb::dbNet_create $block u_config.eco_id_read_0]
-[$clear findITerm A] connect $id_select
-[$clear findITerm B_N] connect $bit0_value
-[$clear findITerm Y] connect $clear_net
-$bit0_data disconnect
-$bit0_data connect $clear_net
+set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] u_config.eco_id_tie]
+set tie_net [odb::dbNet_create $block u_config.eco_id_low]
+[$tie findITerm L_LO] connect $tie_net
+$bit0_select disconnect
+$bit0_select connect $tie_net
 
 set gate [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] u_config.eco_id_or]
 set gate_net [odb::dbNet_create $block u_config.eco_id_read_1]
-[$gate findITerm A] connect $bit1_value
+[$gate findITerm A] connect $read_value
 [$gate findITerm B] connect $id_select
 [$gate findITerm X] connect $gate_net
-$bit1_data disconnect
-$bit1_data connect $gate_net
-lappend new_cells $clear $gate
-lappend eco_nets [$clear_net getName] [$gate_net getName]
-puts "ECO: ID select [$id_select getName] clears bit 0 and sets bit 1 of the read data"
+$bit1_value disconnect
+$bit1_value connect $gate_net
+lappend new_cells $tie $gate
+lappend eco_nets [$tie_net getName] [$gate_net getName]
+puts "ECO: ID select [$id_select getName] leaves bit 0 at [join $id_zero_pin /] and joins bit 1 at [join $id_one_pin /]"
 
 # First places
 # Each new cell starts at the mean place of the cells that it connects to,

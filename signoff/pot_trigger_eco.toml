@@ -15,13 +15,13 @@ gds = "build/pot_trigger_eco/eco.gds"
 start = "build/pot_trigger/eco.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1"]
-# The old tie logic between top_vec and grant_vec goes (the ten removed
+# The old tie logic between top_vec and grant_vec goes (the eleven removed
 # cells), and the lane pointer's six registers join clock leaves of the
 # arbiter. Both are the edit of eco/round_robin.tcl and nothing else.
 except = [
-  "u_arbiter._05487_", "u_arbiter._07122_", "u_arbiter._07127_", "u_arbiter._07219_",
-  "u_arbiter._07616_", "u_arbiter._07820_", "u_arbiter._07824_", "u_arbiter._07825_",
-  "u_arbiter._07826_", "u_arbiter._07827_",
+  "u_arbiter._05370_", "u_arbiter._05404_", "u_arbiter._05651_", "u_arbiter._05654_",
+  "u_arbiter._07109_", "u_arbiter._07112_", "u_arbiter._07114_", "u_arbiter._07438_",
+  "u_arbiter._07810_", "u_arbiter._07811_", "u_arbiter._07812_",
   "u_arbiter.after_last[0]$_DFFE_PN0P_", "u_arbiter.after_last[1]$_DFFE_PN0P_",
   "u_arbiter.after_last[2]$_DFFE_PN0P_", "u_arbiter.after_last[3]$_DFFE_PN0P_",
   "u_arbiter.after_last[4]$_DFFE_PN0P_", "u_arbiter.after_last[5]$_DFFE_PN0P_",
