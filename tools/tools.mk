@@ -112,6 +112,17 @@ $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final
 # with 485 registers unpaired. The final netlist keeps D9's gate copies.
 $(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,'like/stages'$(comma) 'base/stages',final,cloned_gates: allow,clock_gates: as_enables))
 
+# Each job of the second stepping on its own. CI runs the second, since the
+# first, the patched RTL against the reference netlist, ends INCONCLUSIVE
+# since the reset at the AXI port changed (signoff/pending).
+.PHONY: equivalence-stepping-rtl equivalence-stepping-layout
+equivalence-stepping-rtl: $(eco_out)/equivalence/synth.yaml
+	cd "$$(realpath $(eco_out))" && eqcheck --config equivalence/synth.yaml > equivalence/synth.out 2>&1; \
+	  status=$$?; grep -h Verdict equivalence/synth.out; exit $$status
+equivalence-stepping-layout: $(eco_out)/equivalence/route.yaml
+	cd "$$(realpath $(eco_out))" && eqcheck --config equivalence/route.yaml > equivalence/route.out 2>&1; \
+	  status=$$?; grep -h Verdict equivalence/route.out; exit $$status
+
 # Each job of the metal-only stepping on its own. CI runs the second, since
 # the first has not been decided whole (signoff/pending).
 .PHONY: equivalence-lp-eco-rtl equivalence-lp-eco-layout
