@@ -8,6 +8,9 @@ synth = "build/pot_trigger_lp_eco/synth.v"
 def = "build/pot_trigger_lp_eco/final.def"
 gds = "build/pot_trigger_lp_eco/final.gds"
 
+# The metal-only stepping is not made on D10, the derivative's present
+# layout (signoff/pending). The whole configuration judges layout E2 on D9 at
+# commit 8777abb; CI runs only its bench on the patched RTL.
 # A metal-only change on D9, the derivative's layout as taped out. Its cells,
 # fill, pins, grid and clock tree stay, and the touched nets are routed on
 # Metal1 to Metal3 alone. The spare flops that the lane pointer takes are
