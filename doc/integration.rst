@@ -36,46 +36,46 @@ synchronized inside the block on its own clock, for both edges.
 
 The block's clock insertion delay, for the top's balancing, is measured on
 the extracted wires of each revision's routed layout by ``make check-clock``
-(base revision: run R6c; second stepping: run S4). The second stepping adds
-six registers to four leaves of the ``clk`` tree, whose wires are routed
-again, and changes nothing else in it. Where its figure differs, it is given
-after the base revision's:
+(base revision: run R7; second stepping: run S5). The second stepping adds
+six registers to leaves of the ``clk`` tree, whose wires are routed again,
+and changes nothing else in it. Where its figure differs, it is given after
+the base revision's:
 
-==============  ============  =========  ============  ============  ================
-clock, corner   mean (ns)     max (ns)   min (ns)      skew (ns)     sinks
-==============  ============  =========  ============  ============  ================
-clk, slow       2.302, 2.303  2.486      1.958         0.528, 0.527  15,800, 15,806
-clk, typical    1.467         1.615      1.245, 1.246  0.370, 0.369  15,800, 15,806
-clk, fast       0.993         1.131      0.848         0.283, 0.282  15,800, 15,806
-axi_clk, slow   2.561         2.567      2.558         0.009         95
-axi_clk, typ.   1.621         1.625      1.619         0.006         95
-axi_clk, fast   1.099         1.101      1.097         0.004         95
-==============  ============  =========  ============  ============  ================
+==============  ========  ============  ========  =========  ==============
+clock, corner   mean      max           min       skew       sinks
+==============  ========  ============  ========  =========  ==============
+clk, slow       2.079     2.272, 2.273  1.759     0.514      15,799, 15,805
+clk, typical    1.325     1.445         1.122     0.323      15,799, 15,805
+clk, fast       0.898     0.976         0.769     0.208      15,799, 15,805
+axi_clk, slow   2.019     2.023         2.008     0.015      95
+axi_clk, typ.   1.278     1.281         1.273     0.007      95
+axi_clk, fast   0.860     0.863         0.857     0.006      95
+==============  ========  ============  ========  =========  ==============
+
+Times are in ns.
 
 The low-power derivative ``pot_trigger_lp`` drops in for the base revision
 with the same outline, pins and pin order. Its tree is held to within 0.1 ns
 of the base revision's mean and maximum at every corner, so a top balanced
-for the base revision takes it unchanged. Run D9 (release 1.3 candidate)
-gives these figures, with the difference from the base revision in
-brackets:
+for the base revision takes it unchanged. Run D10 gives these figures, with
+the difference from the base revision in brackets:
 
 ==============  ================  ================  ========  =========  ======
 clock, corner   mean (ns)         max (ns)          min (ns)  skew (ns)  sinks
 ==============  ================  ================  ========  =========  ======
-clk, slow       2.294 (-0.008)    2.540 (+0.054)    1.999     0.541      15,800
-clk, typical    1.459 (-0.008)    1.609 (-0.006)    1.281     0.328      15,800
-clk, fast       0.989 (-0.004)    1.074 (-0.057)    0.877     0.197      15,800
-axi_clk, slow   2.563 (+0.002)    2.571 (+0.004)    2.559     0.011      95
-axi_clk, typ.   1.623 (+0.002)    1.628 (+0.003)    1.621     0.007      95
-axi_clk, fast   1.098 (-0.001)    1.101 (+0.000)    1.096     0.004      95
+clk, slow       2.153 (+0.074)    2.330 (+0.058)    1.765     0.565      15,799
+clk, typical    1.376 (+0.051)    1.494 (+0.049)    1.127     0.368      15,799
+clk, fast       0.940 (+0.042)    1.040 (+0.064)    0.770     0.271      15,799
+axi_clk, slow   2.025 (+0.006)    2.030 (+0.007)    2.022     0.007      95
+axi_clk, typ.   1.281 (+0.003)    1.284 (+0.003)    1.279     0.005      95
+axi_clk, fast   0.862 (+0.002)    0.864 (+0.001)    0.860     0.004      95
 ==============  ================  ================  ========  =========  ======
 
 Its 128 spare registers take their clock pins from tie cells and are not
-counted as sinks. Release 1.2's layout D6 read 2.381/2.575, 1.517/1.638 and
-1.027/1.094 ns on ``clk`` (mean and maximum at slow, typical and fast).
+counted as sinks.
 
-The ``axi_clk`` tree ends about 0.26 ns after the mean of the ``clk`` tree at
-the slow corner, and sign-off times every path between them. Each
+The ``axi_clk`` tree ends about 0.06 ns before the mean of the ``clk`` tree
+at the slow corner, and sign-off times every path between them. Each
 revision's abstract carries its own table of these figures in its header,
 and the timing models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``axi_clk``.
@@ -119,106 +119,96 @@ the second stepping's round-robin tie rule (52 cells, six of them flops) can
 go in by metal alone. The islands on the grid keep out of the routing tiles
 that overflow at the layout's first global route (``lp/spare_keepout.tcl``).
 That route ended with no tile over capacity on D7, the same tree without
-islands, and on D9, so no tile is kept out. The spares were placed on free
+islands, and on D9 and D10, so no tile is kept out. The spares were placed on free
 sites around their island without moving a cell of the design, so an island
 spreads over up to about 60 um.
 
 .. Spare table, generated by lp/spare_table.py; do not edit down to its end.
 
-The table below is generated by ``lp/spare_table.py`` from the routed DEF of layout D9
+The table below is generated by ``lp/spare_table.py`` from the routed DEF of layout D10
 (``make lp-spare-table``). It lists 64 islands and 896 cells. An island's
 place is the lower left corner of its cells, and its size is their extent.
 
-===============  ===============  ======  ======  ============  ====================
-island           place            x (um)  y (um)  size (um)     flops / gates / ties
-===============  ===============  ======  ======  ============  ====================
-arbiter0         arbiter fence    1332.5  1145.3  34.1 x 18.9   2 / 8 / 4
-arbiter1         arbiter fence    1381.9  1137.8  31.7 x 30.2   2 / 8 / 4
-arbiter2         arbiter fence    1432.8  1145.3  30.2 x 18.9   2 / 8 / 4
-arbiter3         arbiter fence    1337.8  1183.1  31.7 x 15.1   2 / 8 / 4
-arbiter4         arbiter fence    1386.2  1183.1  32.2 x 18.9   2 / 8 / 4
-arbiter5         arbiter fence    1436.2  1186.9  24.0 x 18.9   2 / 8 / 4
-plane0_channel0  plane 0 channel  245.8   192.8   22.6 x 15.1   2 / 8 / 4
-plane0_channel1  plane 0 channel  221.8   540.5   47.5 x 22.7   2 / 8 / 4
-plane1_channel0  plane 1 channel  711.8   181.4   34.1 x 34.0   2 / 8 / 4
-plane1_channel1  plane 1 channel  721.4   533.0   45.6 x 22.7   2 / 8 / 4
-plane2_channel0  plane 2 channel  1176.0  192.8   44.2 x 22.7   2 / 8 / 4
-plane2_channel1  plane 2 channel  1188.0  548.1   37.9 x 15.1   2 / 8 / 4
-plane3_channel0  plane 3 channel  1705.9  192.8   36.0 x 15.1   2 / 8 / 4
-plane3_channel1  plane 3 channel  1712.6  544.3   22.1 x 15.1   2 / 8 / 4
-plane4_channel0  plane 4 channel  2173.9  189.0   41.3 x 34.0   2 / 8 / 4
-plane4_channel1  plane 4 channel  2189.3  521.6   24.5 x 34.0   2 / 8 / 4
-plane5_channel0  plane 5 channel  2663.5  192.8   22.1 x 15.1   2 / 8 / 4
-plane5_channel1  plane 5 channel  2657.8  540.5   35.5 x 37.8   2 / 8 / 4
-row3_column0     grid             124.8   926.1   43.7 x 11.3   2 / 8 / 4
-row3_column1     grid             355.2   911.0   37.4 x 37.8   2 / 8 / 4
-row3_column2     grid             610.1   922.3   25.9 x 15.1   2 / 8 / 4
-row3_column3     grid             852.0   918.5   39.4 x 18.9   2 / 8 / 4
-row3_column4     grid             1090.1  918.5   32.2 x 22.7   2 / 8 / 4
-row3_column5     grid             1321.9  922.3   37.0 x 18.9   2 / 8 / 4
-row3_column6     grid             1574.9  922.3   26.9 x 11.3   2 / 8 / 4
-row3_column7     grid             1790.9  911.0   54.7 x 26.5   2 / 8 / 4
-row3_column8     grid             2053.4  907.2   44.2 x 34.0   2 / 8 / 4
-row3_column9     grid             2295.8  922.3   42.7 x 22.7   2 / 8 / 4
-row3_column10    grid             2535.8  922.3   28.8 x 18.9   2 / 8 / 4
-row3_column11    grid             2746.1  729.5   62.4 x 211.7  2 / 8 / 4
-row4_column0     grid             116.6   1179.4  46.6 x 22.7   2 / 8 / 4
-row4_column1     grid             366.2   1179.4  49.9 x 22.7   2 / 8 / 4
-row4_column2     grid             601.4   1179.4  35.0 x 22.7   2 / 8 / 4
-row4_column3     grid             845.3   1171.8  34.6 x 22.7   2 / 8 / 4
-row4_column4     grid             1093.9  1175.6  30.2 x 26.5   2 / 8 / 4
-row4_column7     grid             1817.8  1179.4  22.6 x 11.3   2 / 8 / 4
-row4_column8     grid             2057.8  1175.6  22.6 x 18.9   2 / 8 / 4
-row4_column9     grid             2291.0  1171.8  37.4 x 18.9   2 / 8 / 4
-row4_column10    grid             2544.0  1175.6  22.6 x 15.1   2 / 8 / 4
-row4_column11    grid             2783.0  1175.6  24.0 x 18.9   2 / 8 / 4
-row5_column0     grid             129.6   1436.4  22.1 x 11.3   2 / 8 / 4
-row5_column1     grid             368.6   1436.4  25.4 x 11.3   2 / 8 / 4
-row5_column2     grid             606.2   1436.4  31.7 x 37.8   2 / 8 / 4
-row5_column3     grid             847.2   1417.5  29.3 x 37.8   2 / 8 / 4
-row5_column4     grid             1089.1  1432.6  33.1 x 22.7   2 / 8 / 4
-row5_column5     grid             1332.0  1474.2  27.8 x 30.2   2 / 8 / 4
-row5_column6     grid             1576.8  1481.8  24.5 x 15.1   2 / 8 / 4
-row5_column7     grid             1822.1  1432.6  36.5 x 22.7   2 / 8 / 4
-row5_column8     grid             2057.8  1432.6  27.4 x 49.1   2 / 8 / 4
-row5_column9     grid             2288.2  1440.2  33.6 x 11.3   2 / 8 / 4
-row5_column10    grid             2532.0  1425.1  38.4 x 26.5   2 / 8 / 4
-row5_column11    grid             2786.4  1436.4  25.9 x 18.9   2 / 8 / 4
-row6_column0     grid             126.2   1693.4  25.0 x 11.3   2 / 8 / 4
-row6_column1     grid             372.0   1693.4  21.6 x 11.3   2 / 8 / 4
-row6_column2     grid             609.6   1693.4  25.4 x 11.3   2 / 8 / 4
-row6_column3     grid             851.5   1689.7  25.4 x 18.9   2 / 8 / 4
-row6_column4     grid             1095.4  1693.4  23.0 x 11.3   2 / 8 / 4
-row6_column5     grid             1289.8  1693.4  68.2 x 18.9   2 / 8 / 4
-row6_column6     grid             1567.2  1674.5  34.6 x 37.8   2 / 8 / 4
-row6_column7     grid             1818.7  1693.4  24.0 x 18.9   2 / 8 / 4
-row6_column8     grid             2057.8  1693.4  26.9 x 18.9   2 / 8 / 4
-row6_column9     grid             2298.7  1685.9  26.9 x 30.2   2 / 8 / 4
-row6_column10    grid             2518.1  1685.9  46.6 x 30.2   2 / 8 / 4
-row6_column11    grid             2783.0  1693.4  26.4 x 11.3   2 / 8 / 4
-===============  ===============  ======  ======  ============  ====================
+===============  ===============  ======  ======  ===========  ====================
+island           place            x (um)  y (um)  size (um)    flops / gates / ties
+===============  ===============  ======  ======  ===========  ====================
+arbiter0         arbiter fence    1317.1  1175.6  37.9 x 18.9  2 / 8 / 4
+arbiter1         arbiter fence    1377.1  1168.0  31.7 x 26.5  2 / 8 / 4
+arbiter2         arbiter fence    1431.4  1171.8  22.6 x 15.1  2 / 8 / 4
+arbiter3         arbiter fence    1330.1  1209.6  33.6 x 26.5  2 / 8 / 4
+arbiter4         arbiter fence    1379.0  1209.6  32.6 x 26.5  2 / 8 / 4
+arbiter5         arbiter fence    1426.6  1205.8  26.4 x 22.7  2 / 8 / 4
+plane0_channel0  plane 0 channel  248.6   173.9   28.8 x 37.8  2 / 8 / 4
+plane0_channel1  plane 0 channel  232.8   533.0   40.8 x 18.9  2 / 8 / 4
+plane1_channel0  plane 1 channel  718.6   158.8   28.3 x 45.4  2 / 8 / 4
+plane1_channel1  plane 1 channel  715.2   533.0   27.8 x 26.5  2 / 8 / 4
+plane2_channel0  plane 2 channel  1191.4  192.8   29.8 x 15.1  2 / 8 / 4
+plane2_channel1  plane 2 channel  1171.2  533.0   44.2 x 26.5  2 / 8 / 4
+plane3_channel0  plane 3 channel  1710.2  189.0   34.6 x 18.9  2 / 8 / 4
+plane3_channel1  plane 3 channel  1710.2  529.2   39.8 x 30.2  2 / 8 / 4
+plane4_channel0  plane 4 channel  2175.4  170.1   40.8 x 37.8  2 / 8 / 4
+plane4_channel1  plane 4 channel  2189.3  540.5   38.4 x 22.7  2 / 8 / 4
+plane5_channel0  plane 5 channel  2658.2  189.0   28.3 x 22.7  2 / 8 / 4
+plane5_channel1  plane 5 channel  2660.2  540.5   32.6 x 26.5  2 / 8 / 4
+row3_column0     grid             128.6   914.8   29.8 x 26.5  2 / 8 / 4
+row3_column1     grid             362.4   914.8   34.1 x 26.5  2 / 8 / 4
+row3_column2     grid             605.8   907.2   33.6 x 37.8  2 / 8 / 4
+row3_column3     grid             848.2   914.8   41.8 x 18.9  2 / 8 / 4
+row3_column4     grid             1091.5  914.8   37.4 x 26.5  2 / 8 / 4
+row3_column5     grid             1323.4  918.5   45.6 x 30.2  2 / 8 / 4
+row3_column6     grid             1572.0  914.8   34.1 x 22.7  2 / 8 / 4
+row3_column7     grid             1801.4  907.2   41.8 x 30.2  2 / 8 / 4
+row3_column8     grid             2049.1  907.2   37.4 x 34.0  2 / 8 / 4
+row3_column9     grid             2295.4  918.5   81.6 x 37.8  2 / 8 / 4
+row3_column10    grid             2543.0  918.5   86.4 x 22.7  2 / 8 / 4
+row3_column11    grid             2750.9  918.5   60.0 x 22.7  2 / 8 / 4
+row4_column0     grid             127.7   1175.6  23.5 x 18.9  2 / 8 / 4
+row4_column1     grid             360.0   1179.4  44.6 x 22.7  2 / 8 / 4
+row4_column2     grid             588.5   1175.6  45.1 x 18.9  2 / 8 / 4
+row4_column3     grid             836.2   1175.6  40.8 x 15.1  2 / 8 / 4
+row4_column4     grid             1094.9  1137.8  30.7 x 60.5  2 / 8 / 4
+row4_column7     grid             1816.3  1179.4  28.3 x 11.3  2 / 8 / 4
+row4_column8     grid             2041.0  1175.6  43.7 x 22.7  2 / 8 / 4
+row4_column9     grid             2294.4  1175.6  37.0 x 26.5  2 / 8 / 4
+row4_column10    grid             2533.0  1175.6  34.1 x 22.7  2 / 8 / 4
+row4_column11    grid             2777.8  1171.8  29.8 x 26.5  2 / 8 / 4
+row5_column0     grid             129.6   1436.4  22.1 x 11.3  2 / 8 / 4
+row5_column1     grid             368.6   1436.4  25.4 x 11.3  2 / 8 / 4
+row5_column2     grid             596.2   1425.1  41.3 x 34.0  2 / 8 / 4
+row5_column3     grid             853.0   1425.1  35.0 x 26.5  2 / 8 / 4
+row5_column4     grid             1084.3  1436.4  41.3 x 15.1  2 / 8 / 4
+row5_column5     grid             1320.5  1481.8  53.8 x 15.1  2 / 8 / 4
+row5_column6     grid             1577.8  1481.8  38.9 x 18.9  2 / 8 / 4
+row5_column7     grid             1811.5  1425.1  32.6 x 30.2  2 / 8 / 4
+row5_column8     grid             2054.9  1409.9  30.7 x 64.3  2 / 8 / 4
+row5_column9     grid             2295.4  1432.6  30.2 x 18.9  2 / 8 / 4
+row5_column10    grid             2536.3  1428.8  34.1 x 22.7  2 / 8 / 4
+row5_column11    grid             2782.1  1436.4  23.0 x 15.1  2 / 8 / 4
+row6_column0     grid             126.2   1693.4  25.0 x 11.3  2 / 8 / 4
+row6_column1     grid             367.2   1685.9  30.7 x 26.5  2 / 8 / 4
+row6_column2     grid             610.6   1693.4  23.0 x 11.3  2 / 8 / 4
+row6_column3     grid             852.0   1693.4  24.0 x 15.1  2 / 8 / 4
+row6_column4     grid             1096.8  1689.7  21.1 x 15.1  2 / 8 / 4
+row6_column5     grid             1335.4  1693.4  37.9 x 18.9  2 / 8 / 4
+row6_column6     grid             1566.7  1693.4  34.6 x 18.9  2 / 8 / 4
+row6_column7     grid             1808.2  1689.7  36.0 x 15.1  2 / 8 / 4
+row6_column8     grid             2062.1  1697.2  21.6 x 15.1  2 / 8 / 4
+row6_column9     grid             2286.7  1682.1  39.4 x 26.5  2 / 8 / 4
+row6_column10    grid             2518.1  1682.1  44.6 x 26.5  2 / 8 / 4
+row6_column11    grid             2783.0  1693.4  26.4 x 11.3  2 / 8 / 4
+===============  ===============  ======  ======  ===========  ====================
 
 .. End of the spare table.
 
-The table gives D9 as taped out. The metal-only stepping (layout E2) takes
-from it the fence's spare cells and one MUX2 of ``row3_column5`` for the
-round-robin rule, and one OAI21 and a tie-low net of ``row5_column8`` for
-the ID change. After it the fence holds 5 spare flops, 6 NOR2 and 4 AOI21
-that can still be reached, and no NAND2, inverter, MUX2 or OAI21; five more
-spares there have outputs under D9's Metal2. Every other island is as
-listed.
-``runs/lp_eco.rst`` gives the cells taken by type and island.
+The table gives D10 as laid out, with every spare free.
 
 Metal-only stepping
 -------------------
 
-``pot_trigger_lp_eco`` drops in for the derivative with the same ports,
-pins, outline, cells and base layers. Its ID register reads 0x504F5402,
-and its arbiter grants ties round-robin as the second stepping does. Against
-D9's GDS, the masks of Metal2, Via1, Via2 and Metal3 change and no other
-(``make lp-eco-layers``). Its clock insertion equals D9's at every corner.
-Its views are made as D9's (``make lp-eco-views``) and were not written for
-layout E2 yet, which is not signed off.
+The metal-only stepping ``pot_trigger_lp_eco`` (round-robin tie rule and ID
+0x504F5402 on the spare cells) was made on D9, the derivative's layout
+before the reset at the AXI port was mended, and is not made on D10. Its
+scripts run at commit 8777abb. No layout of it carries the mend.
 
 Test
 ----
