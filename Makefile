@@ -37,7 +37,7 @@ $(out)/%.stamp: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(out)/synth.stamp: $(rtl) $(sdc) tools/synth.tcl tools/tools.mk
-$(out)/floorplan.stamp: $(out)/synth.v $(sdc) $(settings) flow/floorplan.tcl
+$(out)/floorplan.stamp: $(out)/synth.v $(sdc) $(settings) flow/floorplan.tcl flow/floorplan_pins.tcl lp/base_pins.txt
 $(out)/scan.stamp: $(out)/floorplan.odb $(settings) flow/scan.tcl
 $(out)/pdn.stamp: $(out)/scan.odb $(settings) flow/pdn.tcl
 $(out)/place.stamp: $(out)/pdn.odb $(sdc) $(settings) flow/place.tcl flow/scan_chains.tcl
@@ -50,11 +50,13 @@ $(out)/synth.v: $(out)/synth.stamp
 	$(SYNTHESIS) $(out) $(THREADS) $(rtl) > $(out)/synth.log 2>&1
 
 # Layout stages
-# The base revision's ECO stage also repairs setup under a margin that
-# covers sign-off's extraction; the derivative's closing stage has its own.
+# The base revision's floorplan puts the pins back where the released layout
+# has them, and its ECO stage also repairs setup under a margin that covers
+# sign-off's extraction; the derivative's closing stage has its own.
 base_setup_margin := 0.4
 $(out)/floorplan.odb $(out)/scan.odb $(out)/pdn.odb $(out)/place.odb $(out)/cts.odb $(out)/route.odb $(out)/eco.odb: $(out)/%.odb: $(out)/%.stamp
-	$(if $(filter eco,$*),ECO_SETUP_MARGIN=$(base_setup_margin)) $(LAYOUT) flow/$*.tcl > $(out)/$*.log 2>&1
+	$(if $(filter eco,$*),ECO_SETUP_MARGIN=$(base_setup_margin)) $(LAYOUT) flow/$(if $(filter floorplan,$*),floorplan_pins,$*).tcl \
+	  > $(out)/$*.log 2>&1
 
 signoff_config := signoff/pot_trigger.toml
 stepping_config := signoff/pot_trigger_eco.toml
