@@ -85,6 +85,17 @@ if {$overflow > 0 || $setup_slack <= -0.1} {
   set overflow [route_overflow $results $route_layer_adjustment]
   set setup_slack [setup_slack]
   puts "global route after repair: overflow $overflow tracks, worst setup slack $setup_slack ns"
+
+  # The incremental route keeps the other nets' routes, and on one run it
+  # left a track over where the first route had none, so every net is then
+  # routed again.
+  if {$overflow > 0} {
+    global_route -allow_congestion -congestion_report_file $results/route_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    set overflow [route_overflow $results $route_layer_adjustment]
+    set setup_slack [setup_slack]
+    puts "global route again: overflow $overflow tracks, worst setup slack $setup_slack ns"
+  }
   report_check_types -max_slew -max_capacitance -violators -max_count 10
 }
 
