@@ -459,7 +459,7 @@ puts "clk insertion: $insertion_steps buffers upsized"
 # The chip top balances against the base revision's AXI insertion (its mean
 # at the slow corner, from the same log), and the tree stage matches the AXI tree to clk
 # only on placement estimates, which came out 0.15 ns short once routed.
-# One cell at the AXI tree's root closes the gap. Each size is routed and
+# Cells at the AXI tree's root close the gap. Each size is routed and
 # extracted before it is measured, since a net without its wires reads
 # early. The first size that lands within the aim of 0.05 ns stays, because
 # routing the same cell again moved its figure by 0.06 ns. Where none does,
@@ -501,7 +501,9 @@ while {$axi_mean - $axi_insertion_base > $axi_trim_aim} {
   set axi_mean [mean_clock_arrival axi_clk slow]
   puts [format "axi_clk delay cell %s taken out: mean insertion %.3f ns" $delay_name $axi_mean]
 }
-if {$axi_insertion_base - $axi_mean > $axi_trim_aim} {
+# Up to three trim cells in a chain: the step from taking out a delay cell
+# can be larger than any one trim cell.
+for {set link 0} {$link < 3 && $axi_insertion_base - [mean_clock_arrival axi_clk slow] > $axi_trim_aim} {incr link} {
   set micron [$block getDbUnitsPerMicron]
   set axi_root [$block findInst clkbuf_0_axi_clk]
   lassign [$axi_root getLocation] x y
