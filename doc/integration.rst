@@ -13,7 +13,8 @@ in plane order from west to east, with ``clk`` and ``rst_n`` at the south
 centre. The trigger port is on the north edge, towards the east. The AXI4-Lite
 port, ``axi_clk`` and ``axi_rst_n`` are on the east edge, and the scan and test
 pins on the west edge. Signal pins are on Metal2 (north and south) and Metal3
-(east and west).
+(east and west). Every revision has the pins of the release 1.1 layout, in
+the same places and order (``lp/base_pins.txt``).
 
 Supplies
 --------
@@ -41,16 +42,16 @@ six registers to leaves of the ``clk`` tree, whose wires are routed again,
 and changes nothing else in it. Where its figure differs, it is given after
 the base revision's:
 
-==============  ========  ============  ========  =========  ==============
-clock, corner   mean      max           min       skew       sinks
-==============  ========  ============  ========  =========  ==============
-clk, slow       2.079     2.272, 2.273  1.759     0.514      15,799, 15,805
-clk, typical    1.325     1.445         1.122     0.323      15,799, 15,805
-clk, fast       0.898     0.976         0.769     0.208      15,799, 15,805
-axi_clk, slow   2.019     2.023         2.008     0.015      95
-axi_clk, typ.   1.278     1.281         1.273     0.007      95
-axi_clk, fast   0.860     0.863         0.857     0.006      95
-==============  ========  ============  ========  =========  ==============
+==============  ========  ============  ========  ============  ==============
+clock, corner   mean      max           min       skew          sinks
+==============  ========  ============  ========  ============  ==============
+clk, slow       2.201     2.385, 2.386  1.866     0.519, 0.520  15,799, 15,805
+clk, typical    1.403     1.512         1.195     0.316, 0.317  15,799, 15,805
+clk, fast       0.953     1.024         0.822     0.202         15,799, 15,805
+axi_clk, slow   2.468     2.471         2.463     0.009         95
+axi_clk, typ.   1.559     1.561         1.557     0.004         95
+axi_clk, fast   1.058     1.060         1.056     0.004         95
+==============  ========  ============  ========  ============  ==============
 
 Times are in ns.
 
@@ -63,18 +64,18 @@ the difference from the base revision in brackets:
 ==============  ================  ================  ========  =========  ======
 clock, corner   mean (ns)         max (ns)          min (ns)  skew (ns)  sinks
 ==============  ================  ================  ========  =========  ======
-clk, slow       2.153 (+0.074)    2.330 (+0.058)    1.765     0.565      15,799
-clk, typical    1.376 (+0.051)    1.494 (+0.049)    1.127     0.368      15,799
-clk, fast       0.940 (+0.042)    1.040 (+0.064)    0.770     0.271      15,799
-axi_clk, slow   2.025 (+0.006)    2.030 (+0.007)    2.022     0.007      95
-axi_clk, typ.   1.281 (+0.003)    1.284 (+0.003)    1.279     0.005      95
-axi_clk, fast   0.862 (+0.002)    0.864 (+0.001)    0.860     0.004      95
+clk, slow       2.201 (+0.000)    2.382 (-0.003)    1.832     0.550      15,799
+clk, typical    1.404 (+0.001)    1.520 (+0.008)    1.164     0.356      15,799
+clk, fast       0.955 (+0.002)    1.035 (+0.011)    0.794     0.241      15,799
+axi_clk, slow   2.434 (-0.034)    2.438 (-0.033)    2.431     0.007      95
+axi_clk, typ.   1.537 (-0.022)    1.540 (-0.021)    1.535     0.005      95
+axi_clk, fast   1.032 (-0.026)    1.034 (-0.026)    1.030     0.004      95
 ==============  ================  ================  ========  =========  ======
 
 Its 128 spare registers take their clock pins from tie cells and are not
 counted as sinks.
 
-The ``axi_clk`` tree ends about 0.06 ns before the mean of the ``clk`` tree
+The ``axi_clk`` tree ends about 0.27 ns after the mean of the ``clk`` tree
 at the slow corner, and sign-off times every path between them. Each
 revision's abstract carries its own table of these figures in its header,
 and the timing models carry the insertion as ``min_clock_tree_path`` and

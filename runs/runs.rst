@@ -44,6 +44,15 @@ LE5     edit        101,989    +0.34     0         +0.05     not run    --     5
 E1      held route  101,989    +0.34     0         +0.05     0          0      5.44        :doc:`lp_eco_route`
 LE6     edit        101,989    +0.34     0         +0.05     not run    --     5.44        :doc:`lp_eco`
 E2      held route  101,989    +0.34     0         +0.05     0          0      5.44        :doc:`lp_eco_route`
+R7a     hold ECO    --         +0.20     0         +0.02     0          0      5.44        :doc:`axi_reset`
+R7b     routing     --         -0.37     --        --        1          --     5.44        :doc:`axi_reset`
+R7c     hold ECO    114,822    +0.37     0         +0.05     0          0      5.44        :doc:`axi_reset`
+R7      hold ECO    114,138    +0.40     0         +0.04     0          0      5.44        :doc:`axi_reset`
+S5      stepping    114,182    +0.40     0         +0.04     --         0      5.44        :doc:`axi_reset`
+D10a    recovery    --         +0.00     0         +0.05     0          0      5.44        :doc:`axi_reset`
+D10b    recovery    --         -0.00     0         +0.02     0          0      5.44        :doc:`axi_reset`
+D10c    recovery    100,285    +0.32     0         +0.04     0          0      5.44        :doc:`axi_reset`
+D10     recovery    100,122    +0.29     0         +0.04     0          0      5.44        :doc:`axi_reset`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -84,3 +93,16 @@ routed nets, and E2 alone holds Metal4 and Metal5.
 Overflow counts use beyond
 the real tracks. A dash marks a figure
 that the run did not keep.
+
+R7a to D10 are the layouts of the mended reset at the AXI port
+(``runs/axi_reset.rst``), with the flow's figures on extracted wires. R7a is
+the base revision under the first form of the clock pin offset (a source
+latency range), R7b the first run under its final form, which stopped at
+global route with one track over, and R7c the run with the repair at global
+route and the setup repair in the ECO stage, whose pins the placer had
+moved. R7 keeps the released pins (commit c8e84f3), and S5 is the second
+stepping's ECO on it. D10a is the derivative under the first constraints
+(clock skew 1.014 ns), D10b with the SRAM clock pin move bounded (0.723
+ns), D10c with the spread and insertion steps of the closing stage, matched
+to R7c, and D10 the same matched to R7 (commit a5b4bb1). Sign-off's figures
+of R7, S5 and D10 are in the README.
