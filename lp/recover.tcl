@@ -579,6 +579,12 @@ repair_timing -setup -setup_margin $recovery_setup_margin -verbose
 report_slack "after setup repair"
 repair_timing -recover_power 100 -setup_margin $recovery_setup_margin -skip_cell_moves -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Capacitance
+# Sign-off's extraction read a history SRAM's write data register driving
+# 311 fF where the limit is 300 fF, which this stage's extraction passed, so
+# drivers are repaired here with a margin of 10%.
+repair_design -cap_margin 10
 set status [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
