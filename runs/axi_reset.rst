@@ -138,7 +138,56 @@ against R7c          0.565 ns    2.153      2.330      2.025       +0.074, +0.05
 against R7           0.550 ns    2.201      2.382      2.434       +0.000, -0.003, -0.034
 ===================  ==========  =========  =========  ==========  =========
 
-.. the remaining figures are filled in from the sign-off runs below
+D10's first whole sign-off run (layout of commit a5b4bb1) passed 29 checks
+and failed ``electrical`` on one pin
+(`excerpts/signoff_d10_first.txt <excerpts/signoff_d10_first.txt>`_)::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_shower.u_hit_history.write_data_q[32]$_DFFE_PP_/Q 311.3 fF (at most 300)
+
+The closing stage's extraction had passed that net. The stage now repairs
+drivers with a capacitance margin of 10% after its hold repair: four nets,
+seven cells resized and eight buffers, +0.29 ns setup and +0.04 ns hold in
+the flow, no router marker (commit d644a48).
+
+Sign-off
+--------
+
+=================  =============  ===========  ===========  ========  ========
+layout             verdict        setup (ns)   hold (ns)    power     IR drop
+=================  =============  ===========  ===========  ========  ========
+R7                 SIGNOFF PASS   +0.155       +0.022       128.2 mW  0.081%
+S5                 SIGNOFF PASS   +0.156       +0.022       128.2 mW  0.081%
+D10, first run     SIGNOFF FAIL   +0.075       +0.033       70.1 mW   0.061%
+D10                SIGNOFF PASS   +0.023       +0.033       70.2 mW   0.061%
+=================  =============  ===========  ===========  ========  ========
+
+Setup is the slow corner's and hold the fast corner's, power the typical
+corner's on the workload run. The whole runs were made with ``--record``
+(``runs/signoff.csv``); D10's passed 30 checks
+(``excerpts/signoff_d10.txt``). The paths by class are in
+``excerpts/path_classes_r7.txt``, ``_s5.txt`` and ``_d10.txt``:
+R7's worst setup path is the shower unit's occupancy update (+0.155 ns),
+its arbiter loop closes with +3.053 ns, and S5's round-robin loop with
++0.256 ns to ``elig`` and +0.939 ns to the pointer, with no exception. D10's
+worst setup path is the same shower class at +0.023 ns.
+
+CI from a clean clone of commit a5b4bb1 with an empty ``HOME`` passed in
+1,662 s, beside D10's first sign-off run, and rebuilt R7, S5 and D10 byte
+for byte (``excerpts/ci_timing_1_5.txt``).
 
 Open
 ----
+
+- The metal-only stepping is not made on D10 (``signoff/pending``). Its
+  mapping reads D9's netlist: D10's old cone has no complement of
+  ``fit_credit`` and read bit 1 no private inverter. A mapping widened for
+  both routed and passed its own random checks, but the proof against the
+  reference found it NOT-EQUIVALENT at ``u_config.ack_rdata[0]`` and
+  ``u_config.window_x[0]``; it was not kept.
+- The second stepping's patched RTL against its reference netlist stays
+  undecided, in this machine's build and in the clean clone
+  (``signoff/pending``).
+- A new mutant survives on R7 and S5: ``config_rst_n`` inverted in the
+  coefficient handshake's reset. No run of the testbench has a coefficient
+  access in flight when ``axi_rst_n`` falls.
+- The deck's extra DRC rules were not run on R7, S5 or D10.
