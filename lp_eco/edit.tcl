@@ -1,4 +1,4 @@
-# Metal-only stepping: the edit on D9's routed database
+# Metal-only stepping: the edit on the derivative's routed database
 # Only pins are connected and disconnected, nets created and the taken spare
 # flops renamed. No cell is added, moved, resized or removed. The touched
 # nets lose their wires here and are routed by the next step.

@@ -1,4 +1,4 @@
-"""Touched nets that keep D9's wiring, and the edit's DEF with that wiring put back."""
+"""Touched nets that keep the derivative's wiring, and the edit's DEF with that wiring put back."""
 
 import argparse
 import re
@@ -13,13 +13,13 @@ LAYER = re.compile(r"\b(Metal\d|TopMetal\d)\b")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("base", help="D9's final DEF")
+    parser.add_argument("base", help="the derivative's final DEF")
     parser.add_argument("edit", help="DEF of the edit, touched nets unrouted")
     parser.add_argument("touched", help="touched nets, one a line")
-    parser.add_argument("--out", required=True, help="edit's DEF with the kept nets' D9 wiring")
+    parser.add_argument("--out", required=True, help="edit's DEF with the kept nets' wiring from the derivative")
     parser.add_argument("--kept", required=True, help="kept nets, each with its new pins")
     parser.add_argument("--classes", required=True, help="class of every touched net")
-    parser.add_argument("--trimmed", required=True, help="nets that lose pins and keep the rest of D9's wiring")
+    parser.add_argument("--trimmed", required=True, help="nets that lose pins and keep the rest of the derivative's wiring")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then the cells' LEF")
     arguments = parser.parse_args()
 
@@ -46,7 +46,7 @@ def main():
     base = {name: split_statement(text) for name, text in net_statements(arguments.base) if name in wanted}
 
     # Classes
-    # A net that keeps every pin that it had in D9 keeps D9's wiring, and
+    # A net that keeps every pin that it had in the derivative keeps the derivative's wiring, and
     # only its new pins get wire. A net that loses a pin and whose wiring
     # stays on Metal1 to Metal3 is routed whole. One that reaches higher is
     # trimmed: the access at each lost pin goes, with the Metal1 to Metal3
@@ -112,7 +112,7 @@ def main():
     with open(arguments.classes, "w") as out:
         for name in touched:
             kind, lost, gained, layers = classes[name]
-            out.write(f"{name} {kind} lost {len(lost)} new {len(gained)} D9 {','.join(layers) or '-'}\n")
+            out.write(f"{name} {kind} lost {len(lost)} new {len(gained)} derivative {','.join(layers) or '-'}\n")
     with open(arguments.kept, "w") as out:
         for name, gained in new_pins.items():
             out.write(" ".join([name] + [pin for entry in gained for pin in entry.split(" ")]) + "\n")
@@ -135,12 +135,12 @@ def main():
             for line in removed:
                 out.write(f"  {line}\n")
     for name, (_, removed, lost) in trimmed.items():
-        print(f"trimmed: {name} loses {len(lost)} pins and {len(removed)} shapes on Metal1 to Metal3, keeps the rest of D9's wiring")
+        print(f"trimmed: {name} loses {len(lost)} pins and {len(removed)} shapes on Metal1 to Metal3, keeps the rest of the derivative's wiring")
     counts = {}
     for kind, *_ in classes.values():
         counts[kind] = counts.get(kind, 0) + 1
     print("touched nets: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
-    print(f"kept nets with D9's wiring: {kept}, new pins {sum(len(pins) for pins in new_pins.values())}")
+    print(f"kept nets with the derivative's wiring: {kept}, new pins {sum(len(pins) for pins in new_pins.values())}")
 
 
 if __name__ == "__main__":

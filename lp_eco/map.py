@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Map the round-robin tie rule onto D9's spare cells and write the edit list."""
+"""Map the round-robin tie rule onto the derivative's spare cells and write the edit list."""
 
 import argparse
 import math
@@ -72,11 +72,12 @@ def tcl(text):
 # clears the pointer. The x terms are formed from the candidates rather
 # than from the old cone's NOR4, whose three extra loads cost the loop
 # 0.4 ns in the first estimate.
-# D9's Metal2 shuts in an OAI21, an inverter and a MUX2 of the fence among
-# others, and an OAI21 of the nearest grid island cost the loop 1.06 ns of
-# wire. So lane 5 forms its candidate from two NOR2 and a NAND2 of the fence
-# instead, since its candidate goes straight into grant_vec[5], and a NOR2
-# with one input on its tie net serves as an inverter there and for a0.
+# Lane 5 forms its candidate from two NOR2 and a NAND2 instead of an OAI21,
+# since its candidate goes straight into grant_vec[5], and a NOR2 with one
+# input on its tie net serves as an inverter there and for a0. The fence then
+# needs fewer OAI21 and inverters: on an earlier layout the wiring over the
+# fence shut in one of each and a MUX2, and an OAI21 of the nearest grid
+# island cost the loop 1.06 ns of wire.
 def mapping_table():
     gates = []
 
@@ -120,8 +121,8 @@ LOOP_SIGNALS = {f"t{lane}" for lane in range(LANES)} | {f"nta{lane}" for lane in
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="D9's routed netlist")
-    parser.add_argument("def_file", help="D9's routed DEF")
+    parser.add_argument("netlist", help="the derivative's routed netlist")
+    parser.add_argument("def_file", help="the derivative's routed DEF")
     parser.add_argument("reference", help="the reference netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then the cells' LEF")
@@ -136,7 +137,7 @@ def main():
     reference = netlist.Netlist(args.reference).index(outputs)
     places = layout.read_places(args.def_file)
     cells = base.cells
-    print(f"D9: {len(cells)} cells, reference: {len(reference.cells)} cells")
+    print(f"derivative: {len(cells)} cells, reference: {len(reference.cells)} cells")
 
     def place(name):
         if name not in places:
@@ -150,7 +151,7 @@ def main():
     grant = [f"u_arbiter.grant_vec[{lane}]" for lane in range(LANES)]
     for net in top + grant:
         if net not in base.driver:
-            raise SystemExit(f"map: {net} has no driver in D9")
+            raise SystemExit(f"map: {net} has no driver in the derivative")
     if f"u_arbiter.top_vec[{LANES}]" in base.driver:
         raise SystemExit(f"map: the table is drawn for {LANES} lanes")
 
@@ -222,18 +223,20 @@ def main():
 
     fc_nets = [net for net in cone_inputs if values.value(net) == fit_credit]
     nfc_nets = [net for net in cone_inputs if values.value(net) == mask ^ fit_credit]
-    if len(fc_nets) != 1 or len(nfc_nets) != 1:
+    # The old cone reads fit_credit, and in some layouts its complement too.
+    if len(fc_nets) != 1 or len(nfc_nets) > 1:
         raise SystemExit(f"map: fit_credit at the old cone: {fc_nets}, its complement: {nfc_nets}")
     boundary = {
         "fc": fc_nets[0],
-        "nfc": nfc_nets[0],
         "ng": nearest_with_room(mask ^ granting, "not granting", 1),
         "ntok": nearest_with_room(mask ^ token, "not token_now", 1),
     }
     for lane in range(LANES):
         boundary[f"t{lane}"] = top[lane]
         boundary[f"a{lane}"] = f"u_arbiter.after_last[{lane}]"
-    other = sorted(cone_inputs - set(top) - {boundary["fc"], boundary["nfc"]})
+    if nfc_nets:
+        boundary["nfc"] = nfc_nets[0]
+    other = sorted(cone_inputs - set(top) - {boundary["fc"], boundary.get("nfc")})
     if other:
         raise SystemExit(f"map: the old cone reads other nets: {other}")
 
@@ -267,8 +270,8 @@ def main():
 
     # Edited subnetwork: the new gates and the old cone as it is rewired,
     # each cell as (master, {pin: signal}, output pin, output signal). The
-    # old cone's nets keep their D9 names as signals.
-    as_signal = {boundary["fc"]: "fc", boundary["nfc"]: "nfc"}
+    # old cone's nets keep their names in the derivative as signals.
+    as_signal = {boundary[key]: key for key in ("fc", "nfc") if key in boundary}
     network = []
     for name, kind, gate_pins in gates:
         connected = dict(gate_pins)
@@ -355,8 +358,8 @@ def main():
     print(f"exhaustive check: grant_vec and the pointer's next value equal the patch's in all "
           f"{bin(valid).count('1')} cases of {len(variables)} boundary signals")
 
-    # Spare outputs shut in by D9's Metal2
-    # D9 left the spares' outputs open, and its wires run over some of
+    # Spare outputs shut in by the derivative's Metal2
+    # The derivative left the spares' outputs open, and its wires run over some of
     # them. The router finds no way into such a pin without moving a held
     # wire, so those spares are not taken.
     widths, vias, macros = wiring.read_lef(args.lef)
@@ -371,7 +374,7 @@ def main():
                                                            orient, pin, scale)
     shut = set(wiring.shut_in_by_def(args.def_file, output_pins, widths, vias, scale))
     shut_cells = {pin.rsplit("/", 1)[0] for pin in shut}
-    print(f"spare outputs shut in by D9's Metal2: {len(shut)} of {len(output_pins)}")
+    print(f"spare outputs shut in by the derivative's Metal2: {len(shut)} of {len(output_pins)}")
     for pin in sorted(shut):
         if pin.startswith(tuple(FENCE_ISLANDS)):
             print(f"  shut in: {pin}")
@@ -389,7 +392,7 @@ def main():
             for part in parts:
                 name = f"{island}_{part}"
                 if name not in cells or cells[name][0] != master:
-                    raise SystemExit(f"map: {name} is not a {master} in D9")
+                    raise SystemExit(f"map: {name} is not a {master} in the derivative")
                 if name not in shut_cells:
                     pool.setdefault(master, []).append(name)
     for name in freed:
@@ -540,19 +543,21 @@ def main():
             raise SystemExit(f"map: freed cell {name} is left unused with its input on top_vec")
 
     # ID register
-    # The select of REG_ID reaches bit 0 of the read multiplexer on one gate
-    # input, which takes a tie-low net. Bit 1 gains the select after its
-    # multiplexer, at the read data register's own input: the inverter there
-    # gives way to an OAI21 that adds the select where no coefficient is
-    # answered. The read value's nets are left alone, because they also feed
-    # the write merge on D9's worst path class (from u_axi.req_addr into
-    # window_clusters, +0.064 ns at sign-off), and an OR on them cost that
-    # class 0.09 to 0.34 ns in the estimate. Both go onto the grid island
-    # nearest the read data registers. The AXI address bits are 1 in one
-    # pattern of eight here, so that the select is seen both ways.
+    # The ID's two low bits change (0x504F5401 to 0x504F5402). In each read
+    # data register's D cone, one gate pin that feeds that bit alone takes
+    # its net through a MUX2 spare selected by the REG_ID decode, which
+    # forces the net low there (A1 on the island's tie-low net) or high (A1
+    # on the select itself), as the gates between pin and register invert
+    # or not. A pin qualifies when the register's D then equals
+    # the reference's on every pattern, coefficient answers included, and
+    # when its gate reaches no other register: the read value's nets also
+    # feed the write merge of the configuration registers, whose next state
+    # must not change. The AXI address bits are 1 in one pattern of eight
+    # here, so that the decode is seen both ways, on 1,024 patterns.
     bias = ("u_axi.req_addr",)
-    rare = simulate.Simulation(base, functions, fixed=held, rare=bias)
-    reference_rare = simulate.Simulation(reference, functions, fixed=held, rare=bias)
+    id_width = 1024
+    rare = simulate.Simulation(base, functions, width=id_width, fixed=held, rare=bias)
+    reference_rare = simulate.Simulation(reference, functions, width=id_width, fixed=held, rare=bias)
     select = rare.mask
     for bit in range(2, 12):
         select &= rare.mask ^ rare.value(cells[register_name(cells, f"u_axi.req_addr[{bit}]")][1]["Q"])
@@ -560,95 +565,113 @@ def main():
     def read_d(cells_of, bit):
         return cells_of[register_name(cells_of, f"u_config.ack_rdata[{bit}]")][1]["D"]
 
-    def with_pin(name, pin, value):
-        """Read bit 0's D values with one pin of its cone held at value."""
+    def with_pin(name, pin, value, bit):
+        """Read bit's D values with one pin of its cone held at value."""
         saved = cells[name]
         cell_pins = dict(saved[1])
         cell_pins[pin] = "lp_eco_probe"
         cells[name] = (saved[0], cell_pins)
         try:
-            probe = simulate.Simulation(base, functions, fixed=dict(held, lp_eco_probe=value), rare=bias)
-            return probe.value(read_d(cells, 0))
+            probe = simulate.Simulation(base, functions, width=id_width, fixed=dict(held, lp_eco_probe=value),
+                                        rare=bias)
+            return probe.value(read_d(cells, bit))
         finally:
             cells[name] = saved
 
-    def depth(net, seen=None):
-        """Gates between a net and the registers behind it."""
-        seen = set() if seen is None else seen
-        if net not in base.driver or net in seen:
-            return 0
-        seen.add(net)
-        name, pin = base.driver[net]
-        if simulate.SEQUENTIAL.match(cells[name][0]):
-            return 0
-        return 1 + max([depth(other, seen) for other_pin, other in cells[name][1].items() if other_pin != pin] + [0])
+    def private_to(name, register):
+        """Whether every path from the cell's output ends at the register alone."""
+        seen = set()
+        queue = [name]
+        while queue:
+            here = queue.pop()
+            if here in seen:
+                continue
+            seen.add(here)
+            master, cell_pins = cells[here]
+            for pin, net in cell_pins.items():
+                if pin not in outputs.get(master, ()):
+                    continue
+                for load, _ in base.loads.get(net, []):
+                    if simulate.SEQUENTIAL.match(cells[load][0]):
+                        if load != register:
+                            return False
+                    else:
+                        queue.append(load)
+        return True
 
     config_nets = [net for net, (name, _) in base.driver.items()
-                   if name.startswith(("u_config.", "u_axi.", "rebuffer", "fanout"))
+                   if name.startswith(("u_config.", "u_axi.", "rebuffer", "fanout", "split", "wire"))
                    and not simulate.SEQUENTIAL.match(cells[name][0]) and not cells[name][0].startswith("sg13g2_tie")]
+    select_nets = [net for net in config_nets if rare.value(net) == select]
+    if not select_nets:
+        raise SystemExit("map: no net carries the REG_ID decode")
 
     wanted = [reference_rare.value(read_d(reference.cells, bit)) for bit in (0, 1)]
+    grid = sorted({name[:-len("_mux")] for name in cells if name.startswith("spare_row") and name.endswith("_mux")})
+    id_connections = []
+    id_cells = []
+    id_gates = []
+    id_islands = []
     for bit in (0, 1):
+        register = register_name(cells, f"u_config.ack_rdata[{bit}]")
         if rare.value(read_d(cells, bit)) == wanted[bit]:
             raise SystemExit(f"map: read bit {bit} already equals the reference")
-    zero_pins = []
-    level = {read_d(cells, 0): 0}
-    queue = [read_d(cells, 0)]
-    for net in queue:
-        if net not in base.driver:
-            continue
-        name, out_pin = base.driver[net]
-        master, cell_pins = cells[name]
-        if simulate.SEQUENTIAL.match(master):
-            continue
-        for pin, input_net in cell_pins.items():
-            if pin == out_pin:
+        found = []
+        level = {read_d(cells, bit): 0}
+        queue = [read_d(cells, bit)]
+        for net in queue:
+            if net not in base.driver or level[net] > 6:
                 continue
-            if rare.value(input_net) == select and with_pin(name, pin, 0) == wanted[0]:
-                zero_pins.append((level[net], name, pin, input_net))
-            if input_net not in level:
-                level[input_net] = level[net] + 1
-                queue.append(input_net)
-    if not zero_pins:
-        raise SystemExit("map: no pin of read bit 0 carries the ID select")
-    _, zero_cell, zero_pin, select_net = min(zero_pins)
-
-    read_net = read_d(cells, 1)
-    read_inverter, _ = base.driver[read_net]
-    if not cells[read_inverter][0].startswith("sg13g2_inv") or len(base.loads[read_net]) != 1:
-        raise SystemExit(f"map: read bit 1's D comes from {read_inverter}, not from an inverter of its own")
-    read_low = cells[read_inverter][1]["A"]
-    bit_1 = rare.value(read_net)
-    answers = [(depth(net), sinks(net), net) for net in config_nets
-               if sinks(net) < MAX_FANOUT and bit_1 | (select & (rare.mask ^ rare.value(net))) == wanted[1]]
-    not_selects = [(depth(net), sinks(net), net) for net in config_nets
-                   if sinks(net) < MAX_FANOUT and rare.value(net) == rare.mask ^ select]
-    if not answers or not not_selects:
-        raise SystemExit(f"map: no net for bit 1's OAI21 (answer {answers[:3]}, not selected {not_selects[:3]})")
-    answer = min(answers)[2]
-    not_select = min(not_selects)[2]
-
-    read_register = register_name(cells, "u_config.ack_rdata[1]")
-    target = place(read_register)
-    grid = sorted({name[:-len("_oai")] for name in cells if name.startswith("spare_row") and name.endswith("_oai")})
-    grid = [name for name in grid if f"{name}_oai" not in shut_cells and f"{name}_oai" not in assignment.values()]
-    island = min(grid, key=lambda name: abs(place(f"{name}_oai")[0] - target[0]) +
-                 abs(place(f"{name}_oai")[1] - target[1]))
-    id_gate = f"{island}_oai"
-    tie = cells[id_gate][1]["B1"]
-    connections += [
-        (zero_cell, zero_pin, tie),
-        (read_inverter, "Y", None),
-        (read_inverter, "A", tie),
-        (id_gate, "A1", not_select),
-        (id_gate, "A2", answer),
-        (id_gate, "B1", read_low),
-        (id_gate, "Y", read_net),
-    ]
-    id_cells = [zero_cell, read_inverter]
-    print(f"ID register: bit 0 loses the select at {zero_cell}/{zero_pin} (net {select_net}), which takes "
-          f"{tie}; bit 1's D ({read_net}) comes from {id_gate} = ~(({not_select} | {answer}) & {read_low}) "
-          f"in place of {read_inverter}, whose input takes the tie net")
+            name, out_pin = base.driver[net]
+            master, cell_pins = cells[name]
+            if simulate.SEQUENTIAL.match(master) or not private_to(name, register):
+                continue
+            for pin, input_net in cell_pins.items():
+                if pin == out_pin or input_net not in base.driver:
+                    continue
+                value = rare.value(input_net)
+                for force in ("low", "high"):
+                    forced = value & (rare.mask ^ select) if force == "low" else value | select
+                    if with_pin(name, pin, forced, bit) == wanted[bit]:
+                        found.append((level[net], name, pin, input_net, force))
+                if input_net not in level:
+                    level[input_net] = level[net] + 1
+                    queue.append(input_net)
+        if not found:
+            raise SystemExit(f"map: no pin of read bit {bit}'s cone takes the ID select alone")
+        _, edit_cell, edit_pin, edit_net, force = min(found)
+        target = place(edit_cell)
+        islands = [name for name in grid if f"{name}_mux" not in shut_cells
+                   and f"{name}_mux" not in assignment.values() and name not in id_islands]
+        island = min(islands, key=lambda name: (abs(place(f"{name}_mux")[0] - target[0]) +
+                                                abs(place(f"{name}_mux")[1] - target[1]), name))
+        gate_name = f"{island}_mux"
+        tie_driver = base.driver.get(cells[gate_name][1]["A1"], ("", ""))[0]
+        if not cells.get(tie_driver, ("",))[0].startswith("sg13g2_tielo"):
+            raise SystemExit(f"map: {gate_name}/A1 is not on a tie-low net")
+        room = 2 if force == "high" else 1
+        usable = [net for net in select_nets
+                  if sinks(net) + room + sum(1 for _, _, other in id_connections if other == net) <= MAX_FANOUT]
+        if not usable:
+            raise SystemExit(f"map: no net of the REG_ID decode has room for {room} more loads")
+        select_net = min(usable, key=lambda net: (abs(place(base.driver[net][0])[0] - target[0]) +
+                                                  abs(place(base.driver[net][0])[1] - target[1]), net))
+        new_net = f"u_config.id_bit{bit}"
+        id_connections += [
+            (gate_name, "S", select_net),
+            (gate_name, "A0", edit_net),
+            (gate_name, "A1", cells[gate_name][1]["A1"] if force == "low" else select_net),
+            (gate_name, "X", new_net),
+            (edit_cell, edit_pin, new_net),
+        ]
+        new_nets.add(new_net)
+        id_cells.append(edit_cell)
+        id_gates.append((f"id{bit}", gate_name))
+        id_islands.append(island)
+        tie_note = f"the tie net {cells[gate_name][1]['A1']}" if force == "low" else "the select"
+        print(f"ID register: read bit {bit} forced {force} at {edit_cell}/{edit_pin} (net {edit_net}, "
+              f"{len(found)} qualifying pins) by {gate_name}, S on {select_net}, A1 on {tie_note}")
+    connections += id_connections
 
     # The edited netlist against the reference
     # Every register of the reference, by name, from the same drawn register
@@ -713,9 +736,9 @@ def main():
     print()
     print("cells used by type and island")
     reserve_used = [name for name in reserve if any(instance.startswith(name + "_") for instance in assignment.values())]
-    columns = FENCE_ISLANDS + ["freed"] + reserve_used + [island]
+    columns = FENCE_ISLANDS + ["freed"] + reserve_used + id_islands
     usage = {}
-    used = list(assignment.items()) + [("id_gate", id_gate)]
+    used = list(assignment.items()) + id_gates
     for name, instance in used:
         master = cells[instance][0]
         usage.setdefault(master, {}).setdefault(island_of(instance), 0)
@@ -734,8 +757,8 @@ def main():
     print()
     print("spares left per island, shut-in spares left out")
     print(f"{'island':20s} " + " ".join(f"{master.replace('sg13g2_', ''):>11s}" for master in SPARE_PARTS))
-    taken = set(assignment.values()) | {id_gate}
-    for name in FENCE_ISLANDS + reserve_used + [island]:
+    taken = set(assignment.values()) | {gate for _, gate in id_gates}
+    for name in FENCE_ISLANDS + reserve_used + id_islands:
         left = []
         for master, parts in SPARE_PARTS.items():
             left.append(sum(1 for part in parts if f"{name}_{part}" not in taken | shut_cells))

@@ -66,10 +66,10 @@ set cells_before [cell_places $block]
 # on it, and one of its Metal2 or Metal3 shapes, the one nearest the new
 # pin, becomes the only pin shape of a branch net that holds the new pins.
 # The router then routes only the new wire, to that shape. The kept net's
-# wiring in the final DEF is D9's, so what is taken off here is only
+# wiring in the final DEF is the derivative's, so what is taken off here is only
 # missing in this session.
 # The router refuses the two plainer ways. Held shapes lent to the branch
-# as its own special wiring shut the old pin in, and D9's wiring
+# as its own special wiring shut the old pin in, and the derivative's wiring
 # left regular is moved on Metal4 and Metal5 and tapped with new Via3.
 # A joint with two shapes is two pieces that must each be wired, and one
 # that touches a held shape of the kept net is a short, so the joint is

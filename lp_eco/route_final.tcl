@@ -48,7 +48,7 @@ if {[llength $unrouted]} {
 
 # Design rules round the new wiring
 # The router's own check with fixed pairs, in a box round each routed or
-# kept net, so that every branch is checked against the D9 wiring that it
+# kept net, so that every branch is checked against the derivative's wiring that it
 # joins, same-net spacing included.
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set markers 0

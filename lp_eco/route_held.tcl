@@ -2,7 +2,7 @@
 # Every net that the edit leaves alone becomes special, with its routed
 # shapes as special wires, so that the router can neither move nor reroute
 # it. The router moves regular neighbours whatever their wire type, fixed
-# or not. A touched net that only gains pins keeps D9's wiring as special
+# or not. A touched net that only gains pins keeps the derivative's wiring as special
 # wiring too, and its new pins are joined to it in the routing session.
 # The other touched nets stay regular and unrouted.
 source flow/settings.tcl
@@ -31,7 +31,7 @@ puts "touched nets: [expr {[dict size $touched] + [dict size $kept]}], [dict siz
 # A Metal1 pin is shut in when held Metal2 of another net, bloated by the
 # spacing and half a Via1 pad, covers the whole centre line of each of its
 # shapes. The router then finds no way in and stops, so the nets that
-# shut it are routed anew as well. D9 left the spares' outputs open, and
+# shut it are routed anew as well. The derivative left the spares' outputs open, and
 # its wires cross them.
 set metal2 [[ord::get_db_tech] findLayer Metal2]
 set access_bloat [expr {[$metal2 getSpacing] + 100}]

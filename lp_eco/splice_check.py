@@ -1,4 +1,4 @@
-"""Every net that the change leaves alone keeps D9's wiring, text for text."""
+"""Every net that the change leaves alone keeps the derivative's wiring, text for text."""
 
 import argparse
 import re
@@ -39,7 +39,7 @@ def wiring_of(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("base", help="D9's final DEF")
+    parser.add_argument("base", help="the derivative's final DEF")
     parser.add_argument("final", help="spliced DEF of the change")
     parser.add_argument("touched", help="touched nets, one a line")
     parser.add_argument("--kept", required=True, help="kept nets and their new pins")
@@ -86,9 +86,9 @@ def main():
     emptied = []
     touched_pins = {pin for name in touched if name in final for pin in pins(final[name][0])}
     for name, (header, wiring) in base.items():
-        # A kept net's wiring is D9's, text for text, and what follows it
+        # A kept net's wiring is the derivative's, text for text, and what follows it
         # lies on Metal1 to Metal3.
-        # A trimmed net is D9's wiring, element for element and in order,
+        # A trimmed net is the derivative's wiring, element for element and in order,
         # less the listed shapes, which lie on Metal1 to Metal3, and what
         # follows lies on Metal1 to Metal3 too.
         if name in kept and name in trimmed:
@@ -97,9 +97,9 @@ def main():
             removed = trimmed[name]
             kept_lines = [line for line in base_lines if line not in removed]
             if len(kept_lines) + len(removed) != len(base_lines):
-                faults.append(f"{name}: trimmed shapes are not D9's")
+                faults.append(f"{name}: trimmed shapes are not the derivative's")
             elif final_lines[:len(kept_lines)] != kept_lines:
-                faults.append(f"{name}: trimmed net does not begin with the rest of D9's wiring")
+                faults.append(f"{name}: trimmed net does not begin with the rest of the derivative's wiring")
             elif any(HIGHER.search(line) for line in removed):
                 faults.append(f"{name}: trimmed net loses wiring above Metal3")
             elif any(HIGHER.search(line) for line in final_lines[len(kept_lines):]):
@@ -111,7 +111,7 @@ def main():
             final_wiring = final.get(name, ("", ""))[1]
             start = wiring.rstrip().rstrip(";").rstrip()
             if not final_wiring.startswith(start):
-                faults.append(f"{name}: kept net does not begin with D9's wiring")
+                faults.append(f"{name}: kept net does not begin with the derivative's wiring")
             elif HIGHER.search(final_wiring[len(start):]):
                 faults.append(f"{name}: kept net gains wiring above Metal3")
             kept_count += 1
@@ -148,8 +148,8 @@ def main():
     if faults:
         print(f"FAIL  held wiring: {len(faults)} faults in {held} untouched nets")
         sys.exit(1)
-    print(f"ok    held wiring: {held} untouched nets keep D9's wiring and pins; {len(touched)} touched, "
-          f"{kept_count} of them on D9's wiring with new wire on Metal1 to Metal3 only "
+    print(f"ok    held wiring: {held} untouched nets keep the derivative's wiring and pins; {len(touched)} touched, "
+          f"{kept_count} of them on the derivative's wiring with new wire on Metal1 to Metal3 only "
           f"({trimmed_count} less the shapes at lost pins); "
           f"{len(access)} untouched nets routed anew for a way into a pin")
 
