@@ -524,10 +524,11 @@ $(lp_eco_out)/routed.def: $(lp_eco_out)/held.def $(lp_eco_out)/held_sums.txt $(l
 	  $(lp_eco_out)/route.log
 $(lp_eco_out)/branches.txt: $(lp_eco_out)/routed.def
 
-$(lp_eco_out)/final.def: $(lp_eco_out)/routed.def $(lp_eco_out)/branches.txt $(lp_eco_out)/kept.def lp_eco/splice.py
+$(lp_eco_out)/final.def: $(lp_eco_out)/routed.def $(lp_eco_out)/branches.txt $(lp_eco_out)/kept.def lp_eco/splice.py \
+  lp_eco/wiring.py
 	$(call lp_eco_timed,splice) python3 lp_eco/splice.py $(lp_eco_out)/kept.def $(lp_eco_out)/routed.def \
 	  $(lp_eco_out)/touched_nets.txt --kept $(lp_eco_out)/held_kept.txt --branches $(lp_eco_out)/branches.txt \
-	  --access $(lp_eco_out)/access_nets.txt --out $@
+	  --access $(lp_eco_out)/access_nets.txt --lef $(lp_eco_lef) --out $@
 
 $(lp_eco_out)/final.odb: $(lp_eco_out)/final.def flow/settings.tcl lp_eco/route_final.tcl lp_eco/route_checks.tcl
 	ECO_RESULTS=$(lp_eco_out) $(call lp_eco_timed,final database) $(LAYOUT) lp_eco/route_final.tcl \
