@@ -108,3 +108,9 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored, and the slave gives every access the same protection"
+
+# Own bench: an AXI reset against a coefficient write that waits behind the
+# fitter's grants, which the specification's bench does not reach.
+[[extra_bench]]
+top = "axi_reset_tb"
+files = ["tb/axi_reset_tb.sv"]
