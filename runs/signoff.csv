@@ -57,3 +57,24 @@ pot_trigger_lp,setup_slack_ns,0.023205
 pot_trigger_lp,synth_cells,77879
 pot_trigger_lp,timed_endpoints,71264
 pot_trigger_lp,wire_length_um,6.48088e+06
+pot_trigger_lp_eco,bench_event_cycles,177
+pot_trigger_lp_eco,bench_event_spacing,111
+pot_trigger_lp_eco,bench_pass_cycles,37
+pot_trigger_lp_eco,bench_shower_cycles,11
+pot_trigger_lp_eco,bench_stream_end_ns,89601
+pot_trigger_lp_eco,bench_stream_start_ns,14675
+pot_trigger_lp_eco,cell_area_um2,1.82168e+06
+pot_trigger_lp_eco,core_area_um2,5.23145e+06
+pot_trigger_lp_eco,die_area_um2,5.43806e+06
+pot_trigger_lp_eco,eco_cells,6
+pot_trigger_lp_eco,excepted_endpoints,4012
+pot_trigger_lp_eco,exceptions,4
+pot_trigger_lp_eco,hold_slack_ns,0.032752
+pot_trigger_lp_eco,max_delays_ns,23.333
+pot_trigger_lp_eco,metal_only_cells,0
+pot_trigger_lp_eco,period_ns,6.666
+pot_trigger_lp_eco,power_mw,70.2014
+pot_trigger_lp_eco,setup_slack_ns,0.023195
+pot_trigger_lp_eco,synth_cells,77906
+pot_trigger_lp_eco,timed_endpoints,71300
+pot_trigger_lp_eco,wire_length_um,6.48485e+06
