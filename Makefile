@@ -91,7 +91,7 @@ $(eval $(call view_rules,stepping,build/pot_trigger_eco,eco))
 $(eval $(call view_rules,lp,build/pot_trigger_lp,final))
 LP_ECO_LAYOUT ?= build/pot_trigger_lp_eco
 $(eval $(call view_rules,lp_eco,$(LP_ECO_LAYOUT),final))
-views: $(base_views) $(stepping_views) $(lp_views)
+views: $(base_views) $(stepping_views) $(lp_views) $(lp_eco_views)
 .PHONY: lp-eco-views
 lp-eco-views: $(lp_eco_views)
 
@@ -158,7 +158,8 @@ check-clock: $(checked)/clock_insertion.log
 STEPPING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final.gds build/pot_trigger_lp/design.json
+signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final.gds build/pot_trigger_lp/design.json \
+  $(lp_eco_out)/final.gds $(lp_eco_out)/design.json
 	@failed=""; \
 	signoff run $(signoff_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed base-signoff"; \
 	$(MAKE) -k check-floorplan check-slack check-clock check-nets check-unknown check-scan \
@@ -167,8 +168,11 @@ signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final
 	$(MAKE) -k check-stepping || failed="$$failed stepping-checks"; \
 	signoff run signoff/pot_trigger_lp.toml -j 8 $(LP_SIGNOFF_FLAGS) || failed="$$failed lp-signoff"; \
 	$(MAKE) -k lp-checks lp-clock || failed="$$failed lp-checks"; \
+	signoff run $(lp_eco_config) -j 8 $(LP_ECO_SIGNOFF_FLAGS) || failed="$$failed lp-eco-signoff"; \
+	$(MAKE) -k lp-eco-checks lp-eco-clock lp-eco-held lp-eco-layers lp-eco-power lp-eco-route-faults \
+	  lp-eco-spare-faults || failed="$$failed lp-eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the three sign-off runs ended and every own check passed"
+	echo "make signoff: the four sign-off runs ended and every own check passed"
 
 # Worst paths by class
 # Read from a whole sign-off run's own layout, parasitics and constraints.
@@ -391,11 +395,8 @@ lp-checks: $(lp_out)/final.odb
 # Derivative's metal-only stepping
 # The round-robin patch of the second stepping goes onto a copy of the
 # derivative's RTL and testbench. Its logic is mapped onto the spare cells of
-# D9's routed database, with the base layers as taped out, and only the
-# touched nets are routed. The mapping and edit from lp-eco-map on are
-# written for D9's netlist and run at commit 8777abb; they are not part of
-# make signoff or CI, and the mapping stops on the derivative's present
-# netlist (README, Status). The patched source and its bench still run.
+# the derivative's routed database, with the base layers as taped out, and
+# only the touched nets are routed.
 lp_eco_out := build/pot_trigger_lp_eco
 lp_eco_src := $(lp_eco_out)/src
 lp_eco_rtl := $(patsubst rtl/%,$(lp_eco_src)/rtl/%,$(rtl))
@@ -422,7 +423,7 @@ $(lp_eco_rtl): $(lp_eco_out)/design.json
 
 # Mapping onto the spares and the edit
 # The reference netlist is made as for the second stepping: the
-# derivative's synthesis again with its records, which must give D9's
+# derivative's synthesis again with its records, which must give the derivative's
 # synthesized netlist byte for byte, the patched copy built like it, and the
 # changed units of that run joined to every other unit of the derivative's.
 $(lp_eco_out)/record.stamp: $(lp_rtl) $(sdc) tools/synth.tcl tools/synth_record.tcl tools/tools.mk
@@ -453,7 +454,7 @@ $(lp_eco_out)/synth.v: $(lp_eco_out)/synth.stamp
 # The new logic is mapped onto the arbiter's spare islands and the old
 # cone's cells, checked against the patch and the reference netlist, and
 # assigned to spares for the shortest loop wire. The edit then changes pins,
-# nets and the taken flops' names on D9's routed database, and the loop is
+# nets and the taken flops' names on the derivative's routed database, and the loop is
 # timed with estimated wires for the touched nets before any routing.
 lp_eco_map_scripts := lp_eco/map.py lp_eco/netlist.py lp_eco/simulate.py lp_eco/layout.py lp_eco/wiring.py
 lp_eco_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -498,11 +499,11 @@ lp-eco-route: $(lp_eco_out)/final.odb
 lp-eco-timing: $(lp_eco_out)/route_timing.txt
 lp-eco-gds: $(lp_eco_out)/final.gds
 
-# Touched nets that keep every pin that they had in D9 keep its wiring, and
-# only their new pins are routed, as branches. D9's DEF is read as it stands
+# Touched nets that keep every pin that they had in the derivative keep its wiring, and
+# only their new pins are routed, as branches. The derivative's DEF is read as it stands
 # and is never a prerequisite, as for the layer comparison below.
 $(lp_eco_out)/kept.def: $(lp_eco_edit) lp_eco/keep.py lp_eco/wiring.py lp_eco/splice.py lp_eco/splice_check.py
-	@test -f $(lp_out)/final.def || { echo "FAIL  D9's DEF $(lp_out)/final.def is not there"; exit 1; }
+	@test -f $(lp_out)/final.def || { echo "FAIL  the derivative's DEF $(lp_out)/final.def is not there"; exit 1; }
 	python3 lp_eco/keep.py $(lp_out)/final.def $(lp_eco_out)/edit.def $(lp_eco_out)/touched_nets.txt --out $@ \
 	  --kept $(lp_eco_out)/kept_nets.txt --classes $(lp_eco_out)/net_classes.txt \
 	  --trimmed $(lp_eco_out)/trimmed_nets.txt --lef $(lp_eco_lef)
@@ -536,8 +537,8 @@ $(lp_eco_out)/final.odb: $(lp_eco_out)/final.def flow/settings.tcl lp_eco/route_
 	@grep -E '^(touched nets|unrouted nets|antenna violations)' $(lp_eco_out)/final.log
 $(lp_eco_out)/final.v: $(lp_eco_out)/final.odb
 
-# Every net that the change leaves alone must keep D9's wiring and pins.
-# A kept net must begin with D9's wiring, and a net that shut a pin in is
+# Every net that the change leaves alone must keep the derivative's wiring and pins.
+# A kept net must begin with the derivative's wiring, and a net that shut a pin in is
 # listed by name.
 lp-eco-held: $(lp_eco_out)/final.def $(lp_out)/final.def lp_eco/splice_check.py
 	python3 lp_eco/splice_check.py $(lp_out)/final.def $(lp_eco_out)/final.def $(lp_eco_out)/touched_nets.txt \
@@ -549,24 +550,24 @@ $(lp_eco_out)/route_timing.txt: $(lp_eco_out)/final.odb $(sdc) $(settings) flow/
 	  > $(lp_eco_out)/route_timing.log 2>&1; status=$$?; cat $@; \
 	  [ $$status = 0 ] || { mv $@ $@.failed; exit $$status; }
 
-# The same merge as D9's, from the change's build folder beside D9's.
+# The same merge as the derivative's, from the change's build folder beside it.
 $(lp_eco_out)/final.gds: $(lp_eco_out)/final.odb flow/gds.py
 	QT_QPA_PLATFORM=offscreen $(call lp_eco_timed,GDS) klayout -zz -rd source=$(lp_eco_out)/final.def \
 	  -rd target=$@ -rd design=$(design) -r flow/gds.py > $(lp_eco_out)/gds.log 2>&1
 
-# Layers that differ from D9's GDS
-# No base layer and no held layer may differ. D9's GDS is read as it was
+# Layers that differ from the derivative's GDS
+# No base layer and no held layer may differ. The derivative's GDS is read as it was
 # taped out and is never a prerequisite, because an edit of a shared script
 # must not set its layout rebuilding from here.
 lp_eco_base_gds := $(lp_out)/final.gds
 lp-eco-layers: $(lp_eco_out)/final.gds checks/gds_layers.py
-	@test -f $(lp_eco_base_gds) || { echo "FAIL  D9's GDS $(lp_eco_base_gds) is not there"; exit 1; }
+	@test -f $(lp_eco_base_gds) || { echo "FAIL  the derivative's GDS $(lp_eco_base_gds) is not there"; exit 1; }
 	$(call lp_eco_timed,layer comparison) $(PYTHON_EXE) checks/gds_layers.py $(lp_eco_base_gds) \
 	  $(lp_eco_out)/final.gds --top $(design) --held $(lp_eco_held_layers) --threads $(THREADS) \
 	  > $(lp_eco_out)/layers.txt; status=$$?; cat $(lp_eco_out)/layers.txt; exit $$status
 
 # Checks of this section on bad inputs
-# The layer comparison on a copy of D9's GDS with one inverter moved by a
+# The layer comparison on a copy of the derivative's GDS with one inverter moved by a
 # site, on a file that is not there and on a cut-off GDS; the held wiring
 # check on a copy of the final DEF with one untouched net's wire moved by a
 # track; the final database on a copy with one via of a touched net taken
@@ -576,7 +577,7 @@ lp_eco_fault_out := $(lp_eco_out)/faults
 lp-eco-route-faults: lp-eco-layers-fault lp-eco-held-fault lp-eco-open-fault
 
 lp-eco-layers-fault: checks/gds_layers.py checks/gds_moved_cell.py
-	@test -f $(lp_eco_base_gds) || { echo "FAIL  D9's GDS $(lp_eco_base_gds) is not there"; exit 1; }
+	@test -f $(lp_eco_base_gds) || { echo "FAIL  the derivative's GDS $(lp_eco_base_gds) is not there"; exit 1; }
 	@mkdir -p $(lp_eco_fault_out)
 	$(PYTHON_EXE) checks/gds_moved_cell.py $(lp_eco_base_gds) $(lp_eco_fault_out)/moved_cell.gds --top $(design)
 	head -c 1000000 $(lp_eco_base_gds) > $(lp_eco_fault_out)/cut_off.gds
@@ -674,7 +675,7 @@ lp-spare-table: $(lp_out)/final.odb
 	python3 lp/spare_table.py $(lp_out)/final.def doc/integration.rst $(SPARE_LAYOUT)
 
 # Spare checks on bad inputs
-# Two copies of a final layout of the derivative, D9 unless
+# Two copies of a final layout of the derivative, its present one unless
 # SPARE_FAULT_LAYOUT names another, one with a spare flop renamed out of
 # spare_* and one with a design flop renamed into it. The floorplan, slack,
 # clock and scan checks must each fail on both, for the flop by its new name.
@@ -739,15 +740,17 @@ lp-clock: $(lp_out)/clock_insertion.log $(out)/clock_insertion.log
 # equivalence of the last netlist with the RTL, and the same for the second
 # stepping's ECO. The derivative's: its bench and the metal-only stepping's
 # patched RTL bench beside its flow through power recovery, its own checks,
-# its equivalence and that of its RTL with the base RTL. The derivative's
-# clock insertion is then held to the base revision's. The metal-only
-# stepping's layout scripts are not run (README, Status).
+# its equivalence and that of its RTL with the base RTL, then the metal-only
+# stepping on the derivative's layout with its own checks and both of its
+# equivalence jobs. The clock insertion of both layouts is then held to the
+# base revision's.
 CI_JOBS ?= 8
 ci_checks := lock,design,bench,coverage,mutants
 timed = start=$$(date +%s); $(2); status=$$?; echo "ci time: $(1) $$(($$(date +%s) - start)) s"; exit $$status
 ci:
 	@$(call timed,both streams,$(MAKE) -j 2 --output-sync=recurse ci-base ci-lp)
 	@$(call timed,derivative clock match,$(MAKE) lp-clock)
+	@$(call timed,metal-only clock match and leaves,$(MAKE) lp-eco-clock)
 
 .PHONY: ci-base ci-lp
 ci-base:
@@ -772,6 +775,9 @@ ci-lp:
 	@$(call timed,derivative own checks,$(MAKE) lp-checks)
 	@$(call timed,derivative equivalence,$(MAKE) equivalence-lp)
 	@$(call timed,derivative RTL against the base RTL,$(MAKE) equivalence-lp-rtl)
+	@$(call timed,metal-only stepping,$(MAKE) $(lp_eco_out)/final.odb)
+	@$(call timed,metal-only own checks,$(MAKE) lp-eco-checks $(lp_eco_out)/clock_insertion.log $(lp_eco_out)/taken_clock.log)
+	@$(call timed,metal-only equivalence,$(MAKE) equivalence-lp-eco)
 
 FORCE:
 
