@@ -104,12 +104,9 @@ $(eval $(call equivalence_jobs,$(lp_out),$(lp_rtl),equivalence-lp,'stages',final
 
 # The derivative's metal-only stepping, like the second stepping: the
 # patched RTL against the reference netlist, then the reference against the
-# final netlist on D9's database. The change adds the ID select to the read
-# data alone, and five configuration registers whose write merge shares bit
-# 1's read value keep D inputs without it. They load only under their own
-# addresses through their clock gates, so the second job takes the gates as
-# enables; as cells, the five differ and the job ends INCONCLUSIVE (exit 2)
-# with 485 registers unpaired. The final netlist keeps D9's gate copies.
+# final netlist on the derivative's database. Without clock_gates:
+# as_enables the second job ends INCONCLUSIVE on unpaired registers. The
+# final netlist keeps the derivative's gate copies.
 $(eval $(call equivalence_jobs,$(lp_eco_out),$(lp_eco_rtl),equivalence-lp-eco,'like/stages'$(comma) 'base/stages',final,cloned_gates: allow,clock_gates: as_enables))
 
 # Each job of the second stepping on its own. CI runs the second, since the
@@ -123,8 +120,7 @@ equivalence-stepping-layout: $(eco_out)/equivalence/route.yaml
 	cd "$$(realpath $(eco_out))" && eqcheck --config equivalence/route.yaml > equivalence/route.out 2>&1; \
 	  status=$$?; grep -h Verdict equivalence/route.out; exit $$status
 
-# Each job of the metal-only stepping on its own. CI runs the second, since
-# the first has not been decided whole (signoff/pending).
+# Each job of the metal-only stepping on its own.
 .PHONY: equivalence-lp-eco-rtl equivalence-lp-eco-layout
 equivalence-lp-eco-rtl: $(lp_eco_out)/equivalence/synth.yaml
 	cd "$$(realpath $(lp_eco_out))" && eqcheck --config equivalence/synth.yaml > equivalence/synth.out 2>&1; \
