@@ -2,18 +2,103 @@ Derivative's metal-only stepping: mapping and edit
 ==================================================
 
 The round-robin tie rule of the second stepping goes into the derivative's
-layout D9 by metal alone. ``make lp-eco-estimate`` maps the patch's logic
-onto the arbiter's six spare islands and the cells of the old lowest-lane
-cone, edits D9's routed database (``build/pot_trigger_lp/final.odb``) by
-pins, nets and names only, and times the result with estimated wires for
+layout by metal alone. ``make lp-eco-estimate`` maps the patch's logic onto
+the arbiter's six spare islands and the cells of the old lowest-lane cone,
+edits the derivative's routed database (``build/pot_trigger_lp/final.odb``)
+by pins, nets and names only, and times the result with estimated wires for
 the touched nets. It writes ``build/pot_trigger_lp_eco/edit.odb``,
 ``edit.def``, ``edit.v`` and ``touched_nets.txt``, from which the touched
-nets are routed. Every figure below is from run LE6 (attempt E2 of the
-routed layout) unless a table or section says otherwise. LE5 was attempt
-E1, and its figures are kept under "Attempt E2" below.
+nets are routed.
+
+The stepping is made on D10 (run LE7, layout E3), the derivative as it
+carries the mended AXI port. Its figures are in the first section. The
+sections after it record the runs on D9 (LE1 to LE6, layouts E1 and E2) as
+they were made at release 1.4; the method is the same, and where LE7
+differs the first section says so.
+
+On D10 (LE7)
+------------
+
+The reference netlist is built as below, from D10's synthesis (77,923
+cells). D10's old cone has 11 cells and reads ``fit_credit`` alone
+(``net4019``), where D9's also read its complement, so the mapping takes the
+complement as optional. The table of gates is D9's, and the exhaustive and
+random checks pass::
+
+   exhaustive check: grant_vec and the pointer's next value equal the patch's in all 16640 cases of 15 boundary signals
+   spare outputs shut in by the derivative's Metal2: 23 of 640
+     shut in: spare_arbiter2_flop1/Q
+   assignment: weighted wire length 9197 um from the nearest spares, 5126 um after annealing
+   random simulation: the next states of all 15871 registers equal the reference's on 256 patterns, and again with the AXI address biased towards REG_ID
+
+Only one spare of the fence is shut in on D10, so the mapping needs no
+grid island for the arbiter. The 37 gates take 2 AOI21, 7 inverters (2 of
+them the old cone's freed inverters), 6 MUX2, 11 NAND2, 6 NOR2, 5 OAI21 and
+6 flops, all in the fence; the nine other cells of the old cone are
+rewired in place.
+
+The ID edit is new. D9's pins for it (a tie-low on bit 0's select and a
+private inverter at bit 1's register) do not exist in D10, and an earlier
+attempt on D10 tied a pin of an AND4 whose output also feeds the write
+merge of ``window_x``; the proof then found ``u_config.ack_rdata[0]`` and
+``u_config.window_x[0]`` NOT-EQUIVALENT. The mapping now searches each read
+data bit's D cone for a gate pin whose gate reaches that register alone,
+and puts a MUX2 spare selected by the REG_ID decode in front of it, which
+forces the net low (A1 on the island's tie-low net) or high (A1 on the
+select) as the gates behind it need. A pin qualifies when the register's D
+equals the reference's on 1,024 patterns with the AXI address biased, so
+that coefficient answers under the REG_ID address are seen too::
+
+   ID register: read bit 0 forced low at u_config._2300_/B1 (net u_config._0825_, 2 qualifying pins) by spare_row5_column8_mux, S on net7763, A1 on the tie net spare_row5_column8_low2
+   ID register: read bit 1 forced low at u_config._2302_/A2 (net u_config._0830_, 1 qualifying pins) by spare_row5_column7_mux, S on net7763, A1 on the tie net spare_row5_column7_low2
+
+Bit 0's pin takes the read value of bit 0 (``read_value & ~select``), and
+bit 1's takes its complement ahead of the OAI21 that forms the register's D,
+so both bits follow the select where a register is answered and keep the
+coefficient word where a coefficient is answered. The write merge is not
+touched.
+
+The edit makes 149 connections, renames six flops and creates 45 nets
+(100 touched nets, 55 of which had wires). The pointer registers join
+clock leaves within 0.05 ns of the loop registers' mean (2.271 ns, 95 of
+311 leaves qualify). The most loaded touched nets end at 8 sinks
+(``net24458``, not token, and four reset and scan enable nets), the limit.
+
+Equivalence, now both jobs:
+
+===========================================  ===========================
+job                                          LE7
+===========================================  ===========================
+reference against ``edit.v``                 EQUIVALENT (exit 0), 4 s
+reference against the routed ``final.v``     EQUIVALENT (exit 0), 6 s
+patched RTL against the reference            EQUIVALENT (exit 0)
+===========================================  ===========================
+
+The loop estimate, touched nets estimated and every other net extracted
+(``make lp-eco-estimate``), in ns at the slow corner:
+
+=================================  ==============  ==================
+path                               LE7             LE7, all estimated
+=================================  ==============  ==================
+arbiter loop, ``elig``             +1.525          +1.504
+arbiter loop, pointer D pins       +2.220          +2.219
+through ``grant_vec`` (any end)    +1.236          +1.324
+ID read, bits 0 and 1              +1.216          +1.154
+any path from ``u_axi.req_addr``   +0.751          +0.908
+hold, pointer D pins (fast)        +0.266          +0.266
+=================================  ==============  ==================
+
+The routing of E3 and its checks are in ``runs/lp_eco_route.rst``.
+
+Earlier runs on D9
+------------------
+
+Every figure from here on is from run LE6 (attempt E2 of the routed layout
+on D9) unless a table or section says otherwise. LE5 was attempt E1, and its
+figures are kept under "Attempt E2" below.
 
 Reference netlist
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make lp-eco-synth`` repeats the derivative's synthesis with its records,
 and the result equals ``build/pot_trigger_lp/synth.v`` byte for byte. The
@@ -27,7 +112,7 @@ never set by the patch, but it is a register of the reference, so it is
 mapped like the others.
 
 Mapping
--------
+~~~~~~~
 
 D9's old cone is 12 cells: ``grant_vec = fit_credit & lowest(top_vec)`` in
 four AND2, three NOR2, a NAND2, a NOR4, an AND4 and two inverters of
@@ -119,7 +204,7 @@ The fence has no NAND2, inverter, MUX2 or OAI21 left. A hold fix would take
 one of its seven NOR2 as an inverter, or a grid island.
 
 Pointer registers
------------------
+~~~~~~~~~~~~~~~~~
 
 The six taken spare flops carry the reference's names
 (``u_arbiter.after_last\[i\]$_DFFE_PN0P_`` in the database). Each takes the
@@ -146,7 +231,7 @@ register           clock leaf (sinks)       arrival (ns)  reset     scan enable
 Sinks are counted after the join. The leaves are ``clknet_leaf_N_clk_trunk_025995``.
 
 ID register
------------
+~~~~~~~~~~~
 
 The ID changes from 0x504F5401 to 0x504F5402 on the grid island nearest the
 read data registers, ``spare_row5_column8``. The REG_ID select reaches bit
@@ -180,7 +265,7 @@ then lack the select that the reference's have, where their clock gates
 are closed.
 
 Fanout
-------
+~~~~~~
 
 Every net that gains a sink, against the limit of 8, after clock, reset
 and scan are joined (``build/pot_trigger_lp_eco/touched_fanout.txt``):
@@ -210,7 +295,7 @@ net                                         before  after
 stops on a touched net above 8.
 
 Edit
-----
+~~~~
 
 ``lp_eco/edit.tcl`` makes 147 connections, renames six flops and creates 43
 nets. The dont_touch marks of the spare gates and tie nets are lifted for
@@ -224,7 +309,7 @@ because it compared pins by cell name and the flops had been renamed; pins
 now go by cell.
 
 Loop estimate
--------------
+~~~~~~~~~~~~~
 
 ``lp_eco/estimate.tcl`` extracts the routed wires of every untouched net,
 estimates the touched nets from the cells' places (``estimate_parasitics
@@ -275,7 +360,7 @@ stepping's flow read its loop better than sign-off, so the loop goes on
 to routing.
 
 Equivalence
------------
+~~~~~~~~~~~
 
 ``make equivalence-lp-eco`` runs two equivalence jobs. The second, from
 the reference netlist to ``edit.v`` register by register, passes (exit 0)
@@ -291,7 +376,7 @@ nine compare points not decided, and in the same way with the clock gates
 taken as enables and with the patched run's stages alone as hints.
 
 Attempt E2: no new pin under held Metal2
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 E1 (LE5) took four spares whose output D9's wires cross on Metal2
 (``after_last[5]``'s Q on ``spare_arbiter0_flop1``, ``spare_arbiter1_mux``,
@@ -346,7 +431,7 @@ seen failing on a bad input; it names the same four pins as the held
 session did in E1, and the held session finds no shut-in pin on E2.
 
 Checks seen failing
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each check of the mapping and the estimate was run once on a bad input, in
 copies of the scripts outside the repository:
@@ -360,7 +445,7 @@ copies of the scripts outside the repository:
   ``estimate: less than 2.0 ns left on: arbiter loop, elig``.
 
 Open
-----
+~~~~
 
 - The first equivalence job has no answer, so the reference netlist is not
   yet proved equal to the patched RTL here. Sign-off's ``rtl`` check compares
@@ -380,7 +465,7 @@ Open
   then rebuilds unless the netlist comes out byte for byte as before.
 
 Whole sign-off runs
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 E1's whole run (``signoff run signoff/pot_trigger_lp_eco.toml -j 6``) was
 stopped after 26 minutes by the machine's memory guard, with the release

@@ -531,3 +531,136 @@ Failed and unchecked
   some of its margin (0.526 ns on extracted wires). Routing the net whole
   would give it back but change Via3, Metal4, Via4 and Metal5.
 - Sign-off has not run on E2; the figures above are the flow's.
+
+Attempt E3: on D10
+------------------
+
+E3 routes LE7's edit (``runs/lp_eco.rst``) on D10, which carries the
+mended AXI port. The held session, trimming and splice are E2's. Three
+nets lose pins and are trimmed (``u_arbiter.g_store[0].below_row_q[2]``,
+whose scan successor changes, and the read values ``u_config._0825_`` and
+``u_config._0830_``, which now feed the ID's MUX2 spares), 20 keep D10's
+wiring with a branch each, and 80 are routed whole.
+
+E2's ``parasitics`` failure came back on three of the clock leaves that
+took pointer flops (``clknet_leaf_208``, ``_209`` and ``_532``, from a
+quick sign-off run of ``parasitics``, ``frozen``, ``routing`` and
+``antenna``)::
+
+   fail slow_1p08V_125C: 3 of 100405 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_208_clk_trunk_023719, ...
+
+Cause. The router ends a branch anywhere on its joint, and on those three
+the branch starts on a Metal2 or Metal3 patch of the old wiring (a ``RECT``
+element) rather than on one of its wires or vias. In the layout the metal
+touches, but the extractor joins two paths of a net only where a point of
+one lies on a wire or via of the other, and a patch joins nothing. Of the
+20 branches exactly those three had no such point, as a scan of
+``final.def`` showed, and the other 17 were whole in the extraction.
+
+Fix. ``lp_eco/splice.py`` now checks each branch in that way, and where
+it finds no join it adds the shortest straight wire from a path point of
+the old wiring to one of the branch that lies wholly on metal that the net
+already has, so the layout keeps its shapes. It stops where there is none.
+On E3 it joined four branches, the three leaves and the trimmed
+``u_config._0825_``::
+
+   joined: branch lp_eco_branch_2 of clknet_leaf_208_clk_trunk_023719 by the wire Metal3 ( 1351680 1245720 ) ( 1352145 * ) over metal already there
+   joined: branch lp_eco_branch_3 of clknet_leaf_209_clk_trunk_023719 by the wire Metal2 ( 1382400 1241520 ) ( * 1241940 ) over metal already there
+   joined: branch lp_eco_branch_5 of clknet_leaf_532_clk_trunk_023719 by the wire Metal2 ( 1454400 1170120 ) ( * 1170540 ) over metal already there
+   joined: branch lp_eco_branch_19 of u_config._0825_ by the wire Metal2 ( 2069760 1407420 ) ( * 1407640 ) over metal already there
+
+The layer comparison counts the same shapes on every layer before and
+after the fix. The refusal was seen once on a copy of ``routed.def`` in
+which branch 2 starts 0.255 um further from its joint, with its notch
+patch taken out::
+
+   FAIL  branch lp_eco_branch_2 of clknet_leaf_208_clk_trunk_023719 meets the old wiring on no wire or via, and no straight wire within the metal joins them
+
+All figures below are from ``make lp-eco-route lp-eco-gds lp-eco-held
+lp-eco-layers lp-eco-timing lp-eco-checks lp-eco-clock lp-eco-spare-faults
+lp-eco-route-faults`` on D10 (``build/pot_trigger_lp/final.def`` sha256
+8a3f3bd0...).
+
+==========================================  ===========  ===========
+figure                                      E2 (D9)      E3 (D10)
+==========================================  ===========  ===========
+touched nets                                100          100
+kept on the derivative's wiring, trimmed    19, 2        20, 3
+routed whole                                81           80
+untouched nets routed anew over a pin       0            0
+branches                                    19           20
+held nets                                   102,668      100,810
+wire of the routed nets                     5,171 um     4,721 um
+router markers, antennas, open pins         0, 0, 0      0, 0, 0
+shapes above Metal3 in the routed nets      0            0
+branches joined by a wire over old metal    --           4
+layers that differ                          4            4
+layer comparison                            pass         pass
+==========================================  ===========  ===========
+
+The held wiring check and the layer comparison pass::
+
+  ok    held wiring: 100790 untouched nets keep the derivative's wiring and pins; 100 touched, 20 of them on the derivative's wiring with new wire on Metal1 to Metal3 only (3 less the shapes at lost pins); 0 untouched nets routed anew for a way into a pin
+
+    layer  kit name             class   removed          um2    added          um2  texts
+   10/0    Metal2.drawing       metal       195       36.280      330      359.682      0
+   19/0    Via1.drawing         metal        34        0.914       70        2.214      0
+   29/0    Via2.drawing         metal        65        2.235      294       10.502      0
+   30/0    Metal3.drawing       metal        27       44.158      136      528.949      0
+  layers compared: 34, differing: 4
+  ok    no base or held layer differs
+
+Timing on extracted wires (``route_timing.txt``)::
+
+  slow  setup worst    0.294 ns  through touched nets    0.671 ns  failing endpoints 0
+  slow  hold  worst    0.164 ns  through touched nets    0.239 ns  failing endpoints 0
+  fast  setup worst    2.129 ns  through touched nets    2.588 ns  failing endpoints 0
+  fast  hold  worst    0.036 ns  through touched nets    0.068 ns  failing endpoints 0
+
+The clock insertion of ``clk`` and ``axi_clk`` is D10's to the picosecond
+at every corner, with six more sinks. The taken flops are clocked at 2.163
+to 2.201 ns against the loop registers' 2.165 to 2.170 ns:
+
+====================================  =====  =====  ==========================
+clock leaf                            D10    now    taken flops
+====================================  =====  =====  ==========================
+``clknet_leaf_207_clk_trunk_023719``  6      7      ``after_last[5]``
+``clknet_leaf_208_clk_trunk_023719``  2      3      ``after_last[4]``
+``clknet_leaf_209_clk_trunk_023719``  6      7      ``after_last[3]``
+``clknet_leaf_521_clk_trunk_023719``  5      7      ``after_last[0]``, ``[1]``
+``clknet_leaf_532_clk_trunk_023719``  5      6      ``after_last[2]``
+====================================  =====  =====  ==========================
+
+``make lp-eco-route-faults`` and ``make lp-eco-spare-faults`` fail on
+their bad inputs as they must, ``make lp-eco-checks`` passes (16 chains of
+2,110 bits shift, the grants equal the round-robin model on 4 runs), and
+``make lp-eco-power`` gives 70.201 mW, every group within 0.1 mW of the
+report.
+
+E3's whole sign-off run (``signoff run signoff/pot_trigger_lp_eco.toml -j
+8 --record``, final.def sha256 95bb6aaa...) ended **SIGNOFF PASS** with 30
+checks (``runs/excerpts/signoff_lp_eco_e3.txt``)::
+
+   PASS  frozen       12 of 12 items passed, 992 s
+   PASS  parasitics   3 of 3 items passed, 1588 s
+   PASS  slack        39 of 39 items passed, 1593 s
+   SIGNOFF PASS pot_trigger_lp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its worst setup and hold paths are D10's own (+0.023 ns and +0.033 ns). By
+class (``runs/excerpts/path_classes_lp_eco_e3.txt``), the arbiter loop
+keeps +1.144 ns into ``elig`` and +1.754 ns into the pointer, 0.38 ns and
+0.47 ns below the estimate, the ID read +0.843 ns, and hold into the
+pointer +0.148 ns at the fast corner. That run's configuration did not yet
+hold the own AXI reset bench; ``coverage`` and ``mutants`` with it are in
+``runs/bench.rst``.
+
+Failed and unchecked on E3
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The deck's extra DRC rules were not run on E3.
+- The fence picture was not drawn for E3: the layout viewer's image export
+  hung without an error and was stopped, so ``doc/fence_lp_eco.png`` still
+  shows E2 on D9.
+- The join finds only straight wires. A branch that meets the old wiring
+  on a patch with no straight way onto metal would stop the splice; none
+  did on E3.

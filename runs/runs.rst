@@ -53,6 +53,8 @@ D10a    recovery    --         +0.00     0         +0.05     0          0      5
 D10b    recovery    --         -0.00     0         +0.02     0          0      5.44        :doc:`axi_reset`
 D10c    recovery    100,285    +0.32     0         +0.04     0          0      5.44        :doc:`axi_reset`
 D10     recovery    100,122    +0.29     0         +0.04     0          0      5.44        :doc:`axi_reset`
+LE7     edit        100,122    +0.29     0         +0.04     not run    --     5.44        :doc:`lp_eco`
+E3      held route  100,122    +0.29     0         +0.04     0          0      5.44        :doc:`lp_eco_route`
 ======  ==========  =========  ========  ========  ========  =========  =====  ==========  =========================
 
 P6f is the placement of commit f51d9c0. R6a is the routed layout of commit
@@ -104,5 +106,6 @@ moved. R7 keeps the released pins (commit c8e84f3), and S5 is the second
 stepping's ECO on it. D10a is the derivative under the first constraints
 (clock skew 1.014 ns), D10b with the SRAM clock pin move bounded (0.723
 ns), D10c with the spread and insertion steps of the closing stage, matched
-to R7c, and D10 the same matched to R7 (commit a5b4bb1). Sign-off's figures
-of R7, S5 and D10 are in the README.
+to R7c, and D10 the same matched to R7 (commit a5b4bb1). LE7 and E3 are the
+metal-only stepping's edit and held routing on D10. Sign-off's figures of
+R7, S5, D10 and E3 are in the README.
