@@ -215,7 +215,8 @@ against the requirements, the rest of the plan and the second stepping's
 records, across ordinary operation, limits, the sign-off checks and the
 budgets. Five cases were found, four serious. The records are
 ``runs/lp_eco.rst``, ``runs/lp_eco_route.rst`` and
-``runs/lp_eco_checks.rst``; the layout is E2.
+``runs/lp_eco_checks.rst``. The layout is E3 on D10; E1 and E2 were made on
+D9.
 
 .. list-table::
    :header-rows: 1
@@ -230,27 +231,27 @@ budgets. Five cases were found, four serious. The records are
      - serious
      - The ID change mapped onto the fence runs about 1.3 mm out and back from the east side, about 1.2 ns on a path from ``u_axi.req_addr``, which starts D9's worst setup path (+0.064 ns).
      - The ID change goes onto the grid island nearest the configuration read multiplexer and is timed on its own.
-     - Three earlier places for bit 1 were estimated and dropped (LE1 to LE3). E2 takes ``spare_row5_column8``. Sign-off on E2: ID read class +0.217 ns, worst setup +0.049 ns (``u_fitter.coef_bank[1]`` into ``u_config.ack_rdata[1]`` through that island's OAI21); the bench's ID read passes (``bench``, ``gatesim``). Those figures rest on partial parasitics of five clock leaves (``signoff/pending``).
+     - On D9 three places for bit 1 were estimated and dropped (LE1 to LE3). E3 puts a MUX2 spare at a gate pin that feeds one read bit alone, on ``spare_row5_column8`` and ``spare_row5_column7``, and leaves the write merge alone. Sign-off on E3: ID read class +0.843 ns, worst setup +0.023 ns (D10's own path in the shower unit); the bench's ID read passes (``bench``, ``gatesim``).
    * - M2
      - serious
      - A taken spare flop keeps its ``spare_*`` name, and the scan, floorplan, clock, slack and power checks fail on it, as built.
      - Taken flops are renamed to the reference's register names, and ``frozen`` lists them under ``except``.
-     - E2: six flops renamed to ``u_arbiter.after_last[0]`` to ``[5]``. ``make lp-eco-checks`` passes (16 chains shift 2,110 bits each), ``make lp-eco-spare-faults`` fails on its bad inputs as it must, and sign-off's ``frozen`` passes 12 of 12 items with the 12 names listed.
+     - E3: six flops renamed to ``u_arbiter.after_last[0]`` to ``[5]``. ``make lp-eco-checks`` passes (16 chains shift 2,110 bits each), ``make lp-eco-spare-faults`` fails on its bad inputs as it must, and sign-off's ``frozen`` passes 12 of 12 items with the 12 names listed.
    * - M3
      - serious
      - The pointer's next value comes from this cycle's grant, so its D pins are loop endpoints. The second stepping's flow read its loop 0.31 ns better than sign-off.
      - The pointer's D pins are timed as loop endpoints, the next mask may come from the picks' prefix terms, and the loop is routed only with 0.31 ns left in the estimate.
-     - Estimate on E2's mapping: ``elig`` +1.588 ns, pointer +1.707 ns. Sign-off on E2: arbiter loop +1.218 ns, pointer +1.280 ns, no exception (0.37 ns below the estimate), hold into the pointer +0.100 ns.
+     - Estimate on E3's mapping: ``elig`` +1.525 ns, pointer +2.220 ns. Sign-off on E3: arbiter loop +1.144 ns, pointer +1.754 ns, no exception (0.38 ns below the estimate on ``elig``), hold into the pointer +0.148 ns.
    * - M4
      - serious
      - A touched net can pass the fanout limit of 8, and no buffer can be added to split it.
      - Every net that gains a pin is counted against 8 with the mapping, before routing, with inverting functions and inverter pairs counted.
-     - The fanout table in ``runs/lp_eco.rst`` (no net above 8, the edit stops on one), ``make lp-eco-clock`` (five leaves at 5 to 7 loads), sign-off's ``electrical`` on E2: 19 of 19 items.
+     - The fanout table in ``runs/lp_eco.rst`` (no net above 8, the edit stops on one), ``make lp-eco-clock`` (five leaves at 3 to 7 loads), sign-off's ``electrical`` on E3: 19 of 19 items.
    * - M5
      - minor
      - The router moves neighbours and clock trunks whatever their wire type, so "treating other nets as fixed" holds nothing, and the clock trunk is on Metal4.
      - Untouched nets are held as special wiring in a session read from the DEF, touched nets are routed alone and spliced back, and Metal4 may carry recorded antenna jumpers.
-     - E2: every untouched net on D9's wiring (``make lp-eco-held``), nets that keep their pins keep D9's wiring with branches, two nets that lose pins keep their wiring above Metal3; no Metal4 jumper was needed. The layer comparison lists Metal2, Via1, Via2 and Metal3 only (``make lp-eco-layers``), sign-off's ``frozen`` holds Metal4 to TopMetal1, and the clock insertion equals D9's. E1 routed five nets whole and changed Via3 to Metal5. Open: five branches on clock leaves end on a patch, and sign-off's ``parasitics`` fails on them.
+     - E3: every untouched net on D10's wiring (``make lp-eco-held``), nets that keep their pins keep D10's wiring with branches, three nets that lose pins keep their wiring above Metal3; no Metal4 jumper was needed. The layer comparison lists Metal2, Via1, Via2 and Metal3 only (``make lp-eco-layers``), sign-off's ``frozen`` holds Metal4 to TopMetal1, and the clock insertion equals D10's. Branches that end on a patch of the old wiring are joined by a wire over metal already there, and sign-off's ``parasitics`` passes (on E2 it failed on five clock leaves). E1 routed five nets whole and changed Via3 to Metal5.
 
 Core reset at the AXI port
 --------------------------
@@ -259,8 +260,8 @@ The boundary between the AXI engine and the core was read again against the
 interface's rows for a reset of one domain alone, with the reset swept
 against an access cycle by cycle in both phases of ``axi_clk``, and the
 crossing's timing against the clock pins of a chip top. Three cases were
-found, and the first layout run of the fix showed a fourth. The fix holds in
-every revision.
+found, the first layout run of the fix showed a fourth, and the sign-off
+mutants of that layout a fifth. The fix holds in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -291,4 +292,9 @@ every revision.
      - With the engine reading the reset stage's output in its ready outputs, synthesis merged the stage's test bypass into that logic. The first layout run timed a path from ``rst_n`` to ``s_axi_wready`` at -4.92 ns, false in ``func`` but not to be ruled out by timing.
      - The reset stage has a second output, the flop itself, for logic that reads the reset as data. The bypass reaches only reset pins.
      - The layout flow's timing reports and sign-off's ``slack`` in every revision.
+   * - B5
+     - minor
+     - No run of the specification's bench has a coefficient write waiting when ``axi_rst_n`` takes effect, since its AXI reset run drains the traffic first and the fitter then issues a write at once. A handshake cleared by an AXI reset alone, which drops such a write, survived the mutants of every revision.
+     - The project's own bench ``tb/axi_reset_tb.sv`` keeps every pass granting six tracks and sweeps ``axi_rst_n`` over 22 offsets around the handshakes at 40 phases of the pass. A write accepted before the reset takes effect must read back new, a refused one old, and no answer may follow.
+     - ``axi_reset_tb`` in sign-off's ``coverage`` and ``mutants`` of every revision. It fails on that mutant at 16 of 880 cases, in the simulator and in Verilator.
 

@@ -207,9 +207,14 @@ Metal-only stepping
 -------------------
 
 The metal-only stepping ``pot_trigger_lp_eco`` (round-robin tie rule and ID
-0x504F5402 on the spare cells) was made on D9, the derivative's layout
-before the reset at the AXI port was mended, and is not made on D10. Its
-scripts run at commit 8777abb. No layout of it carries the mend.
+0x504F5402) is D10 with Metal1 to Metal3 of 100 nets changed. Its ports,
+pins, outline, abstract and clock insertion are D10's, so a top built for
+the derivative takes it unchanged apart from its timing views. It uses 6
+flops and 35 gates of the arbiter's six fence islands and the MUX2 of the
+grid islands ``spare_row5_column7`` and ``spare_row5_column8``. Every other
+spare of the table above stays free for a later change. The fence keeps 6
+NOR2, 4 AOI21, one NAND2, one inverter, one OAI21, no MUX2 and 5 flops whose
+outputs D10's wiring leaves open (``runs/lp_eco.rst``).
 
 Test
 ----
@@ -227,8 +232,9 @@ Views
 
 ``make views`` writes the hand-off views of the base revision into
 ``build/pot_trigger/views/``, those of the second stepping into
-``build/pot_trigger_eco/views/`` and those of the low-power derivative into
-``build/pot_trigger_lp/views/``, under the same file names:
+``build/pot_trigger_eco/views/``, those of the low-power derivative into
+``build/pot_trigger_lp/views/`` and those of its metal-only stepping into
+``build/pot_trigger_lp_eco/views/``, under the same file names:
 
 =========================  =================================================
 file                       content
