@@ -294,10 +294,10 @@ check-stepping: $(eco_out)/eco.odb
 # DRC with the deck's extra rules
 # The release configuration leaves them out at this size, so they run once
 # on each revision's final GDS, alone, from a copy of its configuration that
-# turns them on.
+# turns them on. The configuration reads the revision's design file too.
 DRC_JOBS ?= 4
 define drc_extra_rules
-$(1): $(3)
+$(1): $(3) $(4)
 	@mkdir -p build/signoff/drc_extra_$(2)
 	sed 's/^extra_rules = false$$$$/extra_rules = true/' signoff/$(2).toml > build/signoff/drc_extra_$(2).toml
 	grep -q '^extra_rules = true$$$$' build/signoff/drc_extra_$(2).toml
@@ -306,10 +306,10 @@ $(1): $(3)
 	  status=$$$$?; tail -5 build/signoff/drc_extra_$(2).log; exit $$$$status
 endef
 .PHONY: drc-extra drc-extra-stepping drc-extra-lp drc-extra-lp-eco
-$(eval $(call drc_extra_rules,drc-extra,pot_trigger,$(out)/eco.gds))
-$(eval $(call drc_extra_rules,drc-extra-stepping,pot_trigger_eco,build/pot_trigger_eco/eco.gds))
-$(eval $(call drc_extra_rules,drc-extra-lp,pot_trigger_lp,build/pot_trigger_lp/final.gds))
-$(eval $(call drc_extra_rules,drc-extra-lp-eco,pot_trigger_lp_eco,build/pot_trigger_lp_eco/final.gds))
+$(eval $(call drc_extra_rules,drc-extra,pot_trigger,$(out)/eco.gds,design.json))
+$(eval $(call drc_extra_rules,drc-extra-stepping,pot_trigger_eco,build/pot_trigger_eco/eco.gds,build/pot_trigger_eco/design.json))
+$(eval $(call drc_extra_rules,drc-extra-lp,pot_trigger_lp,build/pot_trigger_lp/final.gds,build/pot_trigger_lp/design.json))
+$(eval $(call drc_extra_rules,drc-extra-lp-eco,pot_trigger_lp_eco,build/pot_trigger_lp_eco/final.gds,build/pot_trigger_lp_eco/design.json))
 
 # The second stepping's bench on the patched copy
 .PHONY: stepping-bench
