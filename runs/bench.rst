@@ -113,3 +113,61 @@ catches the mutant again.
 
 ``gatesim`` on the new bench and coverage of the second stepping come from
 the whole sign-off runs in :doc:`stepping` and :doc:`signoff`.
+
+Own bench for an AXI reset alone
+--------------------------------
+
+The mended AXI port of release 1.5 added a third survivor on every
+revision: ``config_rst_n`` inverted in ``access_rst_n``
+(``rtl/pot_trigger.sv``), which clears the coefficient handshake on an AXI
+reset alone. The interface has an access that the core has taken complete
+through such a reset, a coefficient write still waiting for a cycle
+without a grant included. The specification's ``axi_reset`` run drains its
+traffic before the write, so the fitter issues it at once and the mutant
+changes nothing that the run can see.
+
+``tb/axi_reset_tb.sv`` keeps the hit ports busy with events of up to 30
+straight tracks that never conflict, so that every pass ends in six grants,
+and offers a coefficient write at 40 phases of a pass. It pulls
+``axi_rst_n`` low from 6 cycles before the handshakes to 15 after, 880
+cases in all, and reads the word back after the reset. A write accepted
+before the reset takes effect must read back new, a refused one old, and no
+``BVALID`` or ``RVALID`` may come without an open access.
+
+=====================  ========  =================  =========  =====
+RTL                    accepted  refused            at edge    result
+=====================  ========  =================  =========  =====
+design                 657       142                81         pass
+mutant copy            657       142                81         16 errors
+=====================  ========  =================  =========  =====
+
+The mutant fails at offsets 0 to 3 and phases 20 to 26, where the write
+waits behind the fitter's grants, for example::
+
+   offset 0 phase 20 hold 4: write accepted at axi_clk edge 15806, reset in effect at 15808, not answered, 848 reads 5a5a01be, expected c3c301be
+
+Without the traffic, or with the write offered at random times, the mutant
+passed every case. The results are the same in the simulator and in
+Verilator. A write whose handshakes fall on the edge at which the reset
+takes effect is dropped without an answer; the interface does not say
+whether it was accepted, so the bench takes either word there.
+
+The bench runs as an extra bench of every sign-off configuration, which
+counts for ``coverage`` and ``mutants`` and not at a release:
+
+==========  =====================  =====================  ===================
+revision    all, with own bench    all, spec bench alone  control, with own
+==========  =====================  =====================  ===================
+R7          28 of 30               27 of 30               20 of 20
+S5          28 of 30               27 of 30               20 of 20
+D10         27 of 30               26 of 30               19 of 20
+E3          27 of 30               26 of 30               19 of 20
+==========  =====================  =====================  ===================
+
+R7's, S5's and E3's come from ``signoff run ... --only coverage,mutants``
+with the own bench, D10's from its second whole run. The survivors are
+mutants 1 and 10 on R7 and 1 and 11 on S5 (the idle SRAM enable and the
+fitter's default plane position of "Surviving mutants" above), and 2, 10
+or 11, 18 and 93 on D10 and E3; the draw numbers its mutants per revision.
+Coverage stays as it was (R7 99.32% of lines and 98.15% of branches, E3
+99.40% and 98.17%).
