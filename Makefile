@@ -159,7 +159,7 @@ STEPPING_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: $(out)/eco.gds build/pot_trigger_eco/eco.gds build/pot_trigger_lp/final.gds build/pot_trigger_lp/design.json \
-  $(lp_eco_out)/final.gds $(lp_eco_out)/design.json
+  build/pot_trigger_lp_eco/final.gds build/pot_trigger_lp_eco/design.json
 	@failed=""; \
 	signoff run $(signoff_config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed base-signoff"; \
 	$(MAKE) -k check-floorplan check-slack check-clock check-nets check-unknown check-scan \
