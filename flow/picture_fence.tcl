@@ -65,3 +65,6 @@ save_image -area $area -width 1200 \
   -display_option {Instances/Physical/Endcap false} \
   -display_option {Instances/Physical/Other false} \
   $png_file
+
+# The viewer stays open after a script unless told to leave
+exit
