@@ -654,13 +654,15 @@ pointer +0.148 ns at the fast corner. That run's configuration did not yet
 hold the own AXI reset bench; ``coverage`` and ``mutants`` with it are in
 ``runs/bench.rst``.
 
+``doc/fence_lp_eco.png`` (``make doc/fence_lp_eco.png``) shows the
+arbiter's fence on E3 with a margin of 60 um: the spare cells and the
+taken flops in yellow, the 100 touched nets highlighted, Metal5 and
+TopMetal1 hidden.
+
 Failed and unchecked on E3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The deck's extra DRC rules were not run on E3.
-- The fence picture was not drawn for E3: the layout viewer's image export
-  hung without an error and was stopped, so ``doc/fence_lp_eco.png`` still
-  shows E2 on D9.
 - The join finds only straight wires. A branch that meets the old wiring
   on a patch with no straight way onto metal would stop the splice; none
   did on E3.
