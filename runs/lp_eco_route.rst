@@ -662,7 +662,10 @@ TopMetal1 hidden.
 Failed and unchecked on E3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- The deck's extra DRC rules were not run on E3.
+- The deck's extra DRC rules gave no verdict on E3: in ``make
+  drc-extra-lp-eco``'s run, the part ``extra0`` was killed by the
+  out-of-memory killer while other runs overlapped it, so the run ended in
+  ERROR (``runs/excerpts/drc_extra_lp_eco_e3.txt``). They passed on E2.
 - The join finds only straight wires. A branch that meets the old wiring
   on a patch with no straight way onto metal would stop the splice; none
   did on E3.
