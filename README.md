@@ -79,18 +79,27 @@ The own bench counts only for `coverage` and `mutants`; those two checks
 were run again on R7 and S5 with it (`signoff run ... --only
 coverage,mutants`), and on E3. CI from a clean clone with an empty `HOME`
 is in [runs/excerpts/ci_timing_1_6.txt](runs/excerpts/ci_timing_1_6.txt).
-`make signoff` from a clean clone has not been run for release 1.6.
+`make signoff` from a clean clone of commit d5fe141 with an empty `build/`
+rebuilt the four layouts and gave SIGNOFF PASS on each, with every own
+check passed
+([runs/excerpts/make_signoff_release_1_6.txt](runs/excerpts/make_signoff_release_1_6.txt)).
 
 Open for release 1.6:
 
 - The second stepping's patched RTL against its reference netlist is
-  undecided (`make equivalence-stepping-rtl`, INCONCLUSIVE after 1,200 s,
+  undecided (`make equivalence-stepping-rtl`, INCONCLUSIVE, also with a 7,200 s
+  budget or with the resets named,
   listed in `signoff/pending`); the reference against S5's routed netlist is
   proved (`make equivalence-stepping-layout`), and sign-off's `equiv` and
   `rtl` judge S5 against the patched RTL.
 - The deck's extra DRC rules, which the release configuration leaves out
-  at this size, have not been run on R7, S5, D10 or E3 (two to three hours
-  each; they passed on R6c, S4, D9 and E2).
+  at this size, pass on D10
+  ([runs/excerpts/drc_extra_lp_d10.txt](runs/excerpts/drc_extra_lp_d10.txt)).
+  On E3 the run gave no verdict (ERROR: one part was killed for memory while
+  other runs overlapped it,
+  [runs/excerpts/drc_extra_lp_eco_e3.txt](runs/excerpts/drc_extra_lp_eco_e3.txt)),
+  and they have not been run on R7 or S5 (two to three hours each; they
+  passed on R6c, S4, D9 and E2).
 - Mutants: with the own bench, two of the 30 drawn mutants survive on R7
   and S5, and three on D10 and E3, with one of the 20 in control logic on
   D10 and E3 ([runs/bench.rst](runs/bench.rst)). They are those of release
@@ -143,7 +152,7 @@ Mutants are those of the `coverage,mutants` runs with the own bench.
 | equivalence | final netlist equal to the RTL | proved (`make equivalence`); sign-off `equiv`, `rtl` pass | routed netlist proved equal to the reference (`make equivalence-stepping-layout`); patched RTL against the reference undecided; sign-off `equiv`, `rtl` pass | proved against its RTL (`make equivalence-lp`, in the clean-clone CI); sign-off `equiv`, `rtl` pass; RTL against the base RTL proved unit by unit | patched RTL against the reference and the reference against the routed netlist proved (`make equivalence-lp-eco`); sign-off `equiv`, `rtl` pass |
 | coverage | 90% lines and branches | 99.32%, 98.15% | 99.33%, 98.17% | 99.39%, 98.15% | 99.40%, 98.17% |
 | mutants | 85% of all, 70% in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules not run on R7 | no marker, LVS passes; extra rules not run on S5 | no marker, LVS passes; extra rules not run on D10 | no marker, LVS passes; only Metal2, Via1, Via2 and Metal3 differ from D10; extra rules not run on E3 |
+| DRC, LVS | the kit's decks, no waiver | no marker, LVS passes; extra rules not run on R7 | no marker, LVS passes; extra rules not run on S5 | no marker, LVS passes; extra rules pass | no marker, LVS passes; only Metal2, Via1, Via2 and Metal3 differ from D10; extra rules gave no verdict (a part killed for memory) |
 | gate-level simulation | the bench on the netlists | `gatesim` passes | `gatesim` passes | `gatesim` passes | `gatesim` passes |
 | scan | full scan, chains by clock | 16 chains of 2,104 bits, every chain shifts | the 6 new registers on chains, every chain shifts | every chain shifts, every gate and copy open in shift, 128 spare flops on no chain | 16 chains of 2,110 bits, the 6 taken flops on chains, every chain shifts |
 
